@@ -12,33 +12,33 @@ Units and files
 Every module has its own file. Shared modules are in ``rtl/common``, the
 top's in ``rtl/top`` and the partition's in ``rtl/chan``.
 
-==============  =============================================  ==============
-module          job                                            instances
-==============  =============================================  ==============
-frl_cluster     top level                                      1
-fe              link decode, lock, syndromes, buffer, release  ``u_fe0..3``
-fec_corr        shared corrector                               ``u_fec_corr``
-xbar            4x4 crossbar with route changes at boundaries  ``u_xbar``
-nbr_pass        neighbour bus, three registers                 ``u_nbr_pass``
-lane_out        output lane registers                          ``u_lane_out``
-frl_chan        channel partition                              ``u_chan0..3``
-sep             separation and packing                         ``u_sep``
-line_buf        four banks, pointers, line-end queue           ``u_line_buf``
-pkt_store       data-island store                              ``u_pkt_store``
-blank           blanking measure and target                    ``u_blank``
-pace            occupancy pacing loop                          ``u_pace``
-stage_q         staging queue of ``STAGE_DEPTH`` groups        ``u_stage_q``
-sched           output group choice                            ``u_sched``
-sb_build        superblock rebuild and lane coding             ``u_sb_build``
-cfg_node        ring node, register set, crossing              ``u_cfg_node``
-cfg_core        core side of the crossing                      ``u_cfg_core``
-mbist           March C- controller                            ``u_mbist``
-sram_256x64     line bank wrapper with BIST mux                ``u_bank0..3``
-sram_256x128    FEC buffer wrapper with BIST mux               ``u_fec_buf0..3``
-clk_gate        clock gate with test enable                    several
-sync_2ff        two-stage synchroniser                         several
-reset_sync      reset synchroniser                             one per clock
-==============  =============================================  ==============
+============  =============================================  =================
+module        job                                            instances
+============  =============================================  =================
+frl_cluster   top level                                      1
+fe            link decode, lock, syndromes, buffer, release  ``u_fe0..3``
+fec_corr      shared corrector                               ``u_fec_corr``
+xbar          4x4 crossbar with route changes at boundaries  ``u_xbar``
+nbr_pass      neighbour bus, three registers                 ``u_nbr_pass``
+lane_out      output lane registers                          ``u_lane_out``
+frl_chan      channel partition                              ``u_chan0..3``
+sep           separation and packing                         ``u_sep``
+line_buf      four banks, pointers, line-end queue           ``u_line_buf``
+pkt_store     data-island store                              ``u_pkt_store``
+blank         blanking measure and target                    ``u_blank``
+pace          occupancy pacing loop                          ``u_pace``
+stage_q       staging queue of ``STAGE_DEPTH`` groups        ``u_stage_q``
+sched         output group choice                            ``u_sched``
+sb_build      superblock rebuild and lane coding             ``u_sb_build``
+cfg_node      ring node, register set, crossing              ``u_cfg_node``
+cfg_core      core side of the crossing                      ``u_cfg_core``
+mbist         March C- controller                            ``u_mbist``
+sram_256x64   line bank wrapper with BIST mux                ``u_bank0..3``
+sram_256x128  FEC buffer wrapper with BIST mux               ``u_fec_buf0..3``
+clk_gate      clock gate with test enable                    several
+sync_2ff      two-stage synchroniser                         several
+reset_sync    reset synchroniser                             one per clock
+============  =============================================  =================
 
 Shared package ``frl_pkg`` holds the framing constants, the scrambler step
 and the GF(2^8) multiply.
@@ -60,31 +60,31 @@ Top level signals
 
 Front end to corrector, one set per link ``l``:
 
-==================  =====  ==================================================
-signal              dir    meaning
-==================  =====  ==================================================
-``req_valid``       fe     a flagged block waits
-``req_slot[1:0]``   fe     its slot
-``req_synd[127:0]`` fe     syndrome ``i`` of codeword ``j`` in ``[(4j+i)*8 +: 8]``
-``req_ack``         corr   the corrector took it (one cycle)
-==================  =====  ==================================================
+===================  ====  =======================================================
+signal               dir   meaning
+===================  ====  =======================================================
+``req_valid``        fe    a flagged block waits
+``req_slot[1:0]``    fe    its slot
+``req_synd[127:0]``  fe    syndrome ``i`` of codeword ``j`` in ``[(4j+i)*8 +: 8]``
+``req_ack``          corr  the corrector took it (one cycle)
+===================  ====  =======================================================
 
 Corrector to front ends, shared:
 
-======================  ======================================================
-signal                  meaning
-======================  ======================================================
-``cw_valid``            one correction entry
-``cw_link[1:0]``        link
-``cw_slot[1:0]``        slot
-``cw_index[2:0]``       entry 0 to 7 of the slot's table
-``cw_addr[5:0]``        slot word
-``cw_lane[3:0]``        byte lane of the 128-bit word
-``cw_value[7:0]``       value XORed into that byte
-``cd_valid``            the block is finished (after its entries)
-``cd_link``, ``cd_slot`` which block
-``cd_unrep``            the block cannot be repaired
-======================  ======================================================
+========================  =========================================
+signal                    meaning
+========================  =========================================
+``cw_valid``              one correction entry
+``cw_link[1:0]``          link
+``cw_slot[1:0]``          slot
+``cw_index[2:0]``         entry 0 to 7 of the slot's table
+``cw_addr[5:0]``          slot word
+``cw_lane[3:0]``          byte lane of the 128-bit word
+``cw_value[7:0]``         value XORed into that byte
+``cd_valid``              the block is finished (after its entries)
+``cd_link``, ``cd_slot``  which block
+``cd_unrep``              the block cannot be repaired
+========================  =========================================
 
 Front end outputs: the released group bus, ``locked``, one-cycle event
 pulses (``ev_lock_lost``, ``ev_code_err``, ``ev_unrep``, ``ev_overrun``) and
@@ -99,34 +99,34 @@ Partition signals
 ``frl_chan`` registers its inputs at the pins (``in_*``) and ``sep`` reads
 those registers.
 
-=========================  ==========  =======================================
-signal                     from        meaning
-=========================  ==========  =======================================
-``vid_valid/data``         sep         one video group
-``vid_line_end``           sep         it ends a line
-``pkt_valid/data``         sep         one data-island group
-``pkt_first/pkt_last``     sep         its place in the packet
-``pkt_abort``              sep         the packet was cut: discard it
-``blk_group``              sep         one non-video payload group
-``blk_video``              sep         a video header
-``blk_line_end``           sep         a line end was marked
-``wr_seq[10:0]``           line_buf    next sequence number to write
-``rd_issue``               stage_q     read the next group of the buffer
-``rd_seq[10:0]``           line_buf    next sequence number to read
-``rd_valid/rd_data``       line_buf    macro read of last cycle, bank-muxed
-``le_valid/le_seq``        line_buf    head of the line-end queue
-``le_pop``                 sched       the head line end was sent
-``sq_count``               stage_q     groups held
-``sq_data``, ``sq_pop``    stage_q     head group and its removal
-``ps_valid``               pkt_store   a packet is stored
-``ps_data``, ``ps_pop``    pkt_store   next group of the head packet
-``blank_target[15:0]``     blank       blanking owed after a line end
-``video_go``, ``catch_up`` pace        registered pacing decisions
-``out_seq[10:0]``          sched       next sequence number to hand out
-``pl_valid/pl_data``       sched       the decided next payload group
-``pl_take``                sb_build    the output took it
-``out_active``             sb_build    output is sending superblocks
-=========================  ==========  =======================================
+==========================  =========  ====================================
+signal                      from       meaning
+==========================  =========  ====================================
+``vid_valid/data``          sep        one video group
+``vid_line_end``            sep        it ends a line
+``pkt_valid/data``          sep        one data-island group
+``pkt_first/pkt_last``      sep        its place in the packet
+``pkt_abort``               sep        the packet was cut: discard it
+``blk_group``               sep        one non-video payload group
+``blk_video``               sep        a video header
+``blk_line_end``            sep        a line end was marked
+``wr_seq[10:0]``            line_buf   next sequence number to write
+``rd_issue``                stage_q    read the next group of the buffer
+``rd_seq[10:0]``            line_buf   next sequence number to read
+``rd_valid/rd_data``        line_buf   macro read of last cycle, bank-muxed
+``le_valid/le_seq``         line_buf   head of the line-end queue
+``le_pop``                  sched      the head line end was sent
+``sq_count``                stage_q    groups held
+``sq_data``, ``sq_pop``     stage_q    head group and its removal
+``ps_valid``                pkt_store  a packet is stored
+``ps_data``, ``ps_pop``     pkt_store  next group of the head packet
+``blank_target[15:0]``      blank      blanking owed after a line end
+``video_go``, ``catch_up``  pace       registered pacing decisions
+``out_seq[10:0]``           sched      next sequence number to hand out
+``pl_valid/pl_data``        sched      the decided next payload group
+``pl_take``                 sb_build   the output took it
+``out_active``              sb_build   output is sending superblocks
+==========================  =========  ====================================
 
 The occupancy of the pacing loop is ``wr_seq - out_seq``. ``line_buf``
 issues a read when ``rd_issue`` is high and ``rd_seq`` differs from
