@@ -15,6 +15,21 @@ packets, the legal-pair table and ring frames. ``tests/gen_cases.py`` uses
 it to write every file in ``tests/cases``. The files are generated and
 committed, and CI regenerates them and compares.
 
+You regenerate the files with ``python3 tests/gen_cases.py``, or one profile
+with its name as argument. The seeds are fixed, so a run gives the same bytes
+every time. ``tests/test_model.py`` checks the model itself (encoding,
+repair of one and two errors, the decoding rule on three errors against a
+search, scrambling, framing round trips, packet delivery, the legal-pair
+mask and ring frames) and fails when a file in ``tests/cases`` differs from a
+fresh run.
+
+The model gives the channel's expected output as two streams per link: the
+video groups with their line ends, and the data islands. A packet cut at a
+superblock start keeps its video groups and loses its line end, a cut data
+island is dropped, and a video header of length 0 is a gap. Errors pass
+through the decoding rule, so a repaired block gives the sent data and an
+unrepaired one what was received.
+
 Vector files
 ------------
 
@@ -42,3 +57,62 @@ An error mask is applied to the character before scrambling, so the same
 positions are hit whatever the scrambler state. Expected video and island
 files already hold what the cluster must deliver for the injected errors:
 repaired blocks give the sent data, unrepaired ones what was received.
+
+Every file begins with a ``//`` comment line that names its generator. The
+errors and blocks files of a profile without errors hold only that line.
+``counts_P.hex`` holds six records for each of links 0 to 3, in the order of
+the table, and zeros for a link that the profile does not drive.
+
+Profiles
+--------
+
+A profile on link 0 alone is meant to be routed to several channels at once,
+each at its own output rate.
+
+==========  ======  ===========  ======================================================
+profile     links   superblocks  content
+==========  ======  ===========  ======================================================
+workload    0 to 3  24           lines of 1,440 video groups in packets of random
+                                 length and one data island, where video, islands and
+                                 headers fill 75% of payload groups
+rates       0 to 3  12           lines of 720 video groups at 60% fill, with gaps of
+                                 both kinds and video headers of length 0
+slow        0       39           four lines of 1,800 video groups, 4,851 payload groups
+                                 a line (the line period of format 3)
+k120        0       29           six lines of 1,440 video groups, 2,426 payload groups
+                                 a line (the line period of format 2)
+fec         0 to 3  12           as rates, with every block of superblocks 2 and 3
+                                 flagged (one or two errors in every codeword, one of
+                                 them in the last two slot words), errors in parity
+                                 characters only in superblock 6, unrepairable blocks
+                                 with every error in video payload in superblocks 5
+                                 and 8, and single errors in superblocks 10 and 11
+golden      0 to 3  2            short lines with mixed packets, and a video packet
+                                 (links 0 and 2) or data island (links 1 and 3) cut at
+                                 the start of superblock 1
+overflow    0       11           three lines of 1,800 video groups with 25 groups of
+                                 blanking, more than a channel at 3 x 3 Gbps holds
+unrep       0       9            as rates, with two unrepairable blocks: one sets the
+                                 end bit of a video header inside a line (superblock
+                                 3), the other turns a video header into a gap
+                                 (superblock 4), so that the rest of its packet is
+                                 parsed as packets up to the next superblock start
+==========  ======  ===========  ======================================================
+
+The expected files of ``overflow`` give what the link carries. The channel at
+3 x 3 Gbps must drop video and raise its overflow event instead.
+
+==========  ============  ============  =========  =======  ==========
+profile     video groups  line ends     islands    flagged  unrepaired
+==========  ============  ============  =========  =======  ==========
+workload    8,640         6             6          0        0
+rates       2,880         4             4          0        0
+slow        7,200         4             4          0        0
+k120        8,640         6             6          0        0
+fec         2,880         4             4          13       2
+golden      379 to 501    3 or 4        3 or 4     0        0
+overflow    5,400         3             3          0        0
+unrep       2,135         4             5          2        2
+==========  ============  ============  =========  =======  ==========
+
+The figures are per link and count what the channel must deliver.
