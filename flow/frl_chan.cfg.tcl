@@ -1,0 +1,48 @@
+# Channel partition settings
+
+# Views
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
+
+# Outline
+# 14,000 um2 of core at 53% gives 166 x 85 um, on whole sites and rows. The
+# first synthesis, 21,700 cells with scan flops, places at 48% here, which
+# leaves 10% of growth to routing within 53%.
+set die_width 166.32
+set die_height 85.32
+set core_margin 0.54
+
+# Line banks
+# The four banks stand in a row along the north edge of the west half, in
+# pairs whose pin edges face a shared channel.
+set bank_master fakeram_256x64
+set bank_west 0.864
+set bank_channel 9.504
+set bank_back_gap 2.16
+set macro_halo 1.08
+
+# Pins, all on the south edge, in microns from the west end
+set pin_layer M5
+set pins_in_span {2.0 40.0}
+set pins_mid_span {62.0 104.0}
+set pins_out_span {126.0 164.0}
+
+# Rows and taps
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing and grid
+set min_routing_layer M2
+set max_routing_layer M5
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.62
+
+# Paths reported at placement: name, start cells, end cells
+set path_reports {
+  bank_read u_line_buf.u_bank*.u_ram u_stage_q.*
+  sched_decision u_sched.* u_sched.*
+  pace_loop u_pace.* *
+}

@@ -1,0 +1,77 @@
+# Cluster top settings
+
+# Views
+set chan_dir $::env(CHAN_DIR)
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $chan_dir/frl_chan.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $chan_dir/frl_chan_slow.lib]
+
+# Outline
+# Two partitions of 166.32 um side by side with 2.16 um at each edge give the
+# width, and two rows of 85.32 um around a spine of 90.72 um, inside north and
+# south strips of 9.72 um, give the height (1.21 to 1).
+set die_width 340.2
+set die_height 280.8
+set core_margin 0.54
+
+# Partitions
+set chan_master frl_chan
+set chan_west_gap 2.16
+set chan_east_gap 2.16
+set strip_height 9.72
+
+# Spine plan, west to east, as column widths in um
+# Each front end's column lies west of its FEC buffer, facing the buffer's
+# pins, and the corrector's column follows the second buffer. A front end is
+# about 1,600 um2 after placement, which 27 um of spine hold at 70%.
+set buffer_master fakeram_256x128
+set macro_halo 2.16
+set front_end_column 27.0
+set corrector_column 18.0
+
+# Register fences
+# The bus entry and exit registers fill the strips under the corridor, and
+# the bus spine and lane output registers sit at the spine's middle height.
+set strip_region_width 60.0
+set register_region_height 30.0
+set lane_out_column 20.0
+
+# Neighbour bus corridor over the east halves of the east partitions
+# The east partitions start at 171.72 um, so the middle of their east half is
+# at 296.46 um; 30 um round it, on the M7 grid, is the corridor.
+set corridor_x {281.408 311.408}
+
+# Pins in microns along their edges
+set pin_layers_horizontal M4
+set pin_layers_vertical {M5 M7}
+set ring_pins_span {140.0 200.0}
+
+# Rows and taps
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Grid
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set supply_strap_pitch 25.0
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Bump array, centred on the die: 7 columns by 6 rows
+set bump_origin {20.1 15.4}
+set bump_columns 7
+set bump_rows 6
+
+# Placement
+set place_density 0.55
+
+# Paths reported at placement: name, start cells, end cells
+set path_reports {
+  fec_readout u_fec_buf?.u_ram u_fe?.*
+  crossbar u_xbar.* *
+  neighbour_bus u_nbr_pass.* *
+}

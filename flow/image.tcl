@@ -1,0 +1,31 @@
+# Layout picture
+
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+source flow/$level.cfg.tcl
+
+# Read the placed DEF
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+set stage place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_def $build_dir/$stage.def
+
+# Draw cells, macros, pins, M5 and M7 straps
+# Rails and the wide upper straps are left out, since they hide the cells.
+set options {}
+foreach layer {M1 M2 M3 M4 M6 M8 M9} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Nets/Signal false}
+set resolution [expr {max(0.1, $die_width / 1600.0)}]
+save_image -resolution $resolution {*}$options $build_dir/$level.$stage.png
+puts "image: wrote $build_dir/$level.$stage.png"
