@@ -1,0 +1,203 @@
+// March C- memory test controller
+module mbist #(
+  parameter int W = 64
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         run,
+  output logic         bist_sel,
+  output logic         bist_ce,
+  output logic         bist_we,
+  output logic [7:0]   bist_addr,
+  output logic [W-1:0] bist_wdata,
+  input  logic [W-1:0] rdata0,
+  input  logic [W-1:0] rdata1,
+  input  logic [W-1:0] rdata2,
+  input  logic [W-1:0] rdata3,
+  output logic         done,
+  output logic         fail,
+  output logic [3:0]   fail_vec
+);
+
+  localparam int CHUNKS = W / 16;
+
+  // March C- elements
+  localparam logic [2:0] ELEMENT_WRITE0 = 3'd0;
+  localparam logic [2:0] ELEMENT_UP_R0_W1 = 3'd1;
+  localparam logic [2:0] ELEMENT_UP_R1_W0 = 3'd2;
+  localparam logic [2:0] ELEMENT_DOWN_R0_W1 = 3'd3;
+  localparam logic [2:0] ELEMENT_DOWN_R1_W0 = 3'd4;
+  localparam logic [2:0] ELEMENT_READ0 = 3'd5;
+
+  logic run_last;
+  logic start;
+  logic active;
+  logic draining;
+  logic [1:0] drain_count;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic write_phase;
+  logic descending;
+  logic element_last;
+  logic access_read;
+  logic access_write;
+  logic data_bit;
+  logic last_address;
+
+  logic read_issued;
+  logic read_expect;
+  logic compare_valid;
+  logic compare_expect;
+  logic [W-1:0] rdata [4];
+  logic [CHUNKS-1:0] chunk_fail [4];
+  logic chunk_valid;
+
+  assign rdata[0] = rdata0;
+  assign rdata[1] = rdata1;
+  assign rdata[2] = rdata2;
+  assign rdata[3] = rdata3;
+
+  // start on a rising edge of run
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_last <= 1'b0;
+    end else begin
+      run_last <= run;
+    end
+  end
+
+  assign start = run && !run_last && !active && !draining;
+
+  // choose the access of this step
+  assign descending = element == ELEMENT_DOWN_R0_W1 || element == ELEMENT_DOWN_R1_W0;
+  assign last_address = descending ? address == 8'd0 : address == 8'd255;
+  assign access_write = element == ELEMENT_WRITE0 || (element != ELEMENT_READ0 && write_phase);
+  assign access_read = !access_write;
+  assign element_last = element == ELEMENT_READ0;
+
+  always_comb begin
+    case (element)
+      ELEMENT_UP_R0_W1: data_bit = write_phase;
+      ELEMENT_UP_R1_W0: data_bit = !write_phase;
+      ELEMENT_DOWN_R0_W1: data_bit = write_phase;
+      ELEMENT_DOWN_R1_W0: data_bit = !write_phase;
+      default: data_bit = 1'b0;
+    endcase
+  end
+
+  // step through the elements
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      element <= ELEMENT_WRITE0;
+      address <= 8'd0;
+      write_phase <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      element <= ELEMENT_WRITE0;
+      address <= 8'd0;
+      write_phase <= 1'b0;
+    end else if (active) begin
+      if (element == ELEMENT_WRITE0 || element == ELEMENT_READ0 || write_phase) begin
+        write_phase <= 1'b0;
+        if (last_address) begin
+          if (element_last) begin
+            active <= 1'b0;
+          end
+          element <= element + 3'd1;
+          address <= (element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R0_W1) ? 8'd255 : 8'd0;
+        end else if (descending) begin
+          address <= address - 8'd1;
+        end else begin
+          address <= address + 8'd1;
+        end
+      end else begin
+        write_phase <= 1'b1;
+      end
+    end
+  end
+
+  // drive the macro port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_sel <= 1'b0;
+      bist_ce <= 1'b0;
+      read_issued <= 1'b0;
+    end else begin
+      bist_sel <= active || (draining && drain_count != 2'd3);
+      bist_ce <= active;
+      read_issued <= active && access_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_we <= access_write;
+    bist_addr <= address;
+    read_expect <= element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R1_W0;
+    bist_wdata <= {W{data_bit}};
+  end
+
+  // compare read data in two steps
+  // The first step reduces each 16-bit slice right after the macro, so the
+  // macro's access time and the wide compare never share one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      chunk_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_issued;
+      chunk_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_expect <= read_expect;
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      always_ff @(posedge clk) begin
+        chunk_fail[m][c] <= |(rdata[m][16 * c +: 16] ^ {16{compare_expect}});
+      end
+    end
+  end
+
+  // wait for the last reads to be compared
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+      drain_count <= 2'd0;
+    end else if (active && element_last && last_address) begin
+      draining <= 1'b1;
+      drain_count <= 2'd0;
+    end else if (draining) begin
+      drain_count <= drain_count + 2'd1;
+      if (drain_count == 2'd3) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  // record the result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+      fail_vec <= 4'd0;
+    end else if (start) begin
+      done <= 1'b0;
+      fail_vec <= 4'd0;
+    end else begin
+      if (draining && drain_count == 2'd3) begin
+        done <= 1'b1;
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (chunk_valid && chunk_fail[m] != '0) begin
+          fail_vec[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign fail = |fail_vec;
+
+endmodule
