@@ -1,0 +1,1428 @@
+// Cluster top-level testbench
+`timescale 1ns / 1ps
+
+module frl_cluster_tb;
+  import frl_tb_pkg::*;
+
+  localparam int VIDEO_MAX = 32768;
+  localparam int ISLAND_MAX = 4096;
+  localparam int SB_MAX = 128;
+  localparam int TOP_HOP = 0;
+  localparam longint WATCHDOG_NS = 400_000;
+
+  // top node registers
+  localparam logic [7:0] XBAR_ROUTE = 8'h00;
+  localparam logic [7:0] FEC_CTRL = 8'h01;
+  localparam logic [7:0] TOP_BIST_CTRL = 8'h02;
+  localparam logic [7:0] LINK_STATUS = 8'h10;
+  localparam logic [7:0] EVENTS = 8'h11;
+  localparam logic [7:0] BIST_STATUS = 8'h12;
+  localparam logic [7:0] FEC_COUNT = 8'h14;
+  localparam logic [7:0] ID = 8'h1F;
+
+  // channel node registers
+  localparam logic [7:0] CHAN_MODE = 8'h00;
+  localparam logic [7:0] PACE = 8'h01;
+  localparam logic [7:0] BLANK_SCALE = 8'h02;
+  localparam logic [7:0] CHAN_BIST_CTRL = 8'h03;
+  localparam logic [7:0] CHAN_STATUS = 8'h10;
+  localparam logic [7:0] LINE_COUNT = 8'h14;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // run the ring clock at 10 ns on a phase unrelated to clk
+  initial begin
+    #3.37;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(negedge clk) frl_tb_pkg::cycle++;
+
+  // links, lanes, ring and neighbour bus
+  logic [71:0] rx_data [0:3];
+  logic rx_valid [0:3];
+  logic [71:0] tx_data [0:3];
+  logic tx_valid [0:3];
+  logic [303:0] nbr_in = 304'd0;
+  logic [303:0] nbr_out;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic [7:0] scan_out;
+
+  frl_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx_l0_data     (rx_data[0]),
+    .rx_l0_valid    (rx_valid[0]),
+    .rx_l1_data     (rx_data[1]),
+    .rx_l1_valid    (rx_valid[1]),
+    .rx_l2_data     (rx_data[2]),
+    .rx_l2_valid    (rx_valid[2]),
+    .rx_l3_data     (rx_data[3]),
+    .rx_l3_valid    (rx_valid[3]),
+    .tx_c0_data     (tx_data[0]),
+    .tx_c0_valid    (tx_valid[0]),
+    .tx_c1_data     (tx_data[1]),
+    .tx_c1_valid    (tx_valid[1]),
+    .tx_c2_data     (tx_data[2]),
+    .tx_c2_valid    (tx_valid[2]),
+    .tx_c3_data     (tx_data[3]),
+    .tx_c3_valid    (tx_valid[3]),
+    .nbr_xbar_in    (nbr_in),
+    .nbr_xbar_out   (nbr_out),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  link_source u_link0 (.clk(clk), .link(2'd0), .data(rx_data[0]), .valid(rx_valid[0]));
+  link_source u_link1 (.clk(clk), .link(2'd1), .data(rx_data[1]), .valid(rx_valid[1]));
+  link_source u_link2 (.clk(clk), .link(2'd2), .data(rx_data[2]), .valid(rx_valid[2]));
+  link_source u_link3 (.clk(clk), .link(2'd3), .data(rx_data[3]), .valid(rx_valid[3]));
+
+  // output decoders
+  logic [2:0] mode_old [0:3];
+  logic [2:0] mode_new [0:3];
+  longint strict_after [0:3];
+  logic item_valid [0:3];
+  logic item_island [0:3];
+  logic item_line_end [0:3];
+  logic [63:0] item_data [0:3];
+
+  for (genvar c = 0; c < 4; c++) begin : gen_lane
+    lane_monitor u_monitor (
+      .clk           (clk),
+      .channel       (2'(c)),
+      .core_reset    (!rst_n),
+      .data          (tx_data[c]),
+      .valid         (tx_valid[c]),
+      .mode_old      (mode_old[c]),
+      .mode_new      (mode_new[c]),
+      .strict_after  (strict_after[c]),
+      .item_valid    (item_valid[c]),
+      .item_island   (item_island[c]),
+      .item_line_end (item_line_end[c]),
+      .item_data     (item_data[c])
+    );
+  end
+
+  ring_ctrl u_ring (
+    .ring_clk       (ring_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // expected streams of each link
+  logic [65:0] expected_video [0:3][0:VIDEO_MAX-1];
+  logic [63:0] expected_island [0:3][0:ISLAND_MAX-1];
+  int video_total [0:3];
+  int island_total [0:3];
+  int line_end_total [0:3];
+  int video_first [0:3][0:SB_MAX];
+  int island_first [0:3][0:SB_MAX];
+  int parsed_superblocks [0:3];
+  logic [31:0] counts [0:23];
+
+  // stream check state of each channel, index 0 video and 1 islands
+  int stream_link [0:3][0:1];
+  int stream_index [0:3][0:1];
+  int stream_end [0:3][0:1];
+  bit stream_dead [0:3];
+  bit stream_used [0:3];
+  bit jump_armed [0:3][0:1];
+  int jump_link [0:3];
+  int jump_first [0:3];
+  int jump_last [0:3];
+  bit jump_lenient [0:3];
+  int jump_target [0:3][0:1];
+  int jump_from_link [0:3][0:1];
+  int jump_from_index [0:3][0:1];
+  int jump_count [0:3][0:1];
+
+  // line-aligned subsequence check under overflow
+  bit subsequence [0:3];
+  int dropped_groups [0:3];
+
+  int blank_scale = 256;
+  bit nbr_check = 0;
+  string test_name;
+
+  // link helpers
+  function automatic longint link_start_time(input int k, input int s);
+    case (k)
+      0: return u_link0.start_time[s];
+      1: return u_link1.start_time[s];
+      2: return u_link2.start_time[s];
+      default: return u_link3.start_time[s];
+    endcase
+  endfunction
+
+  function automatic longint link_block0_end(input int k, input int s);
+    case (k)
+      0: return u_link0.block0_end_time[s];
+      1: return u_link1.block0_end_time[s];
+      2: return u_link2.block0_end_time[s];
+      default: return u_link3.block0_end_time[s];
+    endcase
+  endfunction
+
+  function automatic int link_sent(input int k);
+    case (k)
+      0: return u_link0.superblock;
+      1: return u_link1.superblock;
+      2: return u_link2.superblock;
+      default: return u_link3.superblock;
+    endcase
+  endfunction
+
+  function automatic bit link_finished(input int k);
+    case (k)
+      0: return u_link0.finished;
+      1: return u_link1.finished;
+      2: return u_link2.finished;
+      default: return u_link3.finished;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] link_traffic(input int k, input int i);
+    case (k)
+      0: return u_link0.traffic[i][63:0];
+      1: return u_link1.traffic[i][63:0];
+      2: return u_link2.traffic[i][63:0];
+      default: return u_link3.traffic[i][63:0];
+    endcase
+  endfunction
+
+  function automatic int link_superblocks(input int k);
+    case (k)
+      0: return u_link0.superblock_total;
+      1: return u_link1.superblock_total;
+      2: return u_link2.superblock_total;
+      default: return u_link3.superblock_total;
+    endcase
+  endfunction
+
+  function automatic void link_set(input int k, input int last, input int corrupt, input int unplug,
+                                   input int period);
+    case (k)
+      0: begin
+        u_link0.last_superblock = last;
+        u_link0.corrupt_superblock = corrupt;
+        u_link0.unplug_superblock = unplug;
+        u_link0.superblock_period = period;
+      end
+      1: begin
+        u_link1.last_superblock = last;
+        u_link1.corrupt_superblock = corrupt;
+        u_link1.unplug_superblock = unplug;
+        u_link1.superblock_period = period;
+      end
+      2: begin
+        u_link2.last_superblock = last;
+        u_link2.corrupt_superblock = corrupt;
+        u_link2.unplug_superblock = unplug;
+        u_link2.superblock_period = period;
+      end
+      default: begin
+        u_link3.last_superblock = last;
+        u_link3.corrupt_superblock = corrupt;
+        u_link3.unplug_superblock = unplug;
+        u_link3.superblock_period = period;
+      end
+    endcase
+  endfunction
+
+  task automatic link_load(input int k, input string profile, input int file_link);
+    case (k)
+      0: u_link0.load(profile, file_link);
+      1: u_link1.load(profile, file_link);
+      2: u_link2.load(profile, file_link);
+      default: u_link3.load(profile, file_link);
+    endcase
+  endtask
+
+  task automatic link_start(input int k, input int delay);
+    case (k)
+      0: u_link0.start(delay);
+      1: u_link1.start(delay);
+      2: u_link2.start(delay);
+      default: u_link3.start(delay);
+    endcase
+  endtask
+
+  task automatic check_encoders();
+    u_link0.check_golden();
+    u_link1.check_golden();
+    u_link2.check_golden();
+    u_link3.check_golden();
+  endtask
+
+  function automatic int monitor_superblocks(input int c);
+    case (c)
+      0: return gen_lane[0].u_monitor.superblocks;
+      1: return gen_lane[1].u_monitor.superblocks;
+      2: return gen_lane[2].u_monitor.superblocks;
+      default: return gen_lane[3].u_monitor.superblocks;
+    endcase
+  endfunction
+
+  function automatic int monitor_line_ends(input int c);
+    case (c)
+      0: return gen_lane[0].u_monitor.line_ends;
+      1: return gen_lane[1].u_monitor.line_ends;
+      2: return gen_lane[2].u_monitor.line_ends;
+      default: return gen_lane[3].u_monitor.line_ends;
+    endcase
+  endfunction
+
+  // read the expected streams of one link from a profile
+  task automatic load_expected(input int k, input string profile, input int file_link, input bit cross_check);
+    logic [68:0] video_file [0:VIDEO_MAX-1];
+    logic [64:0] island_file [0:ISLAND_MAX-1];
+    logic [32:0] count_file [0:23];
+    string name;
+    int handle;
+    int video_count;
+    int island_count;
+    int line_ends;
+
+    for (int i = 0; i < VIDEO_MAX; i++) video_file[i] = {1'b1, 68'd0};
+    for (int i = 0; i < ISLAND_MAX; i++) island_file[i] = {1'b1, 64'd0};
+    for (int i = 0; i < 24; i++) count_file[i] = {1'b1, 32'd0};
+    name = $sformatf("tests/cases/video_%s_l%0d.hex", profile, file_link);
+    handle = $fopen(name, "r");
+    if (handle == 0) fail($sformatf("cannot read %s", name));
+    else begin
+      $fclose(handle);
+      $readmemh(name, video_file);
+    end
+    name = $sformatf("tests/cases/island_%s_l%0d.hex", profile, file_link);
+    handle = $fopen(name, "r");
+    if (handle == 0) fail($sformatf("cannot read %s", name));
+    else begin
+      $fclose(handle);
+      $readmemh(name, island_file);
+    end
+    name = $sformatf("tests/cases/counts_%s.hex", profile);
+    handle = $fopen(name, "r");
+    if (handle == 0) fail($sformatf("cannot read %s", name));
+    else begin
+      $fclose(handle);
+      $readmemh(name, count_file);
+    end
+
+    video_count = 0;
+    line_ends = 0;
+    while (video_count < VIDEO_MAX && !video_file[video_count][68]) begin
+      expected_video[k][video_count] = video_file[video_count][65:0];
+      line_ends += int'(video_file[video_count][64]);
+      video_count++;
+    end
+    island_count = 0;
+    while (island_count < ISLAND_MAX && !island_file[island_count][64]) begin
+      expected_island[k][island_count] = island_file[island_count][63:0];
+      island_count++;
+    end
+    video_total[k] = video_count;
+    island_total[k] = island_count;
+    line_end_total[k] = line_ends;
+    for (int i = 0; i < 6; i++) counts[6 * k + i] = count_file[6 * file_link + i][31:0];
+
+    // hold the files to the profile's counts
+    if (counts[6 * k] != 32'(link_superblocks(k)) || counts[6 * k + 1] != 32'(video_count)
+        || counts[6 * k + 2] * ISLAND_GROUPS != 32'(island_count) || counts[6 * k + 3] != 32'(line_ends))
+      fail($sformatf("link %0d: files of %s disagree with counts_%s.hex", k, profile, profile));
+
+    parse_traffic(k, cross_check);
+    $display("link %0d: expecting %0d video groups, %0d line ends, %0d island groups", k, video_count,
+             line_ends, island_count);
+  endtask
+
+  // parse the sent payload as a receiver does, and find where each superblock starts
+  function automatic void parse_traffic(input int k, input bit cross_check);
+    int video = 0;
+    int island = 0;
+    int mismatches = 0;
+    int superblocks;
+    superblocks = link_superblocks(k);
+    parsed_superblocks[k] = superblocks;
+    for (int s = 0; s < superblocks; s++) begin
+      int g;
+      video_first[k][s] = video;
+      island_first[k][s] = island;
+      g = 0;
+      while (g < SUPERBLOCK_GROUPS) begin
+        logic [63:0] header;
+        int available;
+        header = link_traffic(k, s * SUPERBLOCK_GROUPS + g);
+        available = SUPERBLOCK_GROUPS - g - 1;
+        if (header[15:14] == 2'b01 && header[8:0] != 9'd0) begin
+          int taken;
+          bit cut;
+          cut = int'(header[8:0]) > available;
+          taken = cut ? available : int'(header[8:0]);
+          for (int i = 1; i <= taken; i++) begin
+            logic [65:0] expect_record;
+            expect_record = {i == 1 && video == video_first[k][s], header[13] && !cut && i == taken,
+                             link_traffic(k, s * SUPERBLOCK_GROUPS + g + i)};
+            if (cross_check && (video >= video_total[k] || expected_video[k][video] != expect_record)) begin
+              if (mismatches < 3)
+                fail($sformatf("link %0d: video group %0d of the file differs from the parsed traffic", k,
+                               video));
+              mismatches++;
+            end
+            video++;
+          end
+          g += 1 + taken;
+        end else if (header[15:14] == 2'b10) begin
+          if (available >= ISLAND_GROUPS) begin
+            for (int i = 1; i <= ISLAND_GROUPS; i++) begin
+              if (cross_check && (island >= island_total[k]
+                                  || expected_island[k][island] != link_traffic(k, s * SUPERBLOCK_GROUPS + g + i)))
+              begin
+                if (mismatches < 3)
+                  fail($sformatf("link %0d: island group %0d of the file differs from the parsed traffic", k,
+                                 island));
+                mismatches++;
+              end
+              island++;
+            end
+            g += 1 + ISLAND_GROUPS;
+          end else begin
+            g = SUPERBLOCK_GROUPS;
+          end
+        end else begin
+          g++;
+        end
+      end
+    end
+    video_first[k][superblocks] = video;
+    island_first[k][superblocks] = island;
+    if (cross_check && (video != video_total[k] || island != island_total[k]))
+      fail($sformatf("link %0d: parsed traffic holds %0d video and %0d island groups, files %0d and %0d", k,
+                     video, island, video_total[k], island_total[k]));
+  endfunction
+
+  function automatic int first_item(input int kind, input int k, input int s);
+    return kind == 0 ? video_first[k][s] : island_first[k][s];
+  endfunction
+
+  function automatic int item_total(input int kind, input int k);
+    return kind == 0 ? video_total[k] : island_total[k];
+  endfunction
+
+  function automatic bit item_matches(input int kind, input int k, input int index, input bit line_end,
+                                      input logic [63:0] data);
+    if (index >= item_total(kind, k)) return 0;
+    if (kind == 0) return expected_video[k][index][63:0] == data && expected_video[k][index][64] == line_end;
+    return expected_island[k][index] == data;
+  endfunction
+
+  // superblocks of a link at whose start the stream index stands
+  function automatic bit boundary_range(input int kind, input int k, input int index, output int low,
+                                        output int high);
+    low = -1;
+    high = -1;
+    for (int s = 0; s <= parsed_superblocks[k]; s++) begin
+      if (first_item(kind, k, s) == index) begin
+        if (low < 0) low = s;
+        high = s;
+      end
+    end
+    return low >= 0;
+  endfunction
+
+  // start checking channel c against link k
+  function automatic void follow(input int c, input int k);
+    for (int kind = 0; kind < 2; kind++) begin
+      stream_link[c][kind] = k;
+      stream_index[c][kind] = 0;
+      stream_end[c][kind] = item_total(kind, k);
+      jump_armed[c][kind] = 0;
+      jump_count[c][kind] = 0;
+    end
+    stream_dead[c] = 0;
+    stream_used[c] = 1;
+    subsequence[c] = 0;
+    dropped_groups[c] = 0;
+  endfunction
+
+  // allow channel c to move to a superblock start of link k
+  function automatic void arm_jump(input int c, input int k, input int first, input int last, input bit lenient);
+    jump_link[c] = k;
+    jump_first[c] = first;
+    jump_last[c] = last;
+    jump_lenient[c] = lenient;
+    for (int kind = 0; kind < 2; kind++) begin
+      jump_armed[c][kind] = 1;
+      jump_target[c][kind] = -1;
+      stream_end[c][kind] = item_total(kind, k);
+    end
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    return kind == 0 ? "video" : "island";
+  endfunction
+
+  // compare one delivered item with the expected stream
+  function automatic void check_item(input int c, input int kind, input bit line_end, input logic [63:0] data);
+    int k;
+    int index;
+    if (stream_dead[c]) return;
+    if (!stream_used[c]) begin
+      fail($sformatf("channel %0d: delivered a %s group while unused", c, kind_name(kind)));
+      stream_dead[c] = 1;
+      return;
+    end
+    if (kind == 0 && subsequence[c]) begin
+      check_subsequence(c, line_end, data);
+      return;
+    end
+    k = stream_link[c][kind];
+    index = stream_index[c][kind];
+    if (item_matches(kind, k, index, line_end, data)) begin
+      stream_index[c][kind]++;
+      return;
+    end
+
+    // look for the start of a superblock of the new link
+    if (jump_armed[c][kind]) begin
+      int k2;
+      k2 = jump_link[c];
+      for (int s = jump_first[c]; s < parsed_superblocks[k2]; s++) begin
+        int first;
+        int earliest;
+        first = first_item(kind, k2, s);
+        earliest = s;
+        while (earliest > 0 && first_item(kind, k2, earliest - 1) == first) earliest--;
+        if (earliest > jump_last[c]) break;
+        if (first < first_item(kind, k2, s + 1) && item_matches(kind, k2, first, line_end, data)) begin
+          int low;
+          int high;
+          if (!jump_lenient[c] && !boundary_range(kind, k, index, low, high))
+            fail($sformatf("channel %0d: %s stream of link %0d left at group %0d, inside a superblock", c,
+                           kind_name(kind), k, index));
+          $display("[%0t] channel %0d: %s moves from link %0d group %0d to link %0d superblock %0d", $time, c,
+                   kind_name(kind), k, index, k2, s);
+          jump_from_link[c][kind] = k;
+          jump_from_index[c][kind] = index;
+          jump_target[c][kind] = s;
+          jump_armed[c][kind] = 0;
+          jump_count[c][kind]++;
+          stream_link[c][kind] = k2;
+          stream_index[c][kind] = first + 1;
+          return;
+        end
+      end
+    end
+
+    if (index < item_total(kind, k)) begin
+      string seen_end;
+      string expected_end;
+      seen_end = line_end ? " with line end" : "";
+      expected_end = kind == 0 && expected_video[k][index][64] ? " with line end" : "";
+      fail($sformatf("channel %0d: %s group %0d of link %0d is %016h%s, expected %016h%s", c, kind_name(kind),
+                     index, k, data, seen_end, kind == 0 ? expected_video[k][index][63:0] : expected_island[k][index],
+                     expected_end));
+    end
+    else
+      fail($sformatf("channel %0d: extra %s group %016h after %0d of link %0d", c, kind_name(kind), data, index, k));
+    stream_dead[c] = 1;
+  endfunction
+
+  // each delivered line must be part of the sent line of the same number
+  function automatic void check_subsequence(input int c, input bit line_end, input logic [63:0] data);
+    int k;
+    int index;
+    int line_last;
+    k = stream_link[c][0];
+    index = stream_index[c][0];
+    line_last = index;
+    while (line_last < video_total[k] - 1 && !expected_video[k][line_last][64]) line_last++;
+    for (int i = index; i <= line_last && i < video_total[k]; i++) begin
+      if (expected_video[k][i][63:0] == data) begin
+        if (expected_video[k][i][64] && !line_end) begin
+          fail($sformatf("channel %0d: line end missing on video group %0d", c, i));
+          stream_dead[c] = 1;
+          return;
+        end
+        dropped_groups[c] += i - index;
+        if (line_end) begin
+          dropped_groups[c] += line_last - i;
+          stream_index[c][0] = line_last + 1;
+        end else begin
+          stream_index[c][0] = i + 1;
+        end
+        return;
+      end
+    end
+    fail($sformatf("channel %0d: video group %016h is not in the line starting at group %0d", c, data, index));
+    stream_dead[c] = 1;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (item_valid[c] === 1'b1) check_item(c, int'(item_island[c]), item_line_end[c], item_data[c]);
+  end
+
+  // neighbour bus: invert every cycle, expect it back three cycles later
+  logic [303:0] nbr_history [0:3];
+  int nbr_cycles = 0;
+  int nbr_errors = 0;
+
+  always @(posedge clk) begin
+    for (int i = 3; i > 0; i--) nbr_history[i] = nbr_history[i - 1];
+    nbr_history[0] = nbr_in;
+    if (nbr_check && rst_n) begin
+      nbr_cycles++;
+      if (nbr_cycles > 4 && nbr_out !== nbr_history[3]) begin
+        if (nbr_errors < 3)
+          fail($sformatf("neighbour bus out %076h, expected %076h", nbr_out, nbr_history[3]));
+        nbr_errors++;
+      end
+      nbr_in <= ~nbr_in;
+    end else begin
+      nbr_cycles = 0;
+    end
+  end
+
+  // output lanes stay quiet through a core reset
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles++;
+      for (int c = 0; c < 4; c++)
+        if (reset_cycles > 4 && tx_valid[c] !== 1'b0) fail($sformatf("channel %0d: valid during core reset", c));
+    end else begin
+      reset_cycles = 0;
+    end
+  end
+
+  // ring access helpers
+  task automatic write_top(input logic [7:0] address, input logic [31:0] value, input int status = 0);
+    u_ring.write_register(TOP_HOP, address, value, status);
+  endtask
+
+  task automatic write_channel(input int c, input logic [7:0] address, input logic [31:0] value,
+                               input int status = 0);
+    u_ring.write_register(c + 1, address, value, status);
+  endtask
+
+  task automatic read_top(input logic [7:0] address, output logic [31:0] value, input int status = 0);
+    u_ring.read_register(TOP_HOP, address, status, value);
+  endtask
+
+  task automatic read_channel(input int c, input logic [7:0] address, output logic [31:0] value,
+                              input int status = 0);
+    u_ring.read_register(c + 1, address, status, value);
+  endtask
+
+  task automatic expect_top(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    read_top(address, value);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: top register %02h reads %08h, expected %08h under mask %08h", what, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic expect_channel(input int c, input logic [7:0] address, input logic [31:0] mask,
+                                input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_channel(c, address, value);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: channel %0d register %02h reads %08h, expected %08h under mask %08h", what, c,
+                     address, value, expected, mask));
+  endtask
+
+  // read the top events after a status read, which brings the core's events across
+  task automatic expect_top_events(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_top(LINK_STATUS, value);
+    expect_top(EVENTS, mask, expected, what);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // reset both domains and leave the links idle
+  task automatic reset_all();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      mode_old[c] = 3'd0;
+      mode_new[c] = 3'd0;
+      strict_after[c] = 0;
+      stream_used[c] = 0;
+    end
+    wait_cycles(20);
+    @(posedge ring_clk);
+    #1 ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(60);
+    repeat (4) @(posedge ring_clk);
+    $display("[%0t] reset released", $time);
+  endtask
+
+  function automatic logic [2:0] mode_bits(input bit four_lanes, input logic [1:0] rate);
+    return {four_lanes, rate};
+  endfunction
+
+  // enable channel c and tell its decoder the mode
+  task automatic set_mode(input int c, input int format, input bit four_lanes, input logic [1:0] rate);
+    mode_new[c] = mode_bits(four_lanes, rate);
+    strict_after[c] = frl_tb_pkg::cycle + 1_000_000;
+    write_channel(c, CHAN_MODE, chan_mode(1, format, four_lanes, rate));
+    strict_after[c] = frl_tb_pkg::cycle;
+    $display("[%0t] channel %0d: format %0d, %0d x %0d Gbps", $time, c, format, four_lanes ? 4 : 3,
+             rate_gbps(rate));
+  endtask
+
+  function automatic longint monitor_last_start(input int c);
+    case (c)
+      0: return gen_lane[0].u_monitor.last_start;
+      1: return gen_lane[1].u_monitor.last_start;
+      2: return gen_lane[2].u_monitor.last_start;
+      default: return gen_lane[3].u_monitor.last_start;
+    endcase
+  endfunction
+
+  // close a mode change once a superblock has started in the new mode
+  task automatic settle_mode(input int c);
+    longint limit;
+    limit = frl_tb_pkg::cycle + 20000;
+    while (monitor_last_start(c) <= strict_after[c] && frl_tb_pkg::cycle < limit) @(posedge clk);
+    if (monitor_last_start(c) <= strict_after[c])
+      fail($sformatf("channel %0d: no superblock after the mode change", c));
+    mode_old[c] = mode_new[c];
+  endtask
+
+  // route link k to channel k and enable every channel
+  task automatic configure_straight(input int format, input bit four_lanes, input logic [1:0] rate);
+    write_top(XBAR_ROUTE, 32'h0000_7654);
+    for (int c = 0; c < 4; c++) begin
+      write_channel(c, BLANK_SCALE, 32'(blank_scale));
+      mode_old[c] = mode_bits(four_lanes, rate);
+      set_mode(c, format, four_lanes, rate);
+    end
+  endtask
+
+  // wait until every started link has sent its last superblock
+  task automatic wait_links(input int links);
+    longint limit;
+    limit = frl_tb_pkg::cycle + 200000;
+    for (int k = 0; k < links; k++)
+      while (!link_finished(k) && frl_tb_pkg::cycle < limit) @(posedge clk);
+    $display("[%0t] links done", $time);
+  endtask
+
+  // wait until every used channel has delivered its streams
+  task automatic drain(input int limit_cycles);
+    longint limit;
+    bit done;
+    limit = frl_tb_pkg::cycle + limit_cycles;
+    do begin
+      wait_cycles(100);
+      done = 1;
+      for (int c = 0; c < 4; c++)
+        if (stream_used[c] && !stream_dead[c])
+          for (int kind = 0; kind < 2; kind++)
+            if (stream_index[c][kind] < stream_end[c][kind]) done = 0;
+    end while (!done && frl_tb_pkg::cycle < limit);
+    $display("[%0t] streams drained", $time);
+  endtask
+
+  function automatic void check_complete();
+    for (int c = 0; c < 4; c++) begin
+      if (!stream_used[c] || stream_dead[c]) continue;
+      for (int kind = 0; kind < 2; kind++) begin
+        if (stream_index[c][kind] < stream_end[c][kind])
+          fail($sformatf("channel %0d: %0d of %0d %s groups of link %0d delivered", c, stream_index[c][kind],
+                         stream_end[c][kind], kind_name(kind), stream_link[c][kind]));
+        if (jump_armed[c][kind] && jump_link[c] != stream_link[c][kind])
+          fail($sformatf("channel %0d: %s stream never moved to link %0d", c, kind_name(kind), jump_link[c]));
+      end
+      $display("channel %0d: %0d video and %0d island groups of link %0d checked, %0d superblocks decoded", c,
+               stream_index[c][0], stream_index[c][1], stream_link[c][0], monitor_superblocks(c));
+    end
+  endfunction
+
+  // line counts and events of a channel after a clean run
+  task automatic check_channel_status(input int c, input logic [31:0] events_expected);
+    logic [31:0] events;
+    logic [31:0] value;
+    read_channel(c, LINE_COUNT, value);
+    read_channel(c, EVENTS, events);
+    if (events[4:0] != events_expected[4:0])
+      fail($sformatf("channel %0d: EVENTS %02h, expected %02h", c, events[4:0], events_expected[4:0]));
+    if (int'(value[31:16]) != monitor_line_ends(c))
+      fail($sformatf("channel %0d: LINE_COUNT says %0d lines sent, %0d seen", c, value[31:16],
+                     monitor_line_ends(c)));
+    $display("channel %0d: EVENTS %02h, LINE_COUNT %0d received %0d sent", c, events[4:0], value[15:0],
+             value[31:16]);
+  endtask
+
+  // sustained rate of a channel over the superblocks it delivered whole
+  function automatic int sustained(input int c);
+    int k;
+    int whole;
+    int last;
+    k = stream_link[c][0];
+    whole = 0;
+    while (whole < parsed_superblocks[k] && stream_index[c][0] >= video_first[k][whole + 1]
+           && stream_index[c][1] >= island_first[k][whole + 1])
+      whole++;
+    last = whole - 1;
+    if ((last - 1) % 2 != 0) last--;
+    if (last - 1 < 2) return 0;
+    return int'((longint'(1000) * 511 * (last - 1)) / (link_start_time(k, last) - link_start_time(k, 1)));
+  endfunction
+
+  // power virus at 4 x 10 Gbps on every channel
+  task automatic run_workload();
+    int slowest;
+    blank_scale = 64;
+    for (int k = 0; k < 4; k++) begin
+      link_load(k, "workload", k);
+      load_expected(k, "workload", k, 1);
+      follow(k, k);
+    end
+    configure_straight(2, 1, 2'd3);
+    nbr_check = 1;
+    fork
+      link_start(0, 0);
+      link_start(1, 191);
+      link_start(2, 385);
+      link_start(3, 577);
+    join_none
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    slowest = 1000000;
+    for (int c = 0; c < 4; c++) begin
+      int figure;
+      figure = sustained(c);
+      $display("channel %0d: %0d groups per 1000 cycles", c, figure);
+      if (figure < slowest) slowest = figure;
+    end
+    $display("FIGURE sustained_groups_per_kcycle %0d", slowest);
+    if (slowest < 666) fail($sformatf("sustained rate %0d groups per 1000 cycles is below 666", slowest));
+    expect_top_events(32'h0000_FFFF, 32'd0, "workload");
+    expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_000F, "workload");
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'd0);
+    if (nbr_errors == 0) $display("neighbour bus: %0d cycles checked", nbr_cycles);
+  endtask
+
+  // load one profile on every link and follow link k on channel k
+  task automatic prepare_straight(input string profile, input bit cross_check);
+    for (int k = 0; k < 4; k++) begin
+      link_load(k, profile, k);
+      load_expected(k, profile, k, cross_check);
+      follow(k, k);
+    end
+  endtask
+
+  // end the expected streams of channel c after the last line end of the first superblocks
+  function automatic void end_after(input int c, input int superblocks);
+    int k;
+    int last_end;
+    k = stream_link[c][0];
+    last_end = 0;
+    for (int i = 0; i < video_first[k][superblocks]; i++)
+      if (expected_video[k][i][64]) last_end = i + 1;
+    stream_end[c][0] = last_end;
+    stream_end[c][1] = island_first[k][superblocks];
+  endfunction
+
+  task automatic wait_superblock(input int k, input int s);
+    longint limit;
+    limit = frl_tb_pkg::cycle + 100000;
+    while (link_sent(k) < s && frl_tb_pkg::cycle < limit) @(posedge clk);
+    if (link_sent(k) < s) fail($sformatf("link %0d never reached superblock %0d", k, s));
+  endtask
+
+  // wait for the start word of superblock s of link k, returning at the next falling edge
+  task automatic wait_start_word(input int k, input int s);
+    longint limit;
+    int last;
+    limit = frl_tb_pkg::cycle + 100000;
+    do begin
+      @(negedge clk);
+      case (k)
+        0: last = u_link0.last_start_superblock;
+        1: last = u_link1.last_start_superblock;
+        2: last = u_link2.last_start_superblock;
+        default: last = u_link3.last_start_superblock;
+      endcase
+    end while (last < s && frl_tb_pkg::cycle < limit);
+    if (last != s) fail($sformatf("link %0d: missed the start word of superblock %0d", k, s));
+  endtask
+
+  // every output rate and lane count, with a lane change in mid-traffic
+  task automatic run_rates();
+    int period [0:3] = '{3000, 1550, 1150, 900};
+    int sent = 6;
+    blank_scale = 32;
+    prepare_straight("rates", 1);
+    write_top(XBAR_ROUTE, 32'h0000_7654);
+    for (int c = 0; c < 4; c++) begin
+      write_channel(c, BLANK_SCALE, 32'(blank_scale));
+      mode_old[c] = mode_bits(0, 2'(c));
+      set_mode(c, 0, 0, 2'(c));
+      link_set(c, sent - 1, -1, -1, period[c]);
+      end_after(c, sent);
+    end
+    fork
+      link_start(0, 0);
+      link_start(1, 100);
+      link_start(2, 200);
+      link_start(3, 300);
+    join_none
+
+    // move every channel to four lanes in mid-traffic
+    for (int c = 0; c < 4; c++) begin
+      wait_superblock(c, 3);
+      set_mode(c, 0, 1, 2'(c));
+    end
+    for (int c = 0; c < 4; c++) settle_mode(c);
+
+    wait_links(4);
+    drain(40000);
+    check_complete();
+    for (int c = 0; c < 4; c++) begin
+      if (gen_superblocks(c, 0) == 0 || gen_superblocks(c, 1) == 0)
+        fail($sformatf("channel %0d: %0d three-lane and %0d four-lane superblocks", c, gen_superblocks(c, 0),
+                       gen_superblocks(c, 1)));
+      $display("channel %0d: %0d three-lane and %0d four-lane superblocks", c, gen_superblocks(c, 0),
+               gen_superblocks(c, 1));
+      check_channel_status(c, 32'd0);
+    end
+  endtask
+
+  function automatic int gen_superblocks(input int c, input bit four);
+    case (c)
+      0: return four ? gen_lane[0].u_monitor.four_lane_superblocks : gen_lane[0].u_monitor.three_lane_superblocks;
+      1: return four ? gen_lane[1].u_monitor.four_lane_superblocks : gen_lane[1].u_monitor.three_lane_superblocks;
+      2: return four ? gen_lane[2].u_monitor.four_lane_superblocks : gen_lane[2].u_monitor.three_lane_superblocks;
+      default: return four ? gen_lane[3].u_monitor.four_lane_superblocks
+                           : gen_lane[3].u_monitor.three_lane_superblocks;
+    endcase
+  endfunction
+
+  // correctable blocks on every link, back to back, and unrepairable ones
+  task automatic run_fec();
+    logic [31:0] value;
+    blank_scale = 32;
+    prepare_straight("fec", 0);
+    configure_straight(0, 1, 2'd3);
+    fork
+      link_start(0, 0);
+      link_start(1, 1);
+      link_start(2, 2);
+      link_start(3, 3);
+    join_none
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    for (int k = 0; k < 4; k++) begin
+      read_top(FEC_COUNT + 8'(k), value);
+      $display("link %0d: FEC_COUNT %0d repaired, %0d unrepaired", k, value[15:0], value[31:16]);
+      if (value[15:0] != counts[6 * k + 4][15:0] || value[31:16] != counts[6 * k + 5][15:0])
+        fail($sformatf("link %0d: FEC_COUNT %0d repaired and %0d unrepaired, expected %0d and %0d", k,
+                       value[15:0], value[31:16], counts[6 * k + 4], counts[6 * k + 5]));
+    end
+    expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "fec");
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
+  endtask
+
+  // route changes between live links and away from an unplugged one
+  task automatic run_route();
+    longint issue [0:1];
+    longint response [0:1];
+    logic [31:0] value;
+    logic [7:0] bytes [0:15];
+    bit received;
+    int count_before;
+    blank_scale = 32;
+    prepare_straight("rates", 1);
+    configure_straight(0, 1, 2'd3);
+    link_set(3, 11, -1, 4, 0);
+    fork
+      link_start(0, 0);
+      link_start(1, 250);
+      link_start(2, 500);
+      link_start(3, 120);
+    join_none
+
+    // move channel 0 from link 0 to link 2
+    wait_superblock(0, 3);
+    wait_cycles(300);
+    arm_jump(0, 2, 0, parsed_superblocks[2] - 1, 0);
+    issue[0] = frl_tb_pkg::cycle;
+    write_top(XBAR_ROUTE, 32'h0000_7656);
+    response[0] = frl_tb_pkg::cycle;
+    $display("[%0t] channel 0 routed to link 2, write from cycle %0d to %0d", $time, issue[0], response[0]);
+
+    // refuse an illegal pair and keep the register
+    write_channel(1, CHAN_MODE, chan_mode(1, 2, 0, 2'd1), 2);
+    write_channel(1, CHAN_MODE, chan_mode(1, 5, 1, 2'd3), 2);
+    expect_channel(1, CHAN_MODE, 32'h0000_007F, chan_mode(1, 0, 1, 2'd3), "refused write");
+    u_ring.write_register(1, 8'h05, 32'h0000_0001, 3);
+    expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "top node");
+    for (int c = 0; c < 4; c++) expect_channel(c, ID, 32'hFFFF_FFFF, 32'h4652_4C01, "channel node");
+
+    // pass a frame beyond the last node
+    bytes[0] = 8'h46;
+    bytes[1] = 8'h1F;
+    for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
+    u_ring.send_raw(bytes, 6, received, count_before);
+    if (!received || u_ring.frame_length != 6 || u_ring.frame[0] != 8'h41)
+      fail($sformatf("ring: a frame for hop 6 left as %02h after %0d bytes", u_ring.frame[0], u_ring.frame_length));
+
+    // discard a short frame without a response
+    bytes[0] = 8'h80;
+    u_ring.send_raw(bytes, 5, received, count_before);
+    if (received) fail($sformatf("ring: a 5-byte frame gave a frame of %0d bytes", u_ring.frame_length));
+    expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "after a short frame");
+
+    // unplug link 3, then move channel 3 to link 1
+    wait_superblock(3, 5);
+    wait_cycles(200);
+    expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_0007, "unplugged link");
+    arm_jump(3, 1, 0, parsed_superblocks[1] - 1, 1);
+    issue[1] = frl_tb_pkg::cycle;
+    write_top(XBAR_ROUTE, 32'h0000_5656);
+    response[1] = frl_tb_pkg::cycle;
+    $display("[%0t] channel 3 routed to link 1, write from cycle %0d to %0d", $time, issue[1], response[1]);
+
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    check_route(0, issue[0], response[0], 0);
+    check_route(3, issue[1], response[1], 1);
+    expect_top_events(32'h0000_F0FF, 32'h0000_0008, "route");
+    for (int c = 0; c < 3; c++) check_channel_status(c, 32'd0);
+  endtask
+
+  // superblocks of a link that a stream position or target leaves open
+  function automatic void superblock_window(input int c, input bit target, output int low, output int high);
+    low = 0;
+    high = SB_MAX;
+    for (int kind = 0; kind < 2; kind++) begin
+      int k;
+      int first;
+      int last;
+      if (jump_target[c][kind] < 0) continue;
+      if (target) begin
+        k = jump_link[c];
+        last = jump_target[c][kind];
+        first = last;
+        while (first > 0 && first_item(kind, k, first - 1) == first_item(kind, k, last)) first--;
+      end else begin
+        k = jump_from_link[c][kind];
+        if (!boundary_range(kind, k, jump_from_index[c][kind], first, last)) begin
+          first = 0;
+          last = SB_MAX;
+        end
+      end
+      if (first > low) low = first;
+      if (last < high) high = last;
+    end
+  endfunction
+
+  // hold a route change to the superblock schedule of both links
+  function automatic void check_route(input int c, input longint issue, input longint response, input bit unplugged);
+    int old_low;
+    int old_high;
+    int new_low;
+    int new_high;
+    int old_link;
+    int new_link;
+    bit found;
+    localparam int RELEASE = 256;
+    localparam int SLACK = 40;
+    if (jump_target[c][0] < 0 && jump_target[c][1] < 0) begin
+      fail($sformatf("channel %0d: never joined link %0d", c, jump_link[c]));
+      return;
+    end
+    new_link = jump_link[c];
+    old_link = jump_from_link[c][0];
+    superblock_window(c, 1, new_low, new_high);
+    found = 0;
+    if (unplugged) begin
+      for (int s2 = new_low; s2 <= new_high; s2++)
+        if (link_block0_end(new_link, s2) + RELEASE + SLACK >= issue
+            && (s2 == 0 || link_block0_end(new_link, s2 - 1) + RELEASE <= response + SLACK))
+          found = 1;
+      $display("channel %0d: joined link %0d at superblock %0d to %0d", c, new_link, new_low, new_high);
+    end else begin
+      superblock_window(c, 0, old_low, old_high);
+      for (int s1 = old_low; s1 <= old_high; s1++) begin
+        if (link_block0_end(old_link, s1) + RELEASE + SLACK < issue) continue;
+        if (s1 > 0 && link_block0_end(old_link, s1 - 1) + RELEASE > response + SLACK) continue;
+        for (int s2 = new_low; s2 <= new_high; s2++) begin
+          longint old_time;
+          longint new_time;
+          longint earlier;
+          old_time = link_block0_end(old_link, s1);
+          new_time = link_block0_end(new_link, s2);
+          earlier = s2 > 0 ? link_block0_end(new_link, s2 - 1) : -1000;
+          if (new_time + 8 > old_time && earlier < old_time + 8) found = 1;
+        end
+      end
+      $display("channel %0d: left link %0d before superblock %0d to %0d, joined link %0d at %0d to %0d", c,
+               old_link, old_low, old_high, new_link, new_low, new_high);
+    end
+    if (!found)
+      fail($sformatf("channel %0d: route change between cycles %0d and %0d took the wrong superblocks", c, issue,
+                     response));
+  endfunction
+
+  // core reset alone in mid-traffic, after odd and even numbers of writes
+  task automatic core_reset_phase(input int assert_superblock, input int release_superblock);
+    logic [31:0] value;
+    longint release_time;
+    wait_superblock(0, assert_superblock);
+    wait_cycles(40);
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("[%0t] core reset asserted", $time);
+    for (int c = 0; c < 4; c++) arm_jump(c, c, 0, parsed_superblocks[c] - 1, 1);
+
+    // refuse core writes and status reads, keep the ring's set
+    wait_cycles(20);
+    u_ring.write_register(TOP_HOP, XBAR_ROUTE, 32'h0000_4567, 1);
+    if (u_ring.frame[2] != 8'h54 || u_ring.frame[3] != 8'h76)
+      fail($sformatf("refused write answered %02h%02h, expected 7654", u_ring.frame[3], u_ring.frame[2]));
+    u_ring.write_register(1, CHAN_MODE, 32'h0000_0000, 1);
+    read_top(LINK_STATUS, value, 1);
+    if (value != 32'd0) fail($sformatf("status read in core reset answered %08h", value));
+    expect_top(XBAR_ROUTE, 32'h0000_FFFF, 32'h0000_7654, "core reset");
+    expect_channel(0, CHAN_MODE, 32'h0000_007F, chan_mode(1, 2, 1, 2'd3), "core reset");
+
+    // release with a start word in the first cycle after the reset
+    wait_start_word(0, release_superblock);
+    rst_n = 1'b1;
+    release_time = link_start_time(0, release_superblock);
+    $display("[%0t] core reset released with the start word of superblock %0d", $time, release_superblock);
+    wait_superblock(0, release_superblock + 2);
+    for (int k = 1; k < 4; k++) wait_superblock(k, release_superblock + 2);
+    wait_cycles(1500);
+    for (int c = 0; c < 4; c++) begin
+      int low;
+      int high;
+      bit found;
+      if (jump_armed[c][0]) begin
+        fail($sformatf("channel %0d: no video after the core reset", c));
+        continue;
+      end
+      superblock_window(c, 1, low, high);
+      found = 0;
+      for (int s = low; s <= high; s++) begin
+        if (c == 0) found |= s == release_superblock + 1;
+        else found |= link_start_time(c, s) > release_time
+                      && (s == 0 || link_start_time(c, s - 1) <= release_time + 41);
+      end
+      $display("channel %0d: resumed at superblock %0d to %0d", c, low, high);
+      if (!found) fail($sformatf("channel %0d: resumed at the wrong superblock after the core reset", c));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    blank_scale = 64;
+    prepare_straight("workload", 1);
+    configure_straight(2, 1, 2'd3);
+    for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
+    fork
+      link_start(0, 0);
+      link_start(1, 250);
+      link_start(2, 500);
+      link_start(3, 120);
+    join_none
+    core_reset_phase(2, 4);
+
+    // make the count of writes even at every node
+    write_top(FEC_CTRL, 32'h0000_0001);
+    for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
+    core_reset_phase(12, 14);
+
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    expect_top_events(32'h0000_FFFF, 32'd0, "core reset");
+  endtask
+
+  // ring reset alone in mid-traffic, with a frame in its first cycle after
+  task automatic ring_reset_phase(input int superblock, input bit write_first);
+    logic [7:0] bytes [0:15];
+    bit received;
+    int count_before;
+    logic [31:0] value;
+    wait_superblock(0, superblock);
+    @(posedge ring_clk);
+    #2 ring_rst_n = 1'b0;
+    $display("[%0t] ring reset asserted", $time);
+    repeat (4) @(posedge ring_clk);
+    #3 ring_rst_n = 1'b1;
+
+    // start a frame in the first ring cycle after the reset
+    bytes[0] = write_first ? 8'h40 : 8'h80;
+    bytes[1] = write_first ? XBAR_ROUTE : ID;
+    for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
+    u_ring.send_raw(bytes, 6, received, count_before);
+    if (received && u_ring.frame[0][7:6] == 2'b11)
+      fail($sformatf("ring: frame in the first cycle after the reset got response %02h", u_ring.frame[0]));
+    if (received)
+      $display("[%0t] ring reset released, first frame left the ring as %02h %02h", $time, u_ring.frame[0],
+               u_ring.frame[1]);
+    else
+      $display("[%0t] ring reset released, first frame ignored", $time);
+
+    // retry, and find the ring's registers at their reset values
+    expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "ring reset");
+    expect_top(XBAR_ROUTE, 32'hFFFF_FFFF, 32'd0, "ring reset");
+    expect_top(FEC_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, "ring reset");
+    expect_top_events(32'h0000_FFFF, 32'd0, "ring reset");
+    for (int c = 0; c < 4; c++) begin
+      expect_channel(c, CHAN_MODE, 32'hFFFF_FFFF, 32'd0, "ring reset");
+      expect_channel(c, PACE, 32'hFFFF_FFFF, 32'h0300_0010, "ring reset");
+      expect_channel(c, BLANK_SCALE, 32'hFFFF_FFFF, 32'h0000_0100, "ring reset");
+    end
+  endtask
+
+  task automatic run_ring_reset();
+    blank_scale = 64;
+    prepare_straight("workload", 1);
+    configure_straight(2, 1, 2'd3);
+    for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
+    fork
+      link_start(0, 0);
+      link_start(1, 191);
+      link_start(2, 385);
+      link_start(3, 577);
+    join_none
+    ring_reset_phase(4, 0);
+
+    // rewrite the configuration, an even number of writes at every node
+    write_top(XBAR_ROUTE, 32'h0000_7654);
+    write_top(FEC_CTRL, 32'h0000_0001);
+    for (int c = 0; c < 4; c++) begin
+      write_channel(c, CHAN_MODE, chan_mode(1, 2, 1, 2'd3));
+      write_channel(c, BLANK_SCALE, 32'(blank_scale));
+    end
+    ring_reset_phase(14, 1);
+
+    wait_links(4);
+    drain(20000);
+    check_complete();
+  endtask
+
+  // the slowest legal rate with the largest line, and 4K120 at 4 x 8 Gbps
+  task automatic run_slow();
+    blank_scale = 32;
+    link_load(0, "slow", 0);
+    load_expected(0, "slow", 0, 1);
+    follow(0, 0);
+    link_load(1, "k120", 0);
+    load_expected(1, "k120", 0, 1);
+    follow(1, 1);
+    write_top(XBAR_ROUTE, 32'h0000_0054);
+    for (int c = 0; c < 2; c++) write_channel(c, BLANK_SCALE, 32'(blank_scale));
+    mode_old[0] = mode_bits(0, 2'd2);
+    set_mode(0, 3, 0, 2'd2);
+    mode_old[1] = mode_bits(1, 2'd2);
+    set_mode(1, 2, 1, 2'd2);
+    write_channel(2, CHAN_MODE, chan_mode(1, 2, 0, 2'd1), 2);
+    write_channel(2, CHAN_MODE, chan_mode(1, 3, 0, 2'd1), 2);
+    expect_channel(2, CHAN_MODE, 32'hFFFF_FFFF, 32'd0, "refused 4K120 at 3 x 6 Gbps");
+    fork
+      link_start(0, 0);
+      link_start(1, 300);
+    join_none
+    wait_links(2);
+    drain(40000);
+    check_complete();
+    for (int c = 0; c < 2; c++) check_channel_status(c, 32'd0);
+  endtask
+
+  // all four links lose lock within three cycles
+  task automatic run_lock();
+    logic [31:0] value;
+    blank_scale = 32;
+    prepare_straight("rates", 1);
+    configure_straight(0, 1, 2'd3);
+    for (int k = 0; k < 4; k++) link_set(k, 11, 4, -1, 0);
+    fork
+      link_start(0, 0);
+      link_start(1, 1);
+      link_start(2, 2);
+      link_start(3, 3);
+    join_none
+    for (int c = 0; c < 4; c++) arm_jump(c, c, 5, 5, 1);
+    wait_start_word(3, 4);
+    expect_top(LINK_STATUS, 32'h0000_000F, 32'd0, "lock lost");
+    expect_top_events(32'h0000_000F, 32'h0000_000F, "lock lost");
+    u_ring.command(2'b01, TOP_HOP, EVENTS, 32'h0000_000F, 0, value);
+    if (value[3:0] != 4'd0) fail($sformatf("EVENTS reads %08h after clearing the lock-lost bits", value));
+    wait_superblock(0, 6);
+    expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_000F, "relock");
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    expect_top_events(32'h0000_FFFF, 32'd0, "after relock");
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'd0);
+  endtask
+
+  // March C- on every macro, legal pairs, then traffic again
+  task automatic run_bist();
+    logic [31:0] value;
+    logic [31:0] accepted;
+    longint limit;
+
+    // sweep the legal-pair table on channel 0
+    accepted = 32'd0;
+    for (int format = 0; format < 8; format++) begin
+      if (format == 5 || format == 6) continue;
+      for (int lanes = 0; lanes < 2; lanes++) begin
+        for (int rate = 0; rate < 4; rate++) begin
+          logic [31:0] mode;
+          bit legal;
+          mode = chan_mode(0, format, lanes[0], 2'(rate));
+          legal = legal_pair(format, lanes[0], 2'(rate));
+          write_channel(0, CHAN_MODE, mode, legal ? 0 : 2);
+          if (legal) accepted = mode;
+        end
+      end
+      expect_channel(0, CHAN_MODE, 32'hFFFF_FFFF, accepted, "legal pairs");
+    end
+
+    // run March C- at every node
+    write_top(TOP_BIST_CTRL, 32'h0000_0001);
+    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0001);
+    for (int node = 0; node < 5; node++) begin
+      limit = frl_tb_pkg::cycle + 60000;
+      do begin
+        wait_cycles(500);
+        u_ring.read_register(node, BIST_STATUS, 0, value);
+      end while (!value[0] && frl_tb_pkg::cycle < limit);
+      $display("node %0d: BIST_STATUS %08h", node, value);
+      if (!value[0]) fail($sformatf("node %0d: BIST not done", node));
+      if (value[1] || value[7:4] != 4'd0) fail($sformatf("node %0d: BIST failed, status %08h", node, value));
+    end
+    write_top(TOP_BIST_CTRL, 32'h0000_0000);
+    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0000);
+
+    // run the short profile through the tested macros
+    blank_scale = 256;
+    prepare_straight("golden", 1);
+    configure_straight(0, 1, 2'd3);
+    fork
+      link_start(0, 0);
+      link_start(1, 100);
+      link_start(2, 200);
+      link_start(3, 300);
+    join_none
+    wait_links(4);
+    drain(10000);
+    check_complete();
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0004);
+  endtask
+
+  // an overflowing source at 3 x 3 Gbps and an unrepairable header
+  task automatic run_overflow();
+    blank_scale = 32;
+    link_load(0, "unrep", 0);
+    load_expected(0, "unrep", 0, 0);
+    follow(0, 0);
+    link_load(1, "overflow", 0);
+    load_expected(1, "overflow", 0, 1);
+    follow(1, 1);
+    subsequence[1] = 1;
+    write_top(XBAR_ROUTE, 32'h0000_0054);
+    for (int c = 0; c < 2; c++) write_channel(c, BLANK_SCALE, 32'(blank_scale));
+    mode_old[0] = mode_bits(1, 2'd3);
+    set_mode(0, 0, 1, 2'd3);
+    mode_old[1] = mode_bits(0, 2'd0);
+    set_mode(1, 0, 0, 2'd0);
+    fork
+      link_start(0, 0);
+      link_start(1, 200);
+    join_none
+    wait_links(2);
+    drain(60000);
+    check_complete();
+    $display("channel 1: %0d video groups lost to overflow, %0d lines delimited", dropped_groups[1],
+             monitor_line_ends(1));
+    if (dropped_groups[1] == 0) fail("channel 1: the overflow profile lost nothing");
+    if (monitor_line_ends(1) != line_end_total[1])
+      fail($sformatf("channel 1: %0d line ends, expected %0d", monitor_line_ends(1), line_end_total[1]));
+    expect_top_events(32'h0000_00F0, 32'h0000_0010, "unrepaired link 0");
+
+    // the damaged header of the profile also cuts a video packet
+    check_channel_status(0, 32'h0000_000C);
+    check_channel_status(1, 32'h0000_0001);
+  endtask
+
+  initial begin
+    bit known;
+    gf_init();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    fork
+      begin
+        #(WATCHDOG_NS * 1ns);
+        fail($sformatf("watchdog: run %s still going at %0d ns", test_name, WATCHDOG_NS));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    for (int k = 0; k < 4; k++) link_set(k, -1, -1, -1, 0);
+    reset_all();
+    check_encoders();
+    known = 1;
+    case (test_name)
+      "workload": run_workload();
+      "rates": run_rates();
+      "fec": run_fec();
+      "route": run_route();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "slow": run_slow();
+      "lock": run_lock();
+      "bist": run_bist();
+      "overflow": run_overflow();
+      default: known = 0;
+    endcase
+    if (!known) fail($sformatf("unknown run %s", test_name));
+    $display("FIGURE cycles %0d", frl_tb_pkg::cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
