@@ -987,6 +987,16 @@ module frl_cluster_tb;
     response[0] = frl_tb_pkg::cycle;
     $display("[%0t] channel 0 routed to link 2, write from cycle %0d to %0d", $time, issue[0], response[0]);
 
+    // unplug link 3, then move channel 3 to link 1
+    wait_superblock(3, 5);
+    wait_cycles(200);
+    expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_0007, "unplugged link");
+    arm_jump(3, 1, 0, parsed_superblocks[1] - 1, 1);
+    issue[1] = frl_tb_pkg::cycle;
+    write_top(XBAR_ROUTE, 32'h0000_5656);
+    response[1] = frl_tb_pkg::cycle;
+    $display("[%0t] channel 3 routed to link 1, write from cycle %0d to %0d", $time, issue[1], response[1]);
+
     // refuse an illegal pair and keep the register
     write_channel(1, CHAN_MODE, chan_mode(1, 2, 0, 2'd1), 2);
     write_channel(1, CHAN_MODE, chan_mode(1, 5, 1, 2'd3), 2);
@@ -1008,16 +1018,6 @@ module frl_cluster_tb;
     u_ring.send_raw(bytes, 5, received, count_before);
     if (received) fail($sformatf("ring: a 5-byte frame gave a frame of %0d bytes", u_ring.frame_length));
     expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "after a short frame");
-
-    // unplug link 3, then move channel 3 to link 1
-    wait_superblock(3, 5);
-    wait_cycles(200);
-    expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_0007, "unplugged link");
-    arm_jump(3, 1, 0, parsed_superblocks[1] - 1, 1);
-    issue[1] = frl_tb_pkg::cycle;
-    write_top(XBAR_ROUTE, 32'h0000_5656);
-    response[1] = frl_tb_pkg::cycle;
-    $display("[%0t] channel 3 routed to link 1, write from cycle %0d to %0d", $time, issue[1], response[1]);
 
     wait_links(4);
     drain(20000);

@@ -29,7 +29,7 @@ done
 echo "building the bench in $build"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/models \
-    --top-module frl_cluster_tb -Mdir "$build/obj" -j 2 --threads 1 \
+    --top-module frl_cluster_tb -Mdir "$build/obj" -j 4 --threads 1 \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed"
