@@ -1,6 +1,6 @@
 // FRL channel partition
 module frl_chan #(
-  parameter int STAGE_DEPTH = 24
+  parameter int STAGE_DEPTH = 30
 ) (
   input  logic        clk,
   input  logic        rst_n,
