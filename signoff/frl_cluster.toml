@@ -1,0 +1,62 @@
+include = "signoff/frl_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/frl_cluster/synth.v"
+def = "build/frl_cluster/final.def"
+gds = "build/frl_cluster/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/frl_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frl_cluster.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "frl_chan"
+lef = "build/frl_chan/frl_chan.lef"
+gds = "build/frl_chan/final.gds"
+lib = { slow = "build/frl_chan/frl_chan_slow.lib", typical = "build/frl_chan/frl_chan_typical.lib", fast = "build/frl_chan/frl_chan_fast.lib" }
+
+# Data ports in the shift mode
+# The functional budgets hold at the shift clock too, which only tightens them.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "nbr_xbar_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
