@@ -555,16 +555,17 @@ module cfg_node #(
   end
 
   // drive the output
+  // Reset the data byte with its valid bit, so that the ring's output is
+  // known from the first ring cycle after a reset and not only once idle
+  // bytes have passed every node.
   always_ff @(posedge ring_clk) begin
     if (rst) begin
       ring_out_valid <= 1'b0;
+      ring_out_data <= 8'h00;
     end else begin
       ring_out_valid <= tx_emit || forward;
+      ring_out_data <= tx_emit ? tx_byte : forward_data;
     end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    ring_out_data <= tx_emit ? tx_byte : forward_data;
   end
 
 endmodule
