@@ -1,20 +1,23 @@
 # Cluster top constraints
 
 # Choose the mode
+# Sign-off names the mode. The flow leaves it unset and times the functional
+# clocks with the scan controls free and the scan ports' hold checks kept, so
+# that both the enable tree and the shift paths are repaired.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
-  set mode func
+  set mode flow
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "frl_cluster.sdc: unknown mode $mode"
 }
 
 # Core clock
-if {$mode eq "func"} {
-  create_clock -name clk -period 1000 [get_ports clk]
-} else {
+if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1000 [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -24,10 +27,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Hold scan controls in shift mode
-# Both are left free in the functional mode, so that the enable tree and the
-# test-mode muxes are timed there.
-if {$mode eq "shift"} {
+# Hold the scan controls in each sign-off mode
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -66,28 +70,49 @@ set_input_delay {*}$core -min 0 [get_ports nbr_xbar_in*]
 set_output_delay {*}$core -max 500 [get_ports nbr_xbar_out*]
 set_output_delay {*}$core -min 0 [get_ports nbr_xbar_out*]
 
-# Scan controls and chains
-if {$mode eq "func"} {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode scan_in*}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-  set_output_delay {*}$core -max 0 [get_ports scan_out*]
-  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan chains
+# The two chains of the ring clock are timed against it, the six others
+# against the core clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set ring_scan_in [get_ports {scan_in[6] scan_in[7]}]
+set ring_scan_out [get_ports {scan_out[6] scan_out[7]}]
+set ring [at_mean_arrival ring_clk]
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 4000 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_output_delay {*}$core -max 4000 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+  set_input_delay {*}$ring -max 4000 $ring_scan_in
+  set_input_delay {*}$ring -min 0 $ring_scan_in
+  set_output_delay {*}$ring -max 4000 $ring_scan_out
+  set_output_delay {*}$ring -min 0 $ring_scan_out
+} else {
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max 0 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_output_delay {*}$core -max 0 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+  set_input_delay {*}$ring -max 0 $ring_scan_in
+  set_input_delay {*}$ring -min 0 $ring_scan_in
+  set_output_delay {*}$ring -max 0 $ring_scan_out
+  set_output_delay {*}$ring -min 0 $ring_scan_out
 
-  # Bound the test pins, which are static in the functional mode
+  # Bound the test pins, which are static outside the shift mode
   # They change only while the core clock is stopped, so their wires need
   # only to settle within one core cycle.
   set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_en test_mode scan_in*}]
-  # Drop their hold check, which the stopped clock makes moot
-  set_false_path -hold -from [get_ports {scan_en test_mode scan_in*}]
   # Bound the scan outputs alike
   set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
-  # Drop their hold check alike
+}
+if {$mode eq "func"} {
+  # Drop the test pins' hold checks in the functional mode
+  # With scan_en held at 0 no shift path is live, and the flow keeps these
+  # checks so that the shift mode's hold is repaired.
+  set_false_path -hold -from [get_ports {scan_en test_mode scan_in*}]
+  # Drop the scan outputs' hold checks alike
   set_false_path -hold -to [get_ports scan_out*]
-} else {
-  set_input_delay {*}$core -max 4000 [get_ports scan_in*]
-  set_input_delay {*}$core -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-  set_output_delay {*}$core -min 0 [get_ports scan_out*]
 }
 
 # Configuration ring

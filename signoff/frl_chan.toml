@@ -1,10 +1,13 @@
 include = "signoff/frl_chan.limits.toml"
 design = "designs/frl_chan.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/frl_chan/synth.v"
-def = "build/frl_chan/final.def"
-gds = "build/frl_chan/final.gds"
+synth = "$build/frl_chan/synth.v"
+def = "$build/frl_chan/final.def"
+gds = "$build/frl_chan/final.gds"
 
 # Modes
 [[mode]]
@@ -81,3 +84,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.cfg_ack", "u_cfg_core.cfg_loaded", "u_cfg_core.snapshot_ack", "u_cfg_node.cfg_req", "u_cfg_node.snapshot_req"]
+reason = "four-phase handshake of the register set and the status snapshot, and the core's loaded flag, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_node.cfg_set", "u_cfg_node.cfg_configured"]
+reason = "the register set is held from the request until the acknowledge has crossed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.snapshot_status", "u_cfg_core.snapshot_events"]
+reason = "the snapshot is held from the core's acknowledge until the ring drops its request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.hold", "u_core_reset.meta"]
+reason = "core reset pin, asserted asynchronously and released through the core's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.hold", "u_ring_reset.meta"]
+reason = "ring reset pin, asserted asynchronously and released through the ring's reset synchroniser"

@@ -1,10 +1,13 @@
 include = "signoff/frl_cluster.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/frl_cluster/synth.v"
-def = "build/frl_cluster/final.def"
-gds = "build/frl_cluster/final.gds"
+synth = "$build/frl_cluster/synth.v"
+def = "$build/frl_cluster/final.def"
+gds = "$build/frl_cluster/final.gds"
 
 # Modes
 [[mode]]
@@ -26,9 +29,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "frl_chan"
-lef = "build/frl_chan/frl_chan.lef"
-gds = "build/frl_chan/final.gds"
-lib = { slow = "build/frl_chan/frl_chan_slow.lib", typical = "build/frl_chan/frl_chan_typical.lib", fast = "build/frl_chan/frl_chan_fast.lib" }
+lef = "$build/frl_chan/frl_chan.lef"
+gds = "$build/frl_chan/final.gds"
+lib = { slow = "$build/frl_chan/frl_chan_slow.lib", typical = "$build/frl_chan/frl_chan_typical.lib", fast = "$build/frl_chan/frl_chan_fast.lib" }
 
 # Data ports in the shift mode
 # The functional budgets hold at the shift clock too, which only tightens them.
