@@ -42,8 +42,8 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-# Read constraints of the functional mode
-set ::env(SIGNOFF_MODE) func
+# Read constraints of the flow's own mode
+set ::env(SIGNOFF_MODE) flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Price SLVT leakage against the share limit
