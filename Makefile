@@ -21,6 +21,14 @@ LIBS_FAST = $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
 CHAN_MACROS = fakeram_256x64
 TOP_MACROS = fakeram_256x128
 
+# Layout views for the GDS merge
+# The kit has no layout for its SRAMs, which stay black boxes in the GDS.
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_LEFS_frl_chan = $(foreach m,$(CHAN_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LEFS_frl_cluster = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BUILD)/frl_chan/frl_chan.lef
+MACRO_GDS_frl_chan =
+MACRO_GDS_frl_cluster = $(BUILD)/frl_chan/final.gds
+
 # Sources
 RTL_COMMON ?= rtl/common/frl_pkg.sv $(filter-out rtl/common/frl_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_CHAN ?= $(sort $(wildcard rtl/chan/*.sv))
@@ -29,6 +37,7 @@ CHAN_FILES = $(RTL_COMMON) $(RTL_CHAN)
 TOP_FILES = $(RTL_COMMON) $(RTL_CHAN) $(RTL_TOP)
 
 FLOW_SCRIPTS = flow/common.tcl
+STAGE_SCRIPTS = flow/reports.tcl flow/image.tcl
 LEVELS = frl_chan frl_cluster
 
 export PLATFORM_DIR TECH_LEF SC_LEF
@@ -36,10 +45,11 @@ export LIBS_SLOW = $(LIBS_SLOW_LVT) $(LIBS_SLOW_SLVT)
 export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
-.PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level))
-all: place_frl_chan place_frl_cluster
-chan: place_frl_chan
-cluster: place_frl_cluster
+.PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) final_$(level))
+.PHONY: signoff_layout
+all: signoff_layout
+chan: final_frl_chan
+cluster: final_frl_cluster
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash of its files and settings changes,
@@ -76,8 +86,23 @@ $(CHAN)/pdn.inputs: $(CHAN)/floorplan.done FORCE
 $(CHAN)/place.inputs: $(CHAN)/pdn.done FORCE
 	$(call stamp,$(CHAN)/pdn.odb flow/place.tcl flow/image.tcl flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,place)
 
-$(CHAN)/abstract.inputs: $(CHAN)/place.done FORCE
-	$(call stamp,$(CHAN)/place.odb flow/abstract.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,abstract)
+$(CHAN)/scan.inputs: $(CHAN)/place.done FORCE
+	$(call stamp,$(CHAN)/place.odb flow/scan.tcl flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,scan)
+
+$(CHAN)/cts.inputs: $(CHAN)/scan.done FORCE
+	$(call stamp,$(CHAN)/scan.odb flow/cts.tcl $(STAGE_SCRIPTS) flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,cts)
+
+$(CHAN)/groute.inputs: $(CHAN)/cts.done FORCE
+	$(call stamp,$(CHAN)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,groute)
+
+$(CHAN)/route.inputs: $(CHAN)/groute.done FORCE
+	$(call stamp,$(CHAN)/groute.odb flow/route.tcl flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS),route)
+
+$(CHAN)/final.inputs: $(CHAN)/route.done FORCE
+	$(call stamp,$(CHAN)/route.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,final)
+
+$(CHAN)/abstract.inputs: $(CHAN)/final.done FORCE
+	$(call stamp,$(CHAN)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,abstract)
 
 # Cluster top
 
@@ -107,6 +132,21 @@ $(TOP)/pdn.inputs: $(TOP)/floorplan.done FORCE
 $(TOP)/place.inputs: $(TOP)/pdn.done FORCE
 	$(call stamp,$(TOP)/pdn.odb flow/place.tcl flow/image.tcl flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,place)
 
+$(TOP)/scan.inputs: $(TOP)/place.done FORCE
+	$(call stamp,$(TOP)/place.odb flow/scan.tcl $(CHAN)/scan_chains.tsv flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,scan)
+
+$(TOP)/cts.inputs: $(TOP)/scan.done FORCE
+	$(call stamp,$(TOP)/scan.odb flow/cts.tcl $(STAGE_SCRIPTS) $(CHAN)/final_clock_clk.txt flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,cts)
+
+$(TOP)/groute.inputs: $(TOP)/cts.done FORCE
+	$(call stamp,$(TOP)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,groute)
+
+$(TOP)/route.inputs: $(TOP)/groute.done FORCE
+	$(call stamp,$(TOP)/groute.odb flow/route.tcl flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS),route)
+
+$(TOP)/final.inputs: $(TOP)/route.done FORCE
+	$(call stamp,$(TOP)/route.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py $(CHAN)/final.gds flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,final)
+
 # Layout stages of either level
 # A stage runs the router on its own script, with the level's settings read
 # from flow/LEVEL.cfg.tcl, and leaves a database, a DEF and a log.
@@ -126,6 +166,38 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.inputs
 	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$*/image.log 2>&1
 	touch $@
 
+# Stitch the scan chains after the first placement
+$(BUILD)/%/scan.done: $(BUILD)/%/scan.inputs
+	@echo "scan: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) $(PNR_RUN) -log $(BUILD)/$*/scan.log flow/scan.tcl
+	touch $@
+
+# Later stages repair and report at the slow and fast corners together
+$(BUILD)/%/cts.done: $(BUILD)/%/cts.inputs
+	@echo "cts: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/cts.log flow/cts.tcl
+	touch $@
+
+$(BUILD)/%/groute.done: $(BUILD)/%/groute.inputs
+	@echo "groute: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/groute.log flow/groute.tcl
+	touch $@
+
+$(BUILD)/%/route.done: $(BUILD)/%/route.inputs
+	@echo "route: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/route.log flow/route.tcl
+	touch $@
+
+# Finish a level: database, DEF, netlist, timing, GDS and picture
+$(BUILD)/%/final.done: $(BUILD)/%/final.inputs
+	@echo "final: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/final.log flow/final.tcl
+	python3 scripts/gds_merge.py --platform $(PLATFORM_DIR) --def $(BUILD)/$*/final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*) --gds $(CELL_GDS) $(MACRO_GDS_$*) \
+	  --out $(BUILD)/$*/final.gds 2>&1 | tee $(BUILD)/$*/gds.log
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) IMAGE_STAGE=final $(IMAGE_RUN) flow/image.tcl > $(BUILD)/$*/image_final.log 2>&1
+	touch $@
+
 # Write the partition's abstract, one corner a session
 # Each corner gets a session of its own, since with several loaded the fast
 # view takes the slow clock-to-output.
@@ -142,10 +214,23 @@ floorplan_frl_chan: $(CHAN)/floorplan.done
 pdn_frl_chan: $(CHAN)/pdn.done
 place_frl_chan: $(CHAN)/place.done
 abstract_frl_chan: $(CHAN)/abstract.done
+scan_frl_chan: $(CHAN)/scan.done
+cts_frl_chan: $(CHAN)/cts.done
+groute_frl_chan: $(CHAN)/groute.done
+route_frl_chan: $(CHAN)/route.done
+final_frl_chan: $(CHAN)/final.done
 synth_frl_cluster: $(TOP)/synth.done
 floorplan_frl_cluster: $(TOP)/floorplan.done
 pdn_frl_cluster: $(TOP)/pdn.done
 place_frl_cluster: $(TOP)/place.done
+scan_frl_cluster: $(TOP)/scan.done
+cts_frl_cluster: $(TOP)/cts.done
+groute_frl_cluster: $(TOP)/groute.done
+route_frl_cluster: $(TOP)/route.done
+final_frl_cluster: $(TOP)/final.done
+
+# Build both levels to GDS, the partition and its views first
+signoff_layout: $(CHAN)/final.done $(CHAN)/abstract.done $(TOP)/final.done check_scan check_corridor
 
 # Hold the placed levels to the floorplan
 check_floorplan_frl_chan: $(CHAN)/place.done
@@ -153,6 +238,20 @@ check_floorplan_frl_chan: $(CHAN)/place.done
 check_floorplan_frl_cluster: $(TOP)/place.done
 	python3 scripts/check_floorplan.py --build $(BUILD) frl_cluster
 check_floorplan: check_floorplan_frl_chan check_floorplan_frl_cluster
+
+# Hold the final netlists to their scan chain files
+.PHONY: check_scan check_scan_frl_chan check_scan_frl_cluster
+check_scan_frl_chan: $(CHAN)/final.done
+	python3 scripts/check_scan.py --build $(BUILD) frl_chan
+check_scan_frl_cluster: $(TOP)/final.done
+	python3 scripts/check_scan.py --build $(BUILD) frl_cluster
+check_scan: check_scan_frl_chan check_scan_frl_cluster
+
+# Hold the neighbour bus to its corridor over the partitions
+.PHONY: check_corridor
+check_corridor: $(TOP)/final.done
+	@test -f $(TOP)/final_corridor.txt || { echo "check_corridor: $(TOP)/final_corridor.txt is missing"; exit 1; }
+	@awk -F'\t' '$$1 == "faults" { found = 1; if ($$2 > 0) { print "check_corridor: FAIL, " $$2 " bus wires over the partitions outside the corridor"; exit 1 } print "check_corridor: pass" } END { if (!found) { print "check_corridor: no fault count"; exit 1 } }' $(TOP)/final_corridor.txt
 
 # Regenerate the bump list
 bumps:

@@ -3,6 +3,7 @@
 # Views
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
+set fast_macro_libs $macro_libs
 
 # Outline
 # 14,000 um2 of core at 53% gives 166 x 85 um, on whole sites and rows. The
@@ -46,3 +47,26 @@ set path_reports {
   sched_decision u_sched.* u_sched.*
   pace_loop u_pace.* *
 }
+
+# Scan chains, one clock for each scan_in pin in pin order
+set scan_chain_clocks {clk clk clk ring_clk}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_reach 40
+set clock_layers M4-M5
+
+# Repair after the tree and on global routes
+# The hold margin covers the 4 to 6 ps by which flat timing reads hold inside
+# a partition worse than the partition alone. On global routes it grows by
+# the 13 ps that the line banks' address pins lost from global to detailed
+# routing; kept at the tree too, it cost 3% of utilization in hold buffers.
+set setup_margin 10
+set hold_margin 10
+set route_hold_margin 20
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}

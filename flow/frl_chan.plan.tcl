@@ -44,7 +44,9 @@ foreach bank $banks {
 # Group the pins along the south edge
 # Inputs enter at the west end next to the line banks' writers, outputs leave
 # at the east end after the superblock builder, and clocks, resets, ring and
-# scan pins sit between them, with the clock near the middle.
+# scan pins sit between them, with the clock near the middle. Pins stand at
+# least ten M5 tracks apart: packed on every other track, the top's router
+# could not reach them without shorts over the partition's edge.
 set inputs [get_ports grp_in_*]
 set outputs [get_ports lane_out_*]
 set others {}
@@ -57,4 +59,5 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $inputs -region bottom:[join $pins_in_span -]
 set_io_pin_constraint -pin_names $outputs -region bottom:[join $pins_out_span -]
 set_io_pin_constraint -pin_names $others -region bottom:[join $pins_mid_span -]
-place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude top:*
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 10 -min_distance_in_tracks \
+  -exclude left:* -exclude right:* -exclude top:*

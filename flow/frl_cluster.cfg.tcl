@@ -4,6 +4,7 @@
 set chan_dir $::env(CHAN_DIR)
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $chan_dir/frl_chan.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $chan_dir/frl_chan_slow.lib]
+set fast_macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $chan_dir/frl_chan_fast.lib]
 
 # Outline
 # Two partitions of 166.32 um side by side with 2.16 um at each edge give the
@@ -75,3 +76,39 @@ set path_reports {
   crossbar u_xbar.* *
   neighbour_bus u_nbr_pass.* *
 }
+
+# Scan chains, one entry for each scan_in port in port order
+# Each entry gives the chain's clock and the partitions whose chains of that
+# clock it passes after the top's own flops. Ports 0 to 3 carry the
+# partitions' core chains, 4 and 5 the top's core flops, and 6 and 7 the
+# ring flops of the top and of two partitions each.
+set scan_chain_plan {
+  {clk u_chan0}
+  {clk u_chan1}
+  {clk u_chan2}
+  {clk u_chan3}
+  {clk}
+  {clk}
+  {ring_clk u_chan0 u_chan1}
+  {ring_clk u_chan2 u_chan3}
+}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_reach 40
+set clock_repeater_spacing 60
+set clock_repeater_delay 25
+set clock_lateness_limit 15
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_layers M4-M7
+
+# Repair after the tree and on global routes
+set setup_margin 10
+set hold_margin 10
+set route_hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}

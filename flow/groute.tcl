@@ -1,0 +1,49 @@
+# Global routing stage
+
+source flow/common.tcl
+source flow/reports.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_timing_setup $level $platform_dir
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# Route globally
+# Overflow stops the stage here, since detailed routing of an overflowing
+# layout runs for hours and ends with shorts.
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100
+
+# Repair on global routes, then route again where cells moved
+# repair_design is left out here: on the top it buffered some 28,000 nets
+# over the partitions against crosstalk, which no limit asks for, and filled
+# the rows that hold repair needed.
+estimate_parasitics -global_routing
+report_stage_timing $build_dir groute_before_repair
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+if {[info exists corridor_x]} {
+  fence_bus_buffers [ord::get_db_block]
+}
+detailed_placement
+check_placement
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100
+
+# Check antenna rules
+# The kit's technology LEF has no antenna rules, so the check is expected to
+# find nothing; any find is repaired with the kit's diode-free bridges.
+set antennas [check_antennas]
+puts "groute: $antennas antenna violations"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Report the stage
+estimate_parasitics -global_routing
+report_stage_timing $build_dir groute
+report_clock_arrival $build_dir groute clk
+report_design_area
+
+save_stage $build_dir groute
