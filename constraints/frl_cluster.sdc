@@ -88,8 +88,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 4000 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
 } else {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  # Take the static controls from the ideal clock edge, as the resets
+  set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
   set_output_delay {*}$core -max 0 $core_scan_out
@@ -123,10 +124,13 @@ set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Resets
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# Each reset is bounded by its own maximum delay below, so its input delay is
+# taken from the ideal clock edge and not from the mean register arrival,
+# which would charge the tree's insertion delay against that bound.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 
 # Bound the asynchronous reset inputs
 # Each level's synchroniser asserts at once and releases on its clock, so the
