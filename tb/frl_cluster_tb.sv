@@ -26,14 +26,16 @@ module frl_cluster_tb;
   localparam logic [7:0] BLANK_SCALE = 8'h02;
   localparam logic [7:0] CHAN_BIST_CTRL = 8'h03;
   localparam logic [7:0] CHAN_STATUS = 8'h10;
+  localparam logic [7:0] IN_BLANK = 8'h13;
   localparam logic [7:0] LINE_COUNT = 8'h14;
 
   // clocks and resets
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // start the resets high, so that their first assertion is an edge
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -163,6 +165,7 @@ module frl_cluster_tb;
   // line-aligned subsequence check under overflow
   bit subsequence [0:3];
   int dropped_groups [0:3];
+  int lost_lines [0:3];
 
   int blank_scale = 256;
   bit nbr_check = 0;
@@ -466,6 +469,7 @@ module frl_cluster_tb;
     stream_used[c] = 1;
     subsequence[c] = 0;
     dropped_groups[c] = 0;
+    lost_lines[c] = 0;
   endfunction
 
   // allow channel c to move to a superblock start of link k
@@ -551,7 +555,7 @@ module frl_cluster_tb;
     stream_dead[c] = 1;
   endfunction
 
-  // each delivered line must be part of the sent line of the same number
+  // match each delivered line to part of a sent line, allowing whole lines to be lost
   function automatic void check_subsequence(input int c, input bit line_end, input logic [63:0] data);
     int k;
     int index;
@@ -560,6 +564,30 @@ module frl_cluster_tb;
     index = stream_index[c][0];
     line_last = index;
     while (line_last < video_total[k] - 1 && !expected_video[k][line_last][64]) line_last++;
+
+    // skip lines of which nothing was delivered
+    if (index == 0 || expected_video[k][index - 1][64]) begin
+      int line_first;
+      int search_last;
+      line_first = index;
+      search_last = line_last;
+      while (search_last < video_total[k] - 1) begin
+        bit present;
+        present = 0;
+        for (int i = line_first; i <= search_last; i++) present |= expected_video[k][i][63:0] == data;
+        if (present) break;
+        line_first = search_last + 1;
+        search_last = line_first;
+        while (search_last < video_total[k] - 1 && !expected_video[k][search_last][64]) search_last++;
+      end
+      if (line_first != index) begin
+        for (int i = index; i < line_first; i++) lost_lines[c] += int'(expected_video[k][i][64]);
+        dropped_groups[c] += line_first - index;
+        index = line_first;
+        line_last = search_last;
+        stream_index[c][0] = index;
+      end
+    end
     for (int i = index; i <= line_last && i < video_total[k]; i++) begin
       if (expected_video[k][i][63:0] == data) begin
         if (expected_video[k][i][64] && !line_end) begin
@@ -658,9 +686,14 @@ module frl_cluster_tb;
   endtask
 
   // read the top events after a status read, which brings the core's events across
+  // Writing zero to EVENTS answers with the register as the status read left it.
   task automatic expect_top_events(input logic [31:0] mask, input logic [31:0] expected, input string what);
     logic [31:0] value;
     read_top(LINK_STATUS, value);
+    u_ring.command(2'b01, TOP_HOP, EVENTS, 32'd0, 0, value);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: top EVENTS holds %08h after a status read, expected %08h under mask %08h", what, value,
+                     expected, mask));
     expect_top(EVENTS, mask, expected, what);
   endtask
 
@@ -670,6 +703,7 @@ module frl_cluster_tb;
 
   // reset both domains and leave the links idle
   task automatic reset_all();
+    #1ps;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     for (int c = 0; c < 4; c++) begin
@@ -776,6 +810,10 @@ module frl_cluster_tb;
     logic [31:0] events;
     logic [31:0] value;
     read_channel(c, LINE_COUNT, value);
+    u_ring.command(2'b01, c + 1, EVENTS, 32'd0, 0, events);
+    if (events[4:0] != events_expected[4:0])
+      fail($sformatf("channel %0d: EVENTS holds %02h after a status read, expected %02h", c, events[4:0],
+                     events_expected[4:0]));
     read_channel(c, EVENTS, events);
     if (events[4:0] != events_expected[4:0])
       fail($sformatf("channel %0d: EVENTS %02h, expected %02h", c, events[4:0], events_expected[4:0]));
@@ -967,8 +1005,12 @@ module frl_cluster_tb;
     logic [7:0] bytes [0:15];
     bit received;
     int count_before;
+    int dense;
     blank_scale = 32;
     prepare_straight("rates", 1);
+    add_islands(2, 3);
+    expect_from_traffic(2);
+    follow(2, 2);
     configure_straight(0, 1, 2'd3);
     link_set(3, 11, -1, 4, 0);
     fork
@@ -978,9 +1020,12 @@ module frl_cluster_tb;
       link_start(3, 120);
     join_none
 
-    // move channel 0 from link 0 to link 2
-    wait_superblock(0, 3);
-    wait_cycles(300);
+    // move channel 0 from link 0 to link 2 while a superblock full of video arrives
+    dense = 3;
+    while (dense < parsed_superblocks[0] - 4 && video_first[0][dense + 1] - video_first[0][dense] < 400) dense++;
+    $display("link 0: superblock %0d holds %0d video groups", dense, video_first[0][dense + 1] - video_first[0][dense]);
+    wait_superblock(0, dense + 1);
+    wait_cycles(100);
     arm_jump(0, 2, 0, parsed_superblocks[2] - 1, 0);
     issue[0] = frl_tb_pkg::cycle;
     write_top(XBAR_ROUTE, 32'h0000_7656);
@@ -1018,6 +1063,11 @@ module frl_cluster_tb;
     u_ring.send_raw(bytes, 5, received, count_before);
     if (received) fail($sformatf("ring: a 5-byte frame gave a frame of %0d bytes", u_ring.frame_length));
     expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "after a short frame");
+
+    // stop channel 1 in mid-traffic and start it again
+    wait_superblock(1, 6);
+    wait_cycles(300);
+    disable_phase(1, 0, 1, 2'd3);
 
     wait_links(4);
     drain(20000);
@@ -1102,6 +1152,558 @@ module frl_cluster_tb;
                      response));
   endfunction
 
+  // register tests
+
+  // write and read back every configuration register with varied patterns
+  task automatic check_register_patterns();
+    logic [31:0] route_patterns [0:3] = '{32'h0000_7777, 32'h0000_5252, 32'h0000_2525, 32'h0000_0000};
+    logic [31:0] pace_patterns [0:3] = '{32'h03FF_03FF, 32'h02AA_0155, 32'h0155_02AA, 32'h0300_0010};
+    logic [31:0] scale_patterns [0:3] = '{32'h0000_03FF, 32'h0000_02AA, 32'h0000_0155, 32'h0000_0100};
+    logic [31:0] mode_patterns [0:2];
+    mode_patterns[0] = chan_mode(0, 3, 1, 2'd3);
+    mode_patterns[1] = chan_mode(0, 1, 0, 2'd2);
+    mode_patterns[2] = 32'd0;
+    $display("[%0t] register patterns", $time);
+
+    // top node
+    for (int i = 0; i < 4; i++) begin
+      write_top(XBAR_ROUTE, route_patterns[i]);
+      expect_top(XBAR_ROUTE, 32'hFFFF_FFFF, route_patterns[i], "register patterns");
+    end
+    for (int i = 0; i < 2; i++) begin
+      write_top(FEC_CTRL, 32'(i));
+      expect_top(FEC_CTRL, 32'hFFFF_FFFF, 32'(i), "register patterns");
+    end
+
+    // channel nodes
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        write_channel(c, PACE, pace_patterns[i]);
+        expect_channel(c, PACE, 32'hFFFF_FFFF, pace_patterns[i], "register patterns");
+        write_channel(c, BLANK_SCALE, scale_patterns[i]);
+        expect_channel(c, BLANK_SCALE, 32'hFFFF_FFFF, scale_patterns[i], "register patterns");
+      end
+      for (int i = 0; i < 3; i++) begin
+        write_channel(c, CHAN_MODE, mode_patterns[i]);
+        expect_channel(c, CHAN_MODE, 32'hFFFF_FFFF, mode_patterns[i], "register patterns");
+      end
+    end
+  endtask
+
+  // hold core writes to the crossing that must finish before their response
+  // The node must see the core's acknowledge rise and then fall, on two later ring
+  // edges, so a core write takes at least two ring cycles longer than an ID read.
+  task automatic check_write_latency();
+    logic [31:0] value;
+    int id_latency;
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read_register(node, ID, 0, value);
+      id_latency = u_ring.last_latency;
+      if (node == TOP_HOP) write_top(FEC_CTRL, 32'h0000_0001);
+      else write_channel(node - 1, BLANK_SCALE, 32'h0000_0100);
+      $display("node %0d: ID read answered after %0d ring cycles, core write after %0d", node, id_latency,
+               u_ring.last_latency);
+      if (u_ring.last_latency < id_latency + 2)
+        fail($sformatf("node %0d: core write answered after %0d ring cycles, before the crossing could finish",
+                       node, u_ring.last_latency));
+    end
+  endtask
+
+  // status tests
+
+  // position of a link, in words since its first start word
+  function automatic longint link_word(input int k);
+    case (k)
+      0: return longint'(u_link0.superblock) * 511 + u_link0.word_index;
+      1: return longint'(u_link1.superblock) * 511 + u_link1.word_index;
+      2: return longint'(u_link2.superblock) * 511 + u_link2.word_index;
+      default: return longint'(u_link3.superblock) * 511 + u_link3.word_index;
+    endcase
+  endfunction
+
+  // link word that carries the last character of a payload group
+  function automatic longint payload_word(input int index);
+    int superblock;
+    int character;
+    superblock = index / SUPERBLOCK_GROUPS;
+    character = 4 * (index % SUPERBLOCK_GROUPS) + 3;
+    character = BLOCK_CHARACTERS * (character / BLOCK_PAYLOAD) + character % BLOCK_PAYLOAD;
+    return longint'(superblock) * 511 + character / 4 + 1;
+  endfunction
+
+  // find the uncut line ends of a link and the video header after each
+  function automatic int find_lines(input int k, output int line_end [0:63], output int next_header [0:63]);
+    int lines = 0;
+    for (int i = 0; i < 64; i++) next_header[i] = -1;
+    for (int s = 0; s < link_superblocks(k); s++) begin
+      int g;
+      g = 0;
+      while (g < SUPERBLOCK_GROUPS) begin
+        logic [63:0] header;
+        int available;
+        int index;
+        index = s * SUPERBLOCK_GROUPS + g;
+        header = link_traffic(k, index);
+        available = SUPERBLOCK_GROUPS - g - 1;
+        if (header[15:14] == 2'b01 && header[8:0] != 9'd0) begin
+          if (lines > 0 && next_header[lines - 1] < 0) next_header[lines - 1] = index;
+          if (int'(header[8:0]) <= available) begin
+            if (header[13] && lines < 64) begin
+              line_end[lines] = index + int'(header[8:0]);
+              lines++;
+            end
+            g += 1 + int'(header[8:0]);
+          end else begin
+            g = SUPERBLOCK_GROUPS;
+          end
+        end else if (header[15:14] == 2'b10 && available >= ISLAND_GROUPS) begin
+          g += 1 + ISLAND_GROUPS;
+        end else if (header[15:14] == 2'b10) begin
+          g = SUPERBLOCK_GROUPS;
+        end else begin
+          g++;
+        end
+      end
+    end
+    return lines;
+  endfunction
+
+  // read IN_BLANK and LINE_COUNT while a line arrives, when both are known from the traffic
+  // A read starts 500 words after the line's first header left the link, later than
+  // any release of it, and 200 words before its line end leaves the link.
+  // With alternate set, channel c takes only the lines n where n + c is odd.
+  task automatic check_line_status(input int channels, input bit alternate);
+    int line_end [0:3][0:63];
+    int next_header [0:3][0:63];
+    int lines [0:3];
+    longint target_word [0:3][0:63];
+    longint last_word [0:3][0:63];
+    int next_line [0:3];
+    logic [31:0] value;
+    for (int c = 0; c < channels; c++) begin
+      int ends [0:63];
+      int headers [0:63];
+      lines[c] = find_lines(stream_link[c][0], ends, headers);
+      for (int n = 0; n < 64; n++) begin
+        line_end[c][n] = ends[n];
+        next_header[c][n] = headers[n];
+      end
+      for (int n = 1; n < lines[c]; n++) begin
+        target_word[c][n] = payload_word(next_header[c][n - 1]) + 500;
+        last_word[c][n] = payload_word(line_end[c][n]) - 200;
+      end
+      next_line[c] = 1;
+    end
+
+    // take the lines in the order they arrive
+    forever begin
+      int c;
+      int k;
+      int n;
+      int blanking;
+      longint soonest;
+      longint late;
+      c = -1;
+      soonest = 0;
+      for (int i = 0; i < channels; i++) begin
+        longint left;
+        while (alternate && next_line[i] < lines[i] && (next_line[i] + i) % 2 == 0) next_line[i]++;
+        if (next_line[i] >= lines[i]) continue;
+        left = target_word[i][next_line[i]] - link_word(stream_link[i][0]);
+        if (c < 0 || left < soonest) begin
+          c = i;
+          soonest = left;
+        end
+      end
+      if (c < 0) break;
+      k = stream_link[c][0];
+      n = next_line[c];
+      next_line[c]++;
+      while (link_word(k) < target_word[c][n]) @(posedge clk);
+      late = link_word(k) - last_word[c][n];
+      if (late > 0) begin
+        fail($sformatf("channel %0d: the status read of line %0d started %0d words too late", c, n, late));
+        continue;
+      end
+      blanking = next_header[c][n - 1] - line_end[c][n - 1] - 1;
+      read_channel(c, IN_BLANK, value);
+      $display("[%0t] channel %0d: line %0d arriving, IN_BLANK %0d, expected %0d", $time, c, n, value[15:0],
+               blanking);
+      if (value[15:0] != 16'(blanking))
+        fail($sformatf("channel %0d: IN_BLANK reads %0d during line %0d, the blanking before it is %0d", c,
+                       value[15:0], n, blanking));
+      read_channel(c, LINE_COUNT, value);
+      if (value[15:0] != 16'(n))
+        fail($sformatf("channel %0d: LINE_COUNT says %0d lines received during line %0d, expected %0d", c,
+                       value[15:0], n, n));
+    end
+  endtask
+
+  // disable tests
+
+  bit quiet [0:3] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (quiet[c] && tx_valid[c] === 1'b1) fail($sformatf("channel %0d: output word while disabled", c));
+  end
+
+  function automatic bit monitor_between(input int c);
+    case (c)
+      0: return !gen_lane[0].u_monitor.in_superblock || gen_lane[0].u_monitor.awaiting_start;
+      1: return !gen_lane[1].u_monitor.in_superblock || gen_lane[1].u_monitor.awaiting_start;
+      2: return !gen_lane[2].u_monitor.in_superblock || gen_lane[2].u_monitor.awaiting_start;
+      default: return !gen_lane[3].u_monitor.in_superblock || gen_lane[3].u_monitor.awaiting_start;
+    endcase
+  endfunction
+
+  // tell a decoder that the next start word follows a pause
+  function automatic void monitor_pause(input int c);
+    case (c)
+      0: gen_lane[0].u_monitor.mode_known = 0;
+      1: gen_lane[1].u_monitor.mode_known = 0;
+      2: gen_lane[2].u_monitor.mode_known = 0;
+      default: gen_lane[3].u_monitor.mode_known = 0;
+    endcase
+  endfunction
+
+  // disable channel c in mid-traffic, then enable it again on the same link
+  task automatic disable_phase(input int c, input int format, input bit four_lanes, input logic [1:0] rate);
+    longint limit;
+    longint issue;
+    longint response;
+    int rejoin;
+    expect_channel(c, CHAN_STATUS, 32'h0001_0000, 32'h0001_0000, "before disable");
+
+    // stop the channel, let the output finish its superblock
+    issue = frl_tb_pkg::cycle;
+    write_channel(c, CHAN_MODE, chan_mode(0, format, four_lanes, rate));
+    response = frl_tb_pkg::cycle;
+    $display("[%0t] channel %0d: disabled, write from cycle %0d to %0d", $time, c, issue, response);
+    limit = frl_tb_pkg::cycle + 1000 + (SUPERBLOCK_CHARACTERS / (four_lanes ? 4 : 3) + 1) * 18 / rate_gbps(rate);
+    while (!monitor_between(c) && frl_tb_pkg::cycle < limit) @(posedge clk);
+    if (!monitor_between(c)) fail($sformatf("channel %0d: output superblock not finished after the disable", c));
+    $display("[%0t] channel %0d: output stopped at a superblock end", $time, c);
+    quiet[c] = 1;
+    monitor_pause(c);
+    wait_cycles(300);
+    expect_channel(c, CHAN_STATUS, 32'h0001_07FF, 32'd0, "after disable");
+    wait_cycles(1200);
+
+    // enable again, expecting a superblock at once and input from a start group
+    rejoin = link_sent(stream_link[c][0]);
+    arm_jump(c, stream_link[c][0], rejoin > 0 ? rejoin - 1 : 0, rejoin + 1, 1);
+    quiet[c] = 0;
+    issue = frl_tb_pkg::cycle;
+    write_channel(c, CHAN_MODE, chan_mode(1, format, four_lanes, rate));
+    response = frl_tb_pkg::cycle;
+    $display("[%0t] channel %0d: enabled again, write from cycle %0d to %0d", $time, c, issue, response);
+    wait_cycles(64);
+    if (monitor_last_start(c) <= issue)
+      fail($sformatf("channel %0d: no superblock started within 64 cycles of the enable", c));
+  endtask
+
+  // reset tests
+
+  // meet one ring command with the start of a core reset, offset_ns after its first byte
+  task automatic command_meets_reset(input int hop, input bit write, input logic [7:0] address,
+                                     input logic [31:0] value, input int offset_ns, output int status);
+    logic [7:0] bytes [0:15];
+    logic [31:0] previous;
+    logic [31:0] current;
+    logic [31:0] result;
+    bit received;
+    int count_before;
+    if (write) u_ring.read_register(hop, address, 0, previous);
+    bytes[0] = {write ? 2'b01 : 2'b10, 3'b000, 3'(hop)};
+    bytes[1] = address;
+    for (int i = 0; i < 4; i++) bytes[2 + i] = write ? value[8 * i +: 8] : 8'h00;
+    @(negedge ring_clk);
+    fork
+      u_ring.send_raw(bytes, 6, received, count_before);
+      begin
+        #(offset_ns * 1ns);
+        rst_n = 1'b0;
+      end
+    join
+
+    // accept done or refused, each with its own outcome
+    status = int'(u_ring.frame[0][5:3]);
+    result = {u_ring.frame[5], u_ring.frame[4], u_ring.frame[3], u_ring.frame[2]};
+    if (!received || u_ring.frame_length != 6 || u_ring.frame[0][7:6] != 2'b11 || u_ring.frame[1] != address)
+      fail($sformatf("hop %0d: no proper response to a %s meeting a core reset %0d ns after its start", hop,
+                     write ? "write" : "read", offset_ns));
+    else if (status > 1)
+      fail($sformatf("hop %0d: %s meeting a core reset answered with status %0d", hop, write ? "write" : "read",
+                     status));
+    else if (!write && status == 1 && result != 32'd0)
+      fail($sformatf("hop %0d: refused status read answered %08h", hop, result));
+    else if (write && result != (status == 0 ? value : previous))
+      fail($sformatf("hop %0d: write of %08h over %08h meeting a core reset answered %08h with status %0d", hop,
+                     value, previous, result, status));
+    wait_cycles(30);
+    rst_n = 1'b1;
+
+    // read status again once the core has loaded
+    wait_cycles(60);
+    repeat (4) @(posedge ring_clk);
+    u_ring.read_register(hop, hop == TOP_HOP ? LINK_STATUS : CHAN_STATUS, 0, current);
+    if (write) begin
+      u_ring.read_register(hop, address, 0, current);
+      if (current != (status == 0 ? value : previous))
+        fail($sformatf("hop %0d: register %02h holds %08h after a write answered with status %0d", hop,
+                       address, current, status));
+    end
+  endtask
+
+  // sweep the reset across the command, reads and writes at the top and a channel node
+  task automatic sweep_command_reset();
+    int outcomes [0:1];
+    $display("[%0t] ring commands meeting a core reset", $time);
+    for (int hop = 0; hop < 2; hop++) begin
+      for (int write = 0; write < 2; write++) begin
+        outcomes = '{0, 0};
+        for (int offset = 40; offset <= 130; offset += 10) begin
+          logic [7:0] address;
+          logic [31:0] value;
+          int status;
+          if (hop == TOP_HOP) begin
+            address = write ? FEC_CTRL : LINK_STATUS;
+            value = 32'((offset / 10) % 2);
+          end else begin
+            address = write ? BLANK_SCALE : CHAN_STATUS;
+            value = (offset / 10) % 2 ? 32'h0000_0048 : 32'h0000_0040;
+          end
+          command_meets_reset(hop, write[0], address, value, offset, status);
+          outcomes[status % 2]++;
+        end
+        $display("hop %0d: %0d %s done and %0d refused across the reset", hop, outcomes[0],
+                 write ? "writes" : "reads", outcomes[1]);
+      end
+    end
+    write_top(FEC_CTRL, 32'h0000_0001);
+    write_channel(0, BLANK_SCALE, 32'(blank_scale));
+  endtask
+
+  // blanking tests
+
+  function automatic int monitor_blanking(input int c, input int n);
+    case (c)
+      0: return gen_lane[0].u_monitor.blanking_after[n];
+      1: return gen_lane[1].u_monitor.blanking_after[n];
+      2: return gen_lane[2].u_monitor.blanking_after[n];
+      default: return gen_lane[3].u_monitor.blanking_after[n];
+    endcase
+  endfunction
+
+  // hold the output's blanking after each line end to the blank target
+  // Catch-up must be out of reach (high water above any occupancy reached), and
+  // from the second line end on the target comes from some measured input line.
+  task automatic check_output_blanking(input int c, input int scale);
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    int least;
+    int target;
+    int checked;
+    lines = find_lines(stream_link[c][0], line_end, next_header);
+    least = -1;
+    for (int n = 0; n < lines; n++) begin
+      int blanking;
+      if (next_header[n] < 0) continue;
+      blanking = next_header[n] - line_end[n] - 1;
+      if (least < 0 || blanking < least) least = blanking;
+    end
+    target = least * scale / 256;
+    checked = 0;
+    for (int n = 1; n < 64 && n < monitor_line_ends(c); n++) begin
+      if (monitor_blanking(c, n) < 0) continue;
+      checked++;
+      if (monitor_blanking(c, n) < target)
+        fail($sformatf("channel %0d: %0d blanking groups after output line %0d, the blank target is at least %0d",
+                       c, monitor_blanking(c, n), n, target));
+    end
+    $display("channel %0d: blanking after %0d output line ends held to at least %0d groups", c, checked, target);
+    if (checked == 0) fail($sformatf("channel %0d: no output blanking to check", c));
+  endtask
+
+  // catch-up tests
+
+  function automatic longint monitor_line_end_time(input int c, input int n);
+    case (c)
+      0: return gen_lane[0].u_monitor.line_end_time[n];
+      1: return gen_lane[1].u_monitor.line_end_time[n];
+      2: return gen_lane[2].u_monitor.line_end_time[n];
+      default: return gen_lane[3].u_monitor.line_end_time[n];
+    endcase
+  endfunction
+
+  // cycle at which a link sent the word that carries a payload group
+  function automatic longint payload_time(input int k, input int index);
+    longint word;
+    word = payload_word(index);
+    return link_start_time(k, int'(word / 511)) + (word % 511) * 3 / 2;
+  endfunction
+
+  // with catch-up always called, video follows a line end once the stored islands are sent
+  // A line end counts only when the next line's video left the link 1,000 cycles before
+  // the line end reached the lanes, so that it was buffered when the schedule chose.
+  task automatic check_catch_up(input int c, input int target);
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    int checked;
+    lines = find_lines(stream_link[c][0], line_end, next_header);
+    checked = 0;
+    if (lost_lines[c] != 0) fail($sformatf("channel %0d: lines lost, so output lines cannot be matched", c));
+    for (int n = 0; n < lines && n < monitor_line_ends(c) && n < 64; n++) begin
+      if (next_header[n] < 0 || monitor_blanking(c, n) < 0) continue;
+      if (payload_time(stream_link[c][0], next_header[n] + 1) + 1000 > monitor_line_end_time(c, n)) continue;
+      checked++;
+      if (monitor_blanking(c, n) > 4 * (ISLAND_GROUPS + 1) + 1)
+        fail($sformatf("channel %0d: %0d blanking groups after output line %0d under catch-up", c,
+                       monitor_blanking(c, n), n));
+    end
+    $display("channel %0d: catch-up held %0d line ends to at most %0d blanking groups, against a target of %0d",
+             c, checked, 4 * (ISLAND_GROUPS + 1) + 1, target);
+    if (checked == 0) fail($sformatf("channel %0d: no line end with video waiting", c));
+  endtask
+
+  // overflow tests
+
+  // rebuild the expected streams of link k from its traffic
+  function automatic void expect_from_traffic(input int k);
+    int video = 0;
+    int island = 0;
+    int line_ends = 0;
+    for (int s = 0; s < link_superblocks(k); s++) begin
+      int g;
+      video_first[k][s] = video;
+      island_first[k][s] = island;
+      g = 0;
+      while (g < SUPERBLOCK_GROUPS) begin
+        logic [63:0] header;
+        int available;
+        header = link_traffic(k, s * SUPERBLOCK_GROUPS + g);
+        available = SUPERBLOCK_GROUPS - g - 1;
+        if (header[15:14] == 2'b01 && header[8:0] != 9'd0) begin
+          int taken;
+          bit cut;
+          cut = int'(header[8:0]) > available;
+          taken = cut ? available : int'(header[8:0]);
+          for (int i = 1; i <= taken; i++) begin
+            expected_video[k][video] = {i == 1 && video == video_first[k][s], header[13] && !cut && i == taken,
+                                        link_traffic(k, s * SUPERBLOCK_GROUPS + g + i)};
+            line_ends += int'(expected_video[k][video][64]);
+            video++;
+          end
+          g += 1 + taken;
+        end else if (header[15:14] == 2'b10 && available >= ISLAND_GROUPS) begin
+          for (int i = 1; i <= ISLAND_GROUPS; i++) begin
+            expected_island[k][island] = link_traffic(k, s * SUPERBLOCK_GROUPS + g + i);
+            island++;
+          end
+          g += 1 + ISLAND_GROUPS;
+        end else if (header[15:14] == 2'b10) begin
+          g = SUPERBLOCK_GROUPS;
+        end else begin
+          g++;
+        end
+      end
+    end
+    parsed_superblocks[k] = link_superblocks(k);
+    video_first[k][parsed_superblocks[k]] = video;
+    island_first[k][parsed_superblocks[k]] = island;
+    video_total[k] = video;
+    island_total[k] = island;
+    line_end_total[k] = line_ends;
+  endfunction
+
+  function automatic void set_traffic(input int k, input int index, input logic [63:0] group);
+    case (k)
+      0: u_link0.traffic[index] = {1'b0, group};
+      1: u_link1.traffic[index] = {1'b0, group};
+      2: u_link2.traffic[index] = {1'b0, group};
+      default: u_link3.traffic[index] = {1'b0, group};
+    endcase
+  endfunction
+
+  // find a run of gap groups in superblock s of link k, parsing from the superblock start
+  function automatic int gap_run(input int k, input int s, input int first, input int length);
+    int g;
+    int run_start;
+    int run_length;
+    g = 0;
+    run_length = 0;
+    run_start = 0;
+    while (g < SUPERBLOCK_GROUPS) begin
+      logic [63:0] header;
+      int available;
+      header = link_traffic(k, s * SUPERBLOCK_GROUPS + g);
+      available = SUPERBLOCK_GROUPS - g - 1;
+      if (header[15:14] == 2'b00 || header[15:14] == 2'b11 || (header[15:14] == 2'b01 && header[8:0] == 9'd0))
+      begin
+        if (run_length == 0) run_start = g;
+        run_length++;
+        if (run_length == length && run_start >= first) return run_start;
+        if (run_length == length) begin
+          run_start++;
+          run_length--;
+        end
+        g++;
+      end else begin
+        run_length = 0;
+        if (header[15:14] == 2'b01) g += 1 + (int'(header[8:0]) < available ? int'(header[8:0]) : available);
+        else if (available >= ISLAND_GROUPS) g += 1 + ISLAND_GROUPS;
+        else g = SUPERBLOCK_GROUPS;
+      end
+    end
+    return -1;
+  endfunction
+
+  // turn runs of gap groups into data islands, up to a number in each superblock
+  function automatic void add_islands(input int k, input int per_superblock);
+    int added;
+    added = 0;
+    for (int s = 0; s < link_superblocks(k); s++) begin
+      int g;
+      g = 0;
+      for (int count = 0; count < per_superblock; count++) begin
+        g = gap_run(k, s, g, ISLAND_GROUPS + 2);
+        if (g < 0) break;
+        set_traffic(k, s * SUPERBLOCK_GROUPS + g, 64'h0000_0000_0000_8000);
+        for (int i = 1; i <= ISLAND_GROUPS; i++)
+          set_traffic(k, s * SUPERBLOCK_GROUPS + g + i, {16'h1A7D, 16'(s), 16'(count), 16'(i)});
+        added++;
+        g += 120;
+      end
+    end
+    $display("link %0d: %0d data islands put in place of gap groups", k, added);
+  endfunction
+
+  // put lines of one video group into the gap groups after the first line end
+  function automatic int insert_short_lines(input int k, input int count);
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    int superblock;
+    int first;
+    int index;
+    lines = find_lines(k, line_end, next_header);
+    if (lines == 0) return 0;
+    superblock = (line_end[0] + 1) / SUPERBLOCK_GROUPS;
+    first = gap_run(k, superblock, (line_end[0] + 1) % SUPERBLOCK_GROUPS, 2 * count);
+    if (first < 0) return 0;
+    index = superblock * SUPERBLOCK_GROUPS + first;
+    if (index > next_header[0]) return 0;
+    for (int n = 0; n < count; n++) begin
+      set_traffic(k, index + 2 * n, 64'h0000_0000_0000_6001);
+      set_traffic(k, index + 2 * n + 1, {16'h5E0B, 16'(k), 16'(n), 16'hC3A5});
+    end
+    $display("link %0d: %0d lines of one group put in at payload group %0d", k, count, index);
+    return count;
+  endfunction
+
   // core reset alone in mid-traffic, after odd and even numbers of writes
   task automatic core_reset_phase(input int assert_superblock, input int release_superblock);
     logic [31:0] value;
@@ -1157,6 +1759,7 @@ module frl_cluster_tb;
     prepare_straight("workload", 1);
     configure_straight(2, 1, 2'd3);
     for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
+    sweep_command_reset();
     fork
       link_start(0, 0);
       link_start(1, 250);
@@ -1247,26 +1850,35 @@ module frl_cluster_tb;
     link_load(0, "slow", 0);
     load_expected(0, "slow", 0, 1);
     follow(0, 0);
+    follow(3, 0);
     link_load(1, "k120", 0);
     load_expected(1, "k120", 0, 1);
     follow(1, 1);
-    write_top(XBAR_ROUTE, 32'h0000_0054);
-    for (int c = 0; c < 2; c++) write_channel(c, BLANK_SCALE, 32'(blank_scale));
-    mode_old[0] = mode_bits(0, 2'd2);
-    set_mode(0, 3, 0, 2'd2);
-    mode_old[1] = mode_bits(1, 2'd2);
-    set_mode(1, 2, 1, 2'd2);
+    follow(2, 1);
+    write_top(XBAR_ROUTE, 32'h0000_4554);
+    for (int c = 0; c < 4; c++) begin
+      write_channel(c, BLANK_SCALE, c == 0 || c == 3 ? 32'h0000_0028 : 32'(blank_scale));
+      write_channel(c, PACE, 32'h03FF_0010);
+    end
     write_channel(2, CHAN_MODE, chan_mode(1, 2, 0, 2'd1), 2);
     write_channel(2, CHAN_MODE, chan_mode(1, 3, 0, 2'd1), 2);
     expect_channel(2, CHAN_MODE, 32'hFFFF_FFFF, 32'd0, "refused 4K120 at 3 x 6 Gbps");
+    for (int c = 0; c < 4; c++) begin
+      bit k120;
+      k120 = c == 1 || c == 2;
+      mode_old[c] = mode_bits(k120, 2'd2);
+      set_mode(c, k120 ? 2 : 3, k120, 2'd2);
+    end
     fork
       link_start(0, 0);
       link_start(1, 300);
     join_none
+    check_line_status(4, 1);
     wait_links(2);
     drain(40000);
     check_complete();
-    for (int c = 0; c < 2; c++) check_channel_status(c, 32'd0);
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'd0);
+    for (int c = 0; c < 4; c++) check_output_blanking(c, c == 0 || c == 3 ? 40 : blank_scale);
   endtask
 
   // all four links lose lock within three cycles
@@ -1302,6 +1914,9 @@ module frl_cluster_tb;
     logic [31:0] value;
     logic [31:0] accepted;
     longint limit;
+
+    check_register_patterns();
+    check_write_latency();
 
     // sweep the legal-pair table on channel 0
     accepted = 32'd0;
@@ -1360,31 +1975,46 @@ module frl_cluster_tb;
     follow(0, 0);
     link_load(1, "overflow", 0);
     load_expected(1, "overflow", 0, 1);
+    if (insert_short_lines(1, 6) == 0) fail("link 1: no room for short lines in the overflow profile");
+    expect_from_traffic(1);
     follow(1, 1);
     subsequence[1] = 1;
-    write_top(XBAR_ROUTE, 32'h0000_0054);
+
+    // the same long lines with little blanking, on a channel whose catch-up is always called
+    link_load(2, "overflow", 0);
+    load_expected(2, "overflow", 0, 1);
+    follow(3, 2);
+    subsequence[3] = 1;
+    write_top(XBAR_ROUTE, 32'h0000_6054);
     for (int c = 0; c < 2; c++) write_channel(c, BLANK_SCALE, 32'(blank_scale));
+    write_channel(3, BLANK_SCALE, 32'h0000_03FF);
+    write_channel(3, PACE, 32'h0000_0000);
     mode_old[0] = mode_bits(1, 2'd3);
     set_mode(0, 0, 1, 2'd3);
     mode_old[1] = mode_bits(0, 2'd0);
     set_mode(1, 0, 0, 2'd0);
+    mode_old[3] = mode_bits(1, 2'd3);
+    set_mode(3, 3, 1, 2'd3);
     fork
       link_start(0, 0);
       link_start(1, 200);
+      link_start(2, 400);
     join_none
-    wait_links(2);
+    wait_links(3);
     drain(60000);
     check_complete();
-    $display("channel 1: %0d video groups lost to overflow, %0d lines delimited", dropped_groups[1],
-             monitor_line_ends(1));
+    $display("channel 1: %0d video groups lost to overflow, %0d lines delimited, %0d lines lost whole",
+             dropped_groups[1], monitor_line_ends(1), lost_lines[1]);
     if (dropped_groups[1] == 0) fail("channel 1: the overflow profile lost nothing");
-    if (monitor_line_ends(1) != line_end_total[1])
-      fail($sformatf("channel 1: %0d line ends, expected %0d", monitor_line_ends(1), line_end_total[1]));
+    if (lost_lines[1] == 0) fail("channel 1: no short line was lost whole at the full buffer");
+    if (monitor_line_ends(1) != line_end_total[1] - lost_lines[1])
+      fail($sformatf("channel 1: %0d line ends, expected %0d", monitor_line_ends(1), line_end_total[1] - lost_lines[1]));
     expect_top_events(32'h0000_00F0, 32'h0000_0010, "unrepaired link 0");
 
     // the damaged header of the profile also cuts a video packet
     check_channel_status(0, 32'h0000_000C);
     check_channel_status(1, 32'h0000_0001);
+    check_catch_up(3, 25 * 1023 / 256);
   endtask
 
   initial begin

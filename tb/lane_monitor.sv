@@ -48,7 +48,13 @@ module lane_monitor
   longint first_start = -1;
   longint last_start = -1;
 
+  // non-video groups sent after each line end, up to the next video header
+  int blanking_after [0:63];
+  longint line_end_time [0:63];
+  int blanking_run = -1;
+
   initial begin
+    for (int i = 0; i < 64; i++) blanking_after[i] = -1;
     item_valid = 1'b0;
     item_island = 1'b0;
     item_line_end = 1'b0;
@@ -75,14 +81,28 @@ module lane_monitor
       packet_left--;
       if (packet_video) begin
         video_groups++;
-        if (packet_left == 0 && packet_end) line_ends++;
+        if (packet_left == 0 && packet_end) begin
+          if (line_ends < 64) line_end_time[line_ends] = frl_tb_pkg::cycle;
+          line_ends++;
+          blanking_run = 0;
+        end
         emit(0, packet_left == 0 && packet_end, group);
       end else begin
         island_groups++;
+        if (blanking_run >= 0) blanking_run++;
         emit(1, 0, group);
       end
       return;
     end
+
+    // count the blanking paid after a line end
+    if (blanking_run >= 0 && group[15:14] == 2'b01 && group[8:0] != 9'd0) begin
+      if (line_ends <= 64) blanking_after[line_ends - 1] = blanking_run;
+      blanking_run = -1;
+    end else if (blanking_run >= 0) begin
+      blanking_run++;
+    end
+
     if (group[63:16] != 48'd0)
       fail($sformatf("%s: header group %0d has non-zero characters 1 to 3: %016h", name(), index, group));
     case (group[15:14])
@@ -222,6 +242,7 @@ module lane_monitor
       in_superblock = 0;
       awaiting_start = 0;
       mode_known = 0;
+      blanking_run = -1;
     end else begin
       if ($isunknown(valid)) fail($sformatf("%s: valid is unknown", name()));
       if (in_superblock) cycles_since_start++;

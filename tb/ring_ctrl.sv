@@ -21,6 +21,7 @@ module ring_ctrl
   longint ring_cycle = 0;
   longint frame_end_cycle = 0;
   int worst_latency = 0;
+  int last_latency = 0;
 
   initial begin
     ring_in_data = 8'd0;
@@ -63,6 +64,7 @@ module ring_ctrl
       waited++;
     end
     received = frame_count != count_before;
+    last_latency = waited;
     if (received && waited > worst_latency) worst_latency = waited;
   endtask
 
