@@ -46,7 +46,7 @@ export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
 .PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) final_$(level))
-.PHONY: signoff_layout
+.PHONY: signoff_layout synth_frl_cluster_early ci
 all: signoff_layout
 chan: final_frl_chan
 cluster: final_frl_cluster
@@ -214,6 +214,42 @@ floorplan_frl_chan: $(CHAN)/floorplan.done
 pdn_frl_chan: $(CHAN)/pdn.done
 place_frl_chan: $(CHAN)/place.done
 abstract_frl_chan: $(CHAN)/abstract.done
+
+# Early partition view and top synthesis
+# The top's constraints are checked in CI on a netlist synthesized against a
+# view of the placed partition, before the partition is routed.
+CHAN_EARLY = $(CHAN)/early
+TOP_EARLY = $(BUILD)/frl_cluster_early
+
+$(CHAN_EARLY)/view.inputs: $(CHAN)/place.done FORCE
+	$(call stamp,$(CHAN)/place.odb flow/abstract.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,early view)
+
+$(CHAN_EARLY)/view.done: $(CHAN_EARLY)/view.inputs
+	@echo "early view: frl_chan"
+	mkdir -p $(CHAN_EARLY)
+	for corner in slow typical fast; do \
+	  FLOW_LEVEL=frl_chan BUILD_DIR=$(CHAN) VIEW_DIR=$(CHAN_EARLY) ABSTRACT_STAGE=place VIEW_CORNER=$$corner SDC_NO_DRIVERS=1 $(PNR_RUN) -log $(CHAN_EARLY)/abstract_$$corner.log flow/abstract.tcl; \
+	done
+	touch $@
+
+$(TOP_EARLY)/synth.inputs: $(CHAN_EARLY)/view.done FORCE
+	$(call stamp,$(TOP_FILES) constraints/frl_cluster.sdc $(SYNTH_SCRIPT) $(CHAN_EARLY)/frl_chan_slow.lib,$(SYNTH_LEAK_PRICE) $(TOP_FILES))
+
+$(TOP_EARLY)/synth.done: $(TOP_EARLY)/synth.inputs
+	@echo "synth: frl_cluster against the early view"
+	SYNTH_TOP=frl_cluster SYNTH_OUT_DIR=$(TOP_EARLY) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS_LVT="$(LIBS_SLOW_LVT)" SYNTH_LIBS_SLVT="$(LIBS_SLOW_SLVT)" \
+	SYNTH_LIBS_MACRO="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(CHAN_EARLY)/frl_chan_slow.lib" \
+	SYNTH_BLACKBOXES="frl_chan" SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=constraints/frl_cluster.sdc \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
+	$(SYNTH_RUN) 2>&1 | tee $(TOP_EARLY)/synth.log
+	touch $@
+
+synth_frl_cluster_early: $(TOP_EARLY)/synth.done
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
 scan_frl_chan: $(CHAN)/scan.done
 cts_frl_chan: $(CHAN)/cts.done
 groute_frl_chan: $(CHAN)/groute.done

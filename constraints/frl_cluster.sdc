@@ -87,6 +87,17 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring -min 0 $ring_scan_in
   set_output_delay {*}$ring -max 4000 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
+} elseif {$mode eq "func"} {
+  # Time the scan ports as plain core-clock ports
+  # scan_en and test_mode are held by case analysis, so no shift path is live.
+  set_input_delay {*}$core -max 0 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_output_delay {*}$core -max 0 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+  set_input_delay {*}$ring -max 0 $ring_scan_in
+  set_input_delay {*}$ring -min 0 $ring_scan_in
+  set_output_delay {*}$ring -max 0 $ring_scan_out
+  set_output_delay {*}$ring -min 0 $ring_scan_out
 } else {
   # Take the static controls from the ideal clock edge, as the resets
   set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
@@ -106,14 +117,6 @@ if {$mode eq "shift"} {
   set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_en test_mode scan_in*}]
   # Bound the scan outputs alike
   set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
-}
-if {$mode eq "func"} {
-  # Drop the test pins' hold checks in the functional mode
-  # With scan_en held at 0 no shift path is live, and the flow keeps these
-  # checks so that the shift mode's hold is repaired.
-  set_false_path -hold -from [get_ports {scan_en test_mode scan_in*}]
-  # Drop the scan outputs' hold checks alike
-  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # Configuration ring

@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build"
+views = "build/frl_chan"
 
 [files]
 synth = "$build/frl_cluster/synth.v"
@@ -29,9 +30,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "frl_chan"
-lef = "$build/frl_chan/frl_chan.lef"
+lef = "$views/frl_chan.lef"
 gds = "$build/frl_chan/final.gds"
-lib = { slow = "$build/frl_chan/frl_chan_slow.lib", typical = "$build/frl_chan/frl_chan_typical.lib", fast = "$build/frl_chan/frl_chan_fast.lib" }
+lib = { slow = "$views/frl_chan_slow.lib", typical = "$views/frl_chan_typical.lib", fast = "$views/frl_chan_fast.lib" }
 
 # Data ports in the shift mode
 # The functional budgets hold at the shift clock too, which only tightens them.
