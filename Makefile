@@ -46,7 +46,7 @@ export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
 .PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) final_$(level))
-.PHONY: signoff_layout synth_frl_cluster_early ci
+.PHONY: signoff_layout synth_frl_cluster_early ci picture
 all: signoff_layout
 chan: final_frl_chan
 cluster: final_frl_cluster
@@ -246,6 +246,10 @@ $(TOP_EARLY)/synth.done: $(TOP_EARLY)/synth.inputs
 	touch $@
 
 synth_frl_cluster_early: $(TOP_EARLY)/synth.done
+
+# README picture of the routed top
+picture: $(TOP)/final.done
+	FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) IMAGE_STAGE=final IMAGE_WIDTH=720 IMAGE_OUT=doc/images/frl_cluster.png $(IMAGE_RUN) flow/image.tcl
 
 # Continuous integration
 ci:

@@ -5,22 +5,22 @@ The plan was reviewed against the requirements before the RTL was written,
 and again after the specification was drafted. Each row gives the case that
 failed, its severity, the change that answers it, and the bench run or flow
 step that covers it. Run names are the ``+test`` values of the top-level
-bench.
+bench, and every run named here passes on the RTL.
 
-===  ==============================================  ========  ==============================================  ========================================
+===  ==============================================  ========  ==============================================  ============================================
 id   failing case                                    severity  fix                                             covered by
-===  ==============================================  ========  ==============================================  ========================================
+===  ==============================================  ========  ==============================================  ============================================
 R1   The start characters reached the channel only   high      Every character of the link reaches the         ``workload``: ``FIGURE
-     as a flag, so it received 510 groups a                    channel, start and parity characters marked,    sustained_groups_per_kcycle`` of at
-     superblock (665.4 per 1,000 cycles), below the            and ``sep`` drops them: 511 groups in 766.5     least 666 with every group delivered.
+     as a flag, so it received 510 groups a                    channel, start and parity characters marked,    sustained_groups_per_kcycle`` 666, with
+     superblock (665.4 per 1,000 cycles), below the            and ``sep`` drops them: 511 groups in 766.5     every group delivered.
      666.7 it must sustain.                                    cycles.
 R2   A corrector taking 90 cycles a block clears     high      ``fec_corr`` accepts a block every 45 cycles    ``fec``: every block of all four links
-     2.1 blocks in a 191-cycle block period, so                at most and finishes each within 120 cycles. A  flagged for five block periods, all
-     with every block flagged on all four links a              block is read out 256 cycles after it ends,     repaired, nothing lost.
-     slot was rewritten before its block was                   well before its slot is reused.
+     2.1 blocks in a 191-cycle block period, so                at most and finishes each within 120 cycles. A  flagged for eight block periods, all
+     with every block flagged on all four links a              block is read out 256 cycles after it ends,     repaired, nothing lost. The corrector takes
+     slot was rewritten before its block was                   well before its slot is reused.                 a block every 40 cycles.
      corrected.
-R3   With one correction table per link, block       high      One 8-entry table per buffer slot, selected by  ``fec``: back-to-back flagged blocks on
-     k+1's entries arrived while block k was still             the slot being read and cleared when its read-  one link with errors in the last words,
+R3   With one correction table per link, block       high      One 8-entry table per buffer slot, selected by  ``fec``: back-to-back flagged blocks on one
+     k+1's entries arrived while block k was still             the slot being read and cleared when its read-  link with errors in the last words,
      being read, and block k left with errors and              out ends.                                       corrector backlogged.
      no unrepaired mark.
 R4   A toggle-qualified configuration crossing       high      Four-phase request and acknowledge. The core    ``core_reset`` and ``ring_reset``: each
@@ -35,36 +35,37 @@ R6   A 4K line at 24 bpp into 3 x 3 Gbps peaked      medium    The specification
      near 1,170 groups against 1,024.                          the node refuses others with status 2.          ``slow``: format 3 at 3 x 8 Gbps over
                                                                Overflow is a sticky event and never wraps the  several lines.
                                                                pointers.
-R7   Status crossed by toggle: four links losing     medium    Status crosses as a snapshot held until         ``lock``: all four links lose lock
-     lock within 3 cycles flipped the toggle four              acknowledged. Events are sticky bits that the   within 3 cycles, read back through the
-     times and the ring saw nothing.                           ring clears.                                    ring.
-R8   signoff adds ``macro_mw`` to the macro's        high      The limits add 0.2 mW, so each macro counts 3   Open until the first routed pass:
-     Liberty power, so 3 mW counted each SRAM at               mW. Macro clocks are never gated. Each bump is  signoff power and ir at both levels and
-     5.8 mW, and single-point bump feeds overstated            a 16 um pad fed at the M9 strap points under    the flat drop analysis.
-     the drop.                                                 it.
-R9   The partition was sized from the synthesized    medium    The outline is fixed from the routed cell area  Open until the first routed pass: the
-     cell area, so routing growth of 8 to 24% would            of the first full pass.                         utilization script on the routed
-     take it to 55 to 60%.                                                                                     partition.
-R10  The size check allows 1.5 times ``cells``, so   low       Kept on purpose at twice the estimates, since   Cell counts at the first synthesis, in
-     52,000 and 40,000 admit 78,000 and 60,000                 synthesis settings alone move the count by      the README against 26,000 and 20,000.
-     synthesized cells.                                        half.
-R11  The neighbour bus corridor had no width, and    low       A corridor about 30 um wide above the east      ``scripts/check_floorplan.py`` holds the
-     304 bits need 19.5 um of fully used M7.                   halves of ``u_chan1`` and ``u_chan3``.          bus pins and corridor.
-C1   4K120 at 3 x 6 Gbps passed the one-line rule,   high      A second rule: video, islands and headers of a  ``route``: 4K120 at 3 x 6 refused.
-     but a line period drains only 910 groups, so              line period must fit the output's capacity      ``slow``: 4K120 at 4 x 8 over six lines.
+R7   Status crossed by toggle: four links losing     medium    Status crosses as a snapshot held until         ``lock``: all four links lose lock within 3
+     lock within 3 cycles flipped the toggle four              acknowledged. Events are sticky bits that the   cycles, read back through the ring.
+     times and the ring saw nothing.                           ring clears.
+R8   signoff adds ``macro_mw`` to the macro's        high      The limits add 0.2 mW, so each macro counts 3   The partition's sign-off power and drop (run
+     Liberty power, so 3 mW counted each SRAM at               mW. Macro clocks are never gated. Each bump is  3). Still open: the top's sign-off and the
+     5.8 mW, and single-point bump feeds overstated            a 16 um pad fed at the M9 strap points under    flat analysis of both levels at 1.25 times
+     the drop.                                                 it.                                             the workload's power.
+R9   The partition was sized from the synthesized    medium    The outline is fixed from the routed cell area  Run 2 measured 53.4% on the routed
+     cell area, so routing growth of 8 to 24% would            of the first full pass.                         partition, so the outline grows before
+     take it to 55 to 60%.                                                                                     freeze. Open until then.
+R10  The size check allows 1.5 times ``cells``, so   low       Kept on purpose at twice the estimates, since   Run 1: 23,263 partition cells at
+     52,000 and 40,000 admit 78,000 and 60,000                 synthesis settings alone move the count by      ``STAGE_DEPTH`` 30 and 48,580 top cells,
+     synthesized cells.                                        half.                                           against 26,000 and 20,000.
+R11  The neighbour bus corridor had no width, and    low       A corridor about 30 um wide above the east      ``scripts/check_floorplan.py`` holds the bus
+     304 bits need 19.5 um of fully used M7.                   halves of ``u_chan1`` and ``u_chan3``.          pins and corridor at placement. The routed
+                                                                                                               check found bus wires outside it in run 2:
+                                                                                                               open.
+C1   4K120 at 3 x 6 Gbps passed the one-line rule,   high      A second rule: video, islands and headers of a  ``slow``: 4K120 at 3 x 6 refused, 4K120 at 4
+     but a line period drains only 910 groups, so              line period must fit the output's capacity      x 8 over six lines with no overflow.
      every later line overflowed.                              over that period.
-C2   A route change waited for a boundary of an      high      Leave the old link at its next start group, or  ``route``: moves from an unplugged link
-     unspecified link, which never came for an                 at once when it is unlocked, and join the new   and between live links of unrelated
-     unplugged source, or cut a superblock in the              link at its next start group.                   phases.
+C2   A route change waited for a boundary of an      high      Leave the old link at its next start group, or  ``route``: moves from an unplugged link and
+     unspecified link, which never came for an                 at once when it is unlocked, and join the new   between live links of unrelated phases.
+     unplugged source, or cut a superblock in the              link at its next start group.
      middle.
-C3   One unrepaired header or an overflow shifted    medium    Packets restart at every superblock start, and  ``unrep`` and ``overflow``: later lines
-     every later line until reset.                             each line end is kept as a pointer beside the   are delimited and intact.
-                                                               line buffer, so the output ends each line
+C3   One unrepaired header or an overflow shifted    medium    Packets restart at every superblock start, and  ``overflow``: later lines are delimited and
+     every later line until reset.                             each line end is kept as a pointer beside the   intact after an unrepaired header and after
+                                                               line buffer, so the output ends each line       overflow.
                                                                where the input did.
-C4   A ring access just after reset was taken up in  medium    A frame is one unbroken run of ``valid``.       ``ring_reset``: a frame started in the
-     mid-frame and executed as another command.                After a reset a node ignores its input until    first ring cycle after the reset gets no
-                                                               ``valid`` has been low.                         response, and the retry is answered.
-===  ==============================================  ========  ==============================================  ========================================
+C4   A ring access just after reset was taken up in  medium    A frame is one unbroken run of ``valid``.       ``ring_reset``: a frame started in the first
+     mid-frame and executed as another command.                After a reset a node ignores its input until    ring cycle after the reset gets no response,
+                                                               ``valid`` has been low.                         and the retry is answered.
+===  ==============================================  ========  ==============================================  ============================================
 
-Rows C1 to C4 came from the second review. Rows R8 and R9 stay open until
-the first routed pass.
+Rows C1 to C4 came from the second review.

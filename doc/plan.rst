@@ -141,3 +141,42 @@ Each level has one ``reset_sync`` for each clock and reset pair. Crossings
 are the configuration set and status snapshot (held data qualified by a
 synchronised request or acknowledge), the core-in-reset flag (synchroniser)
 and the two resets.
+
+Floorplan and sizes
+-------------------
+
+The partition was first sized at 0.15 um2 a cell with scan and 8 to 24% of
+growth from synthesis to routing, which gave about 14,000 um2 of core at 53%.
+Its outline is 166.32 x 85.32 um with a core of 165.24 x 84.24 um (13,920
+um2). The routed partition of run 2 holds 7,436 um2 of cells, taps and
+macros, 53.4% of that core, so the outline must grow by about 1 um of width
+(to about 14,030 um2) before it is frozen.
+
+==========================  ==============================================
+dimension                   derivation
+==========================  ==============================================
+die width 340.2 um          two partitions of 166.32 um, a 3.24 um middle
+                            channel and 2.16 um channels at both edges
+die height 280.8 um         two partitions of 85.32 um, the 90.72 um spine
+                            (84 um FEC buffer and its halos) and two 9.72 um
+                            strips for the neighbour bus registers
+neighbour bus corridor      30 um from x = 281.4 um, above the east halves
+                            of ``u_chan1`` and ``u_chan3``: 304 bits need
+                            19.5 um of fully used M7
+line banks                  16.72 x 42 um each, in pairs mirrored about a
+                            9.63 um pin channel under the partition's north
+                            edge
+bumps                       50 um pitch, 42 pads of 16 um, VDD and VSS in a
+                            checkerboard over the whole block
+==========================  ==============================================
+
+The static drop budget is 3% at 1.25 times the workload's power, which is
+2.4% at the workload's power. The partition keeps 0.6% from its M5 pins to
+its cells and the top 1.8% from the bumps to the partition pins and its own
+cells.
+
+The core clock's insertion delay into the partition is 228 ps at SS and
+133 ps at FF on its routed layout. The top's tree feeds each partition
+clock pin through its own line of repeaters, chosen so that the partition's
+registers arrive with the top's, within the 100 ps of skew across the
+hierarchy.

@@ -26,6 +26,14 @@ foreach layer {M1 M2 M3 M4 M6 M8 M9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Signal false}
-set resolution [expr {max(0.1, $die_width / 1600.0)}]
-save_image -resolution $resolution {*}$options $build_dir/$level.$stage.png
-puts "image: wrote $build_dir/$level.$stage.png"
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+set image $build_dir/$level.$stage.png
+if {[info exists ::env(IMAGE_OUT)]} {
+  set image $::env(IMAGE_OUT)
+}
+set resolution [expr {max(0.1, $die_width / double($width))}]
+save_image -resolution $resolution {*}$options $image
+puts "image: wrote $image"

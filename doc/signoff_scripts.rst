@@ -1,0 +1,151 @@
+Project sign-off scripts
+========================
+
+The sign-off command does not time the cluster flat, does not solve the
+partitions and the top in one supply grid, and does not shift the scan
+chains. These scripts cover those targets and the level targets of the
+specification that the command leaves open. Each reads the routed databases
+of both levels from a build folder (``build/`` unless you name another),
+prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
+figure, and exits non-zero on a fail. A missing or unreadable input, a tool
+that is not installed, a time-out or a line that it cannot parse is a fail.
+
+==============================  =============================================  ==========================
+script                          checks                                         limit
+==============================  =============================================  ==========================
+``scripts/flat_timing.py``      setup and hold in ``func`` and ``shift``,      slack >= 0, skew 100 ps
+                                flat, and core clock skew across the
+                                hierarchy
+``scripts/flat_ir.py``          static drop of VDD and VSS, partitions and     3% of 0.63 V at 1.25 times
+                                top in one grid                                the virus power
+``scripts/scan_shift.py``       every chain shifts with its listed length and  exact
+                                output parity
+``scripts/check_levels.py``     partition utilization, top channel widths,     53%, 10 um, 28%, M5 and M7
+                                SLVT share, routing layers
+==============================  =============================================  ==========================
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA. It reads the slow (SS) or fast
+(FF) LVT and SLVT Liberty and the SRAM views, links the top's final netlist
+with the partition's, reads the partition's SPEF into each of ``u_chan0`` to
+``u_chan3`` with ``read_spef -path`` and the top's SPEF, and reads
+``constraints/frl_cluster.sdc`` with ``SIGNOFF_MODE`` set to the mode and the
+tree marked as built. The derates come from the SDC. Setup is judged at the
+slow corner and hold at the fast one. Skew is the spread of ``clk`` arrival
+over the rising-edge registers of both levels, SRAMs left out, with each
+arrival taken midway between early and late so that the derate does not count
+as skew. ``scripts/flat_timing.py`` runs the four sessions, two at a time,
+and prints the table and the worst paths that pass a partition pin::
+
+    python3 scripts/flat_timing.py build --work /tmp/flat_timing --parallel 2
+
+One session needs about 10 minutes and 2 GB.
+
+Flat IR drop
+------------
+
+``scripts/flat_ir.py`` builds one resistive grid for each rail from the
+special nets of both DEFs: the M1 and M2 rails (joined along their length by
+the row-long via arrays, so taken as one rail), the via stacks to the M5
+straps, the partitions' M5 straps placed and mirrored as in the top, and the
+top's M5 to M9 straps and vias. Each rail is fed where its M9 straps pass
+under its own 16 um pads of ``flow/frl_cluster.bumps.csv``. Cell currents go
+to the two nearest rail nodes, and each SRAM draws 3 mW over its pin vias.
+All currents are taken at 1.25 times the workload power over 0.63 V, and the
+grid is solved by preconditioned conjugate gradients.
+
+================  ==========================================================
+layer             resistance
+================  ==========================================================
+M1 to M7          the platform's wire values times the minimum width
+                  (1.27, 0.83, 0.65, 0.49, 0.46, 0.38 and 0.40 ohm/sq)
+M8, M9            8.4e-3 and 8.9e-3 kohm/um of the extraction rules times
+                  the minimum width (0.34 and 0.36 ohm/sq), because the
+                  technology LEF gives them no resistance
+vias              the platform's value for one cut, over the cut count
+================  ==========================================================
+
+Partition cells take their power from the sign-off power report of the
+partition under the top's workload (``power/instances.tsv``), by instance
+name. Where no top report exists, each top cell takes the mean workload power
+of its cell type in the partition, and the result is then an estimate. The
+script writes one drop map for each rail (``ir_VDD.png``, ``ir_VSS.png``,
+blue for no drop and red for 3%)::
+
+    python3 scripts/flat_ir.py build --partition-power build/signoff/frl_chan/power/instances.tsv \
+        --top-power build/signoff/frl_cluster/power/instances.tsv --maps /tmp/flat_ir
+
+The top feeds a partition's M5 straps only where its own vias land on them.
+The partition's share is the worst rise from the nearest such landing to a
+rail node, and the top's share is the worst drop at a landing or on the
+top's own rails.
+
+On the partition alone, fed at every M5 node as the sign-off command feeds a
+block, the same grid model gave 2.75 mV (VDD) and 2.87 mV (VSS) at the
+workload power and 0.7 V. The sign-off IR check of the earlier partition
+layout reported 2.54 mV and 3.02 mV.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` reads the level's ``scan_chains.tsv``, stages the
+kit's logic cell models renamed for the L and SL cells, writes the flops
+from their Liberty functions, and builds ``tests/scan_shift_tb.sv`` with the
+final netlists, the clock gate and SRAM models of ``tb/models`` and the
+generated chain table in Verilator. The testbench holds ``scan_en`` and
+``test_mode`` at 1, runs both clocks at 10 ns, and shifts a random pattern
+into every chain at once. A chain passes when, after its listed length, each
+scan output bit equals the bit sent that many shifts less one earlier,
+inverted when the listed parity is 1::
+
+    python3 scripts/scan_shift.py build --level frl_cluster --jobs 4
+
+The top's netlist names some clock buffers after the nets they drive, which
+Verilator refuses, so the script renames those instances in its staged copy.
+Note that the kit's own flop models pass data straight through in Verilator,
+which is why the flops are written from their Liberty functions.
+
+Level targets
+-------------
+
+``scripts/check_levels.py`` reads both routed DEFs. Utilization is the area
+of cells, taps and macros (no fill or decap) over the box of the
+partition's rows. The channels are the gaps at the west and east edges and
+between the two partitions of each row, and the north and south strips; the
+spine holds the FEC buffers and is not a channel. The SLVT share counts logic
+cells of each level's own netlist, without fill, decap and taps::
+
+    python3 scripts/check_levels.py build
+
+Figures on the snapshot
+-----------------------
+
+These figures were measured on the routed databases of both levels of one
+flow run, copied together before the next run started (partition netlist
+MD5 ``9b79869b``). The partition power report came from the sign-off power
+check of an earlier partition layout of the same RTL under the top's
+workload, and matched 29,976 of the partition's 30,962 logic instances by
+name. The others take the mean power of their cell type.
+
+=============================  ===============================  ==========
+figure                         measured                         result
+=============================  ===============================  ==========
+partition utilization          53.4%                            fail
+widest top channel             9.72 um (north strip)            pass
+SLVT share                     0.3% partition, 6.2% top         pass
+signal layers                  M5 partition, M7 top             pass
+scan shift, top                8 chains, 35,448 flops           pass
+flat VDD drop                  4.54% (estimate)                 fail
+flat VSS drop                  4.14% (estimate)                 fail
+VDD drop, top and partition    4.27% and 0.40% (estimate)
+VSS drop, top and partition    3.77% and 0.35% (estimate)
+=============================  ===============================  ==========
+
+The drop figures are estimates, because the top's cells took the partition's
+mean power per cell type and the SRAM views are typical only. The power
+before the factor of 1.25 was 56.4 mW of cells and 60 mW of SRAMs. Most of
+the drop is in the top grid: the M9 straps already reach 3.5% between the
+pads, and the worst points lie over the line banks in the west halves of
+``u_chan0`` and ``u_chan2``, at the SRAM pin vias.

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
+corner and hold at the fast one. Records of the runs that decided something
+are beside this table.
+
+=====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
+run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
+=====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
+1      frl_chan     placement   +97.3      0         n/a        n/a       n/a    3,246 um2   ``r01_trial_placement``
+1      frl_cluster  placement   +111.2     0         n/a        n/a       n/a    7,317 um2   ``r01_trial_placement``
+2      frl_chan     clock tree  +45.0      0         +10.0      n/a       n/a    7,444 um2   ``r02_first_routed_pass``
+2      frl_chan     route       +32.2      0         +17.0      none      0      4,569 um2   ``r02_first_routed_pass``
+2      frl_cluster  clock tree  -307.4     -17,913   +9.8       n/a       n/a    n/a         ``r02_first_routed_pass``
+2      frl_cluster  route       -231.8     -1,974    +8.5       none      0      10,390 um2  ``r02_first_routed_pass``
+3      frl_chan     sign-off    met, func  0         -37 shift  none      open   4,569 um2   ``r03_partition_signoff``
+=====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
