@@ -226,7 +226,8 @@ any of its characters belongs to an unrepaired block.
 The read-out applies the block's corrections to each word as it leaves the
 macro. If the corrector has not finished the block when its read-out starts,
 the block is released as received, marked unrepaired, and the corrector
-overrun event is raised. When correction is off (``FEC_CTRL``), flagged
+overrun event is raised. With legal input the corrector always finishes in
+time, so the event marks a fault. When correction is off (``FEC_CTRL``), flagged
 blocks are released as received and marked unrepaired.
 
 A block that is not received completely is never released. If block 0 or 2
@@ -325,7 +326,10 @@ packets it chooses in this order:
 4. Otherwise a gap group.
 
 ``blank`` sets the blank target to the blanking measured on the input's
-last line times ``BLANK_SCALE / 256``, rounded down.
+last line times ``BLANK_SCALE / 256``, rounded down. The measure
+(``IN_BLANK``) counts the non-video payload groups from a line end to the
+next video header, island headers included, and holds the last finished
+count.
 
 Pacing loop
 ~~~~~~~~~~~
@@ -351,7 +355,8 @@ word is sent in every cycle where the sum reaches 18, which then is taken
 off. ``lane_out_valid`` marks those words, so a channel at 4 x 10 Gbps sends
 5 words in 9 cycles.
 
-When the channel is enabled, the output starts a superblock at once. A new
+When the channel is enabled, the output starts a superblock within a few
+cycles, and its input is taken from the next start group. A new
 rate or lane count takes effect at the next superblock start. When the
 channel is disabled, its input is ignored at once, its output ends the
 current superblock and stops, and its buffers are emptied.
@@ -390,7 +395,7 @@ status  meaning
 0       done
 1       refused: the core is in reset
 2       refused: illegal value
-3       refused: no such register
+3       refused: no such register, or a write to a read-only one
 ======  ===========================================================
 
 The controller keeps one command outstanding and waits for its response.
@@ -406,8 +411,8 @@ the node raises a request, the core copies the whole set and acknowledges,
 and the four-phase handshake completes before the response is sent. The
 core ignores a set whose configured bit is clear.
 
-Status crosses back as a snapshot. Any read of a status register makes the
-node request one. The core captures its status and its sticky events into
+Status crosses back as a snapshot. Any read of a status register or of
+``EVENTS`` makes the node request one while the core is out of reset. The core captures its status and its sticky events into
 the snapshot, clears the events that it moved, and holds the snapshot until
 the node has acknowledged it. The node adds the events to its ``EVENTS``
 register, which the controller clears by writing ones.
