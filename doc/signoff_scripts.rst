@@ -41,7 +41,11 @@ and prints the table and the worst paths that pass a partition pin::
 
     python3 scripts/flat_timing.py build --work /tmp/flat_timing --parallel 2
 
-One session needs about 10 minutes and 2 GB.
+One session needs about 10 to 15 minutes and 2 GB. In the shift mode
+OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
+so the registers behind such gates are untimed there. The script counts them
+(``unclocked``) and prints the count in its last line. Skew is judged in the
+functional mode only.
 
 Flat IR drop
 ------------
@@ -123,8 +127,8 @@ Figures on the snapshot
 -----------------------
 
 These figures were measured on the routed databases of both levels of one
-flow run, copied together before the next run started (partition netlist
-MD5 ``9b79869b``). The partition power report came from the sign-off power
+flow run, whose final stages carry the input hashes ``091daf19`` (partition)
+and ``1d6e289a`` (top) in ``final.inputs``. The partition power report came from the sign-off power
 check of an earlier partition layout of the same RTL under the top's
 workload, and matched 29,976 of the partition's 30,962 logic instances by
 name. The others take the mean power of their cell type.
@@ -137,11 +141,38 @@ widest top channel             9.72 um (north strip)            pass
 SLVT share                     0.3% partition, 6.2% top         pass
 signal layers                  M5 partition, M7 top             pass
 scan shift, top                8 chains, 35,448 flops           pass
+scan shift, partition alone    4 chains, 5,965 flops            pass
+flat setup WNS, SS             -42.5 ps                         fail
+flat hold WNS, FF              -22.4 ps                         fail
+core clock skew, SS and FF     134.2 ps and 85.2 ps             fail
 flat VDD drop                  4.54% (estimate)                 fail
 flat VSS drop                  4.14% (estimate)                 fail
 VDD drop, top and partition    4.27% and 0.40% (estimate)
 VSS drop, top and partition    3.77% and 0.35% (estimate)
 =============================  ===============================  ==========
+
+Flat timing on the same databases:
+
+==========  =========  =========  ========  ========  ==========  =========
+run         setup WNS  setup TNS  hold WNS  hold TNS  skew        unclocked
+==========  =========  =========  ========  ========  ==========  =========
+func SS     -42.5 ps   -433.9 ps  -10.0 ps  -57.8 ps  134.2 ps    0
+func FF     238.5 ps   0          -22.4 ps  -848.4 ps 85.2 ps     0
+shift SS    238.3 ps   0          -10.0 ps  -57.8 ps  (134.2 ps)  8,192
+shift FF    557.3 ps   0          -22.4 ps  -846.4 ps (85.2 ps)   8,192
+==========  =========  =========  ========  ========  ==========  =========
+
+Setup fails at the slow corner inside the top (18 endpoints). The worst
+paths run from ``u_mbist.bist_sel`` to the inputs of ``u_fec_buf2.u_ram``. The worst setup path that
+crosses a partition edge has 255.5 ps of slack (``u_xbar`` into
+``u_chan0``). Hold fails at the fast corner across the edge, from the output
+flops of ``u_chan1`` (``u_sb_build.lane_out_data``) to ``u_lane_out`` in the
+top. Of the 101 failing hold endpoints, these are the worst (-22.4 ps). Skew passes at FF and fails at SS, where
+the partitions' registers see ``clk`` from 342.1 to 447.3 ps and the top's
+from 416.9 to 476.3 ps. The reading of the SPEF files left 2,443 drivers
+unannotated (243 in each partition alone, mostly tie cells), and 31 coupling
+capacitors of the top's SPEF name nodes of nets that share their name with a
+clock buffer.
 
 The drop figures are estimates, because the top's cells took the partition's
 mean power per cell type and the SRAM views are typical only. The power
