@@ -153,14 +153,14 @@ VSS drop, top and partition    3.77% and 0.35% (estimate)
 
 Flat timing on the same databases:
 
-==========  =========  =========  ========  ========  ==========  =========
-run         setup WNS  setup TNS  hold WNS  hold TNS  skew        unclocked
-==========  =========  =========  ========  ========  ==========  =========
-func SS     -42.5 ps   -433.9 ps  -10.0 ps  -57.8 ps  134.2 ps    0
-func FF     238.5 ps   0          -22.4 ps  -848.4 ps 85.2 ps     0
-shift SS    238.3 ps   0          -10.0 ps  -57.8 ps  (134.2 ps)  8,192
-shift FF    557.3 ps   0          -22.4 ps  -846.4 ps (85.2 ps)   8,192
-==========  =========  =========  ========  ========  ==========  =========
+==========  =========  =========  ========  =========  ==========  =========
+run         setup WNS  setup TNS  hold WNS  hold TNS   skew        unclocked
+==========  =========  =========  ========  =========  ==========  =========
+func SS     -42.5 ps   -433.9 ps  -10.0 ps  -57.8 ps   134.2 ps    0
+func FF     238.5 ps   0          -22.4 ps  -848.4 ps  85.2 ps     0
+shift SS    238.3 ps   0          -10.0 ps  -57.8 ps   (134.2 ps)  8,192
+shift FF    557.3 ps   0          -22.4 ps  -846.4 ps  (85.2 ps)   8,192
+==========  =========  =========  ========  =========  ==========  =========
 
 Setup fails at the slow corner inside the top (18 endpoints). The worst
 paths run from ``u_mbist.bist_sel`` to the inputs of ``u_fec_buf2.u_ram``. The worst setup path that
