@@ -46,7 +46,7 @@ export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
 .PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) final_$(level))
-.PHONY: signoff_layout synth_frl_cluster_early ci picture
+.PHONY: signoff_layout synth_frl_cluster_early ci picture signoff
 all: signoff_layout
 chan: final_frl_chan
 cluster: final_frl_cluster
@@ -246,6 +246,23 @@ $(TOP_EARLY)/synth.done: $(TOP_EARLY)/synth.inputs
 	touch $@
 
 synth_frl_cluster_early: $(TOP_EARLY)/synth.done
+
+# Whole sign-off of both levels with the project's own scripts
+# Every step runs even when an earlier one fails, and the target fails if
+# any did.
+signoff: signoff_layout
+	status=0; \
+	signoff run signoff/frl_chan.toml || status=1; \
+	signoff run signoff/frl_cluster.toml || status=1; \
+	python3 scripts/check_levels.py $(BUILD) || status=1; \
+	python3 scripts/flat_timing.py $(BUILD) --work $(BUILD)/flat_timing || status=1; \
+	python3 scripts/flat_ir.py $(BUILD) --partition-power $(BUILD)/signoff/frl_chan/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster/power/instances.tsv --maps $(BUILD)/flat_ir || status=1; \
+	python3 scripts/scan_shift.py $(BUILD) --level frl_chan || status=1; \
+	python3 scripts/scan_shift.py $(BUILD) --level frl_cluster || status=1; \
+	bash tools/reset_xcheck.sh || status=1; \
+	bash tools/eqcheck.sh frl_chan $(BUILD)/frl_chan/final.v || status=1; \
+	bash tools/eqcheck.sh frl_cluster $(BUILD)/frl_cluster/final.v || status=1; \
+	exit $$status
 
 # README picture of the routed top
 picture: $(TOP)/final.done

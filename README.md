@@ -26,12 +26,14 @@ bench and have not yet been rebuilt to GDS. Timing is at 1.0 GHz at SS
 | setup, core clock | slack >= 0 | +32.2 ps (routed) | -231.8 ps, -42.6 ps in its own clock group (routed) | top open |
 | hold | slack >= 0 | +17.0 ps at FF | +8.5 ps at FF | met in the flow |
 | shift mode | slack >= 0 | -37 ps hold at scan_in | not run | open |
-| core clock skew across the hierarchy | <= 100 ps | 55 ps inside | 80 ps at SS, 49 ps at FF over both levels | met |
+| core clock skew across the hierarchy | <= 100 ps | 55 ps inside | 134 ps at SS, 85 ps at FF in flat timing | open |
 | SLVT share | <= 28% | 0.3% | 6.2% | met |
 | partition utilization | <= 53% | 53.4% (routed) | | open |
 | top channel width | <= 10 um | | 2.2 to 9.7 um | met |
 | routing layers | M5 / M7 | M1 to M5 | up to M7, but bus wires leave the 30 um corridor | top open |
-| static IR drop, flat, at 1.25x workload | <= 3% per rail | partition alone within its 0.6% in sign-off | flat analysis not run | open |
+| static IR drop, flat, at 1.25x workload | <= 3% per rail | 0.40% of the flat drop; within its 0.6% in sign-off | 4.5% on VDD and 4.1% on VSS flat, an estimate | open |
+| flat timing across the hierarchy | slack >= 0 | | -42.5 ps setup at SS, -22.4 ps hold at FF | open |
+| scan shift through every chain | every chain | 4 chains | 8 chains, 35,448 flops | met |
 | memory BIST on every macro | passes on the final netlist | passes on the RTL (20 macros) | gate-level run not yet clean | open |
 | sustained throughput | >= 666 groups per 1,000 cycles | | 666 | met |
 | cells, planned 26,000 and 20,000 | size check 1.5 x cells | 23,263 at `STAGE_DEPTH` 30 | 48,580 of its own | within the check |
@@ -52,7 +54,8 @@ Closed:
 - the partition's routed timing at both corners, and skew across the
   hierarchy;
 - equivalence of the placed and stitched netlists of both levels with the
-  RTL, and the four-state reset check.
+  RTL, the four-state reset check, and the scan shift simulation through
+  every chain.
 
 Open, with figures in `signoff/pending`:
 
@@ -63,8 +66,11 @@ Open, with figures in `signoff/pending`:
 - the partition's sign-off misses on clock slew, three slew pins, shift-mode
   scan timing and LVS; fixes for the shift timing, the crossings and the
   gate-level reset are committed but not yet rerun;
-- the top's whole sign-off, the flat timing and flat static IR analysis, and
-  the scan shift simulation have not been run.
+- flat timing across both levels misses setup by 42.5 ps and hold by
+  22.4 ps, and the core clock skew is 134 ps at SS;
+- the flat static drop estimate is 4.5% against 3%, most of it on M9
+  between the pads;
+- the top's whole sign-off has not been run.
 
 The RTL is not frozen.
 
