@@ -16,5 +16,5 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 2      frl_cluster  clock tree  -307.4     -17,913   +9.8       n/a       n/a    n/a         ``r02_first_routed_pass``
 2      frl_cluster  route       -231.8     -1,974    +8.5       none      0      10,390 um2  ``r02_first_routed_pass``
 3      frl_chan     sign-off    met, func  0         -37 shift  none      open   4,569 um2   ``r03_partition_signoff``
-4      both, flat   route       -42.5      -433.9    -22.4      none      0      14,959 um2  ``r04_flat_analysis``
+4      both, flat   route       -42.5      -433.9    -22.4      none      0      28,666 um2  ``r04_flat_analysis``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
