@@ -31,7 +31,7 @@ proc report_stage_timing {build_dir stage} {
 # Measure a clock's arrival at its registers
 # The mean is the partition's insertion delay that the top balances against,
 # and the spread is the skew among all registers, joined by a path or not.
-# Both come from the sign-off helper's own sink list, so that they match the
+# Both come from the sign-off command's own sink list, so that they match the
 # port budgets' mean.
 proc report_clock_arrival {build_dir stage clock} {
   set sinks [::clock_arrival::sinks $clock]
@@ -54,7 +54,7 @@ proc report_clock_arrival {build_dir stage clock} {
 }
 
 # Find the arrival of a clock's rising edge at a pin, in ps
-# The arrival is midway between early and late, as the sign-off helper
+# The arrival is midway between early and late, as the sign-off command's SDC procedure
 # takes it for the registers.
 proc clock_arrival_at {pin_name clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin_name]}
