@@ -51,8 +51,7 @@ Closed:
   size, and the self-checking testbench with the power-virus workload;
 - synthesis, floorplan, power grid, placement, scan, clock trees, routing and
   GDS of both levels, with timing met at placement (+97 ps and +111 ps);
-- the partition's routed timing at both corners, and skew across the
-  hierarchy;
+- the partition's routed functional timing at both corners;
 - equivalence of the placed and stitched netlists of both levels with the
   RTL, the four-state reset check, and the scan shift simulation through
   every chain.
@@ -99,7 +98,7 @@ Each flow stage has its own target (`make place_frl_chan`,
   `tools/README.rst`, which holds every command that names them.
 - Verilator 5, Yosys, OpenROAD and KLayout, as installed with the flow
   scripts, the ASAP7 platform under `$FLOW_HOME`, and Python 3.11 with
-  pytest.
+  pytest and NumPy.
 
 ## Contents
 
