@@ -116,3 +116,63 @@ unrep       2,135         4             5          2        2
 ==========  ============  ============  =========  =======  ==========
 
 The figures are per link and count what the channel must deliver.
+
+Bench runs
+----------
+
+You select a run with ``+test=NAME``. Every run first checks the bench's
+own encoder against ``golden_lK.hex``, and every enabled channel's output is
+decoded and held to the model's streams: start words, scrambling, RS
+syndromes of every block, packet headers, and the video, line ends and
+islands of the routed link. ``tests/run_bench.sh`` builds the bench once and
+runs them all.
+
+============  ==============================================================
+run           what it covers
+============  ==============================================================
+workload      the power virus at 4 x 12 Gbps in and 4 x 10 Gbps out, the
+              neighbour bus inverted every cycle, and
+              ``FIGURE sustained_groups_per_kcycle``
+rates         every output rate on 3 and 4 lanes, with a lane change in
+              mid-traffic taking effect at the next output superblock
+fec           every block of all four links flagged for eight block periods,
+              errors in the last words, unrepairable blocks, ``FEC_COUNT``
+route         route changes between live links and away from an unplugged
+              one, a channel disabled and re-enabled in mid-traffic, refused
+              ``CHAN_MODE`` writes, hop counts and frames of other lengths
+core_reset    a core reset alone after odd and even numbers of writes, writes
+              and status reads refused during it, resets started at stepped
+              points of a read and a write, the first cycle after the reset
+ring_reset    a ring reset alone in mid-traffic, a frame started in its first
+              ring cycle left unanswered, and the retry
+slow          format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
+              lines, refused 4K120 at 3 x 6, ``IN_BLANK`` and ``LINE_COUNT``
+              read while lines arrive
+lock          all four links losing lock within 3 cycles, read back through
+              the ring, and relock
+bist          March C- on all 20 macros, every register written and read
+              back, the write response's latency
+overflow      overflow at 3 x 3 Gbps with whole lines lost, an unrepairable
+              header, and catch-up at the high-water mark
+============  ==============================================================
+
+The ten runs take about 20 s together in Verilator. In the mutant checks
+the bench catches 30 of 30 and 18 of 20 mutants of the partition and 26 of
+30 and 18 of 20 of the top.
+
+What the bench does not check: BIST fault detection (no fault can be
+injected from the ports), correction turned off, overflow of the line-end
+queue and of the packet store, the gap positions of the output, and the
+scan chains, which the scan shift simulation covers.
+
+Other checks
+------------
+
+=============================  ==================================================
+script                         check
+=============================  ==================================================
+``tools/reset_xcheck.sh``      no control output of the top is unknown after
+                               reset, in the four-state simulator
+``tools/eqcheck.sh``           a placed or stitched netlist equals the RTL
+``scripts/scan_shift.py``      a pattern shifts through every chain of a level
+=============================  ==================================================
