@@ -101,7 +101,7 @@ module frl_chan #(
   logic        lines_out;
   logic        out_active;
 
-  logic        bist_sel;
+  logic [3:0]  bist_sel;
   logic        bist_ce;
   logic        bist_we;
   logic [7:0]  bist_addr;

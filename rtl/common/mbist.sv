@@ -5,7 +5,7 @@ module mbist #(
   input  logic         clk,
   input  logic         rst,
   input  logic         run,
-  output logic         bist_sel,
+  output logic [3:0]   bist_sel,
   output logic         bist_ce,
   output logic         bist_we,
   output logic [7:0]   bist_addr,
@@ -118,13 +118,15 @@ module mbist #(
   end
 
   // drive the macro port
+  // The port select is held in one register for each macro, so that each
+  // copy can sit beside its macro's port multiplexer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bist_sel <= 1'b0;
+      bist_sel <= 4'b0000;
       bist_ce <= 1'b0;
       read_issued <= 1'b0;
     end else begin
-      bist_sel <= active || (draining && drain_count != 2'd3);
+      bist_sel <= {4{active || (draining && drain_count != 2'd3)}};
       bist_ce <= active;
       read_issued <= active && access_read;
     end

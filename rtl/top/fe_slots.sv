@@ -46,6 +46,9 @@ module fe_slots #(
   logic [3:0] queued;
   logic [8:0] age [4];
   logic [1:0] newest;
+  logic [3:0] queued_next;
+  logic [1:0] newest_next;
+  logic [1:0] req_slot_next;
   logic offered_valid;
   logic [1:0] offered_slot;
   logic take_entry;
@@ -75,26 +78,37 @@ module fe_slots #(
           complete[s] <= 1'b1;
           flagged[s] <= done_flag;
           waiting[s] <= done_flag & fec_enable;
-          queued[s] <= done_flag & fec_enable;
           fixed[s] <= 1'b0;
         end
         if (take_outcome && cd_slot == 2'(s)) begin
           waiting[s] <= 1'b0;
           fixed[s] <= ~cd_unrep;
         end
-        if (req_ack && offered_valid && offered_slot == 2'(s)) begin
-          queued[s] <= 1'b0;
-        end
         if (start_valid && start_slot == 2'(s)) begin
           complete[s] <= 1'b0;
           waiting[s] <= 1'b0;
-          queued[s] <= 1'b0;
         end
       end
-      if (done_valid) begin
-        newest <= done_slot;
+      queued <= queued_next;
+      newest <= newest_next;
+    end
+  end
+
+  // find the queue state of the next cycle
+  always_comb begin
+    queued_next = queued;
+    for (int s = 0; s < 4; s++) begin
+      if (done_valid && done_slot == 2'(s)) begin
+        queued_next[s] = done_flag & fec_enable;
+      end
+      if (req_ack && offered_valid && offered_slot == 2'(s)) begin
+        queued_next[s] = 1'b0;
+      end
+      if (start_valid && start_slot == 2'(s)) begin
+        queued_next[s] = 1'b0;
       end
     end
+    newest_next = done_valid ? done_slot : newest;
   end
 
   // age each finished block towards its read-out
@@ -123,14 +137,25 @@ module fe_slots #(
 
   // offer the oldest queued block
   // Blocks finish in slot order, so the oldest is the first queued slot
-  // after the newest one.
+  // after the newest one. The slot is chosen from the next queue state and
+  // registered, because it selects the syndromes that cross the spine to the
+  // corrector in the same cycle.
+  assign req_valid = |queued;
+
   always_comb begin
-    req_valid = |queued;
-    req_slot = newest + 2'd1;
+    req_slot_next = newest_next + 2'd1;
     for (int k = 3; k >= 0; k--) begin
-      if (queued[2'(newest + 2'd1 + 2'(k))]) begin
-        req_slot = 2'(newest + 2'd1 + 2'(k));
+      if (queued_next[2'(newest_next + 2'd1 + 2'(k))]) begin
+        req_slot_next = 2'(newest_next + 2'd1 + 2'(k));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_slot <= 2'd0;
+    end else begin
+      req_slot <= req_slot_next;
     end
   end
 

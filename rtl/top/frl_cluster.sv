@@ -102,7 +102,7 @@ module frl_cluster (
   logic [287:0] tx_data;
   logic [3:0]   tx_valid;
 
-  logic         bist_sel;
+  logic [3:0]   bist_sel;
   logic         bist_ce;
   logic         bist_we;
   logic [7:0]   bist_addr;
@@ -239,7 +239,7 @@ module frl_cluster (
     .addr       (mem_addr[0]),
     .wdata      (mem_wdata[0]),
     .rdata      (mem_rdata[0]),
-    .bist_sel   (bist_sel),
+    .bist_sel   (bist_sel[0]),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
@@ -296,7 +296,7 @@ module frl_cluster (
     .addr       (mem_addr[1]),
     .wdata      (mem_wdata[1]),
     .rdata      (mem_rdata[1]),
-    .bist_sel   (bist_sel),
+    .bist_sel   (bist_sel[1]),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
@@ -353,7 +353,7 @@ module frl_cluster (
     .addr       (mem_addr[2]),
     .wdata      (mem_wdata[2]),
     .rdata      (mem_rdata[2]),
-    .bist_sel   (bist_sel),
+    .bist_sel   (bist_sel[2]),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
@@ -410,7 +410,7 @@ module frl_cluster (
     .addr       (mem_addr[3]),
     .wdata      (mem_wdata[3]),
     .rdata      (mem_rdata[3]),
-    .bist_sel   (bist_sel),
+    .bist_sel   (bist_sel[3]),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
