@@ -27,6 +27,37 @@ def platform_layer_map(platform):
     return layer_map
 
 
+def die_area(def_file):
+    units = None
+    with open(def_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"] and units:
+                numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+                xs = numbers[0::2]
+                ys = numbers[1::2]
+                return ((max(xs) - min(xs)) / units, (max(ys) - min(ys)) / units)
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    sys.exit(f"gds_merge: no die area in {def_file}")
+
+
+def gds_unit(files):
+    units = set()
+    for name in files:
+        probe_options = db.LoadLayoutOptions()
+        probe_options.create_other_layers = False
+        probe_options.layer_map = db.LayerMap()
+        probe = db.Layout()
+        probe.read(name, probe_options)
+        units.add(round(probe.dbu, 9))
+    if len(units) != 1:
+        sys.exit(f"gds_merge: the layouts use different database units {sorted(units)}")
+    return units.pop()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
@@ -57,9 +88,15 @@ def main():
     config.labels_datatype = 2
     config.produce_routing = True
     config.produce_via_geometry = True
+    # Read the DEF at the database unit of the cell layouts
+    # A GDS read into a layout of another unit takes its own unit over, and
+    # the shapes already read from the DEF would then shrink with it.
+    config.dbu = gds_unit(args.gds)
+    print(f"gds_merge: database unit {config.dbu} um")
     options = db.LoadLayoutOptions()
     options.lefdef_config = config
     layout = db.Layout()
+    layout.dbu = config.dbu
     print(f"gds_merge: reading {args.def_file}")
     layout.read(args.def_file, options)
     tops = layout.top_cells()
@@ -96,6 +133,12 @@ def main():
     print(f"gds_merge: {used} cells used, {len(allowed)} without layout as allowed ({', '.join(sorted(set(allowed))) or 'none'})")
     if missing:
         sys.exit(f"gds_merge: no layout for {', '.join(missing)}")
+
+    # Check the outline against the DEF's die area
+    die = die_area(args.def_file)
+    box = top.dbbox()
+    if (box.width() > die[0] * 1.01 + 1.0 or box.width() < die[0] * 0.9):
+        sys.exit(f"gds_merge: the layout is {box.width():.2f} um wide against a die of {die[0]:.2f} um")
 
     # Write the GDS with the cells kept as instances
     layout.write(args.out)
