@@ -49,6 +49,9 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 # Bar cells without a scan twin, scan cells and tiny drives
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 
+# Buffer that the flow puts at a port by hand
+set port_buffer BUFx2_ASAP7_75t_L
+
 # Round a length in microns up or down to a grid
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]

@@ -53,36 +53,69 @@ if {[info exists chan_master]} {
 }
 
 # Build the trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# The sink slew aim is set at the slow corner so that register clock pins
+# stay within the 60 ps limit at the typical corner.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_sink_slew $clock_sink_slew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# List the tree's buffers with their place and slow arrival
+# List the free-running tree's buffers with their place and slow arrival
+# The walk starts at the clock port and passes buffers alone, so that no
+# branch behind a clock gate is offered to an SRAM or a partition.
 proc list_tree_buffers {block} {
   set found {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+  set pending [list [[$block findBTerm clk] getNet]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    if {![catch {clock_arrival_at [$inst getName]/Y clk slow} arrival]} {
-      lappend found [list $net $arrival [$inst getBBox]]
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend pending $output
+      if {![catch {clock_arrival_at [$inst getName]/Y clk slow} arrival]} {
+        lappend found [list $output $arrival [$inst getBBox]]
+      }
     }
   }
   return $found
 }
 
-# Build a line of repeaters from a source net towards a pin, returning them
+# Find the point at a share of the way along a path of points
+proc path_point {points share} {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set left [expr {$length * $share}]
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$step > 0 && $left <= $step} {
+      set part [expr {$left / double($step)}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $part)}] [expr {round($y0 + ($y1 - $y0) * $part)}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  return [lrange $points end-1 end]
+}
+
+# Build a line of repeaters from a source net along a path, returning them
 # and their output nets
-proc build_feed {block master name source box pin_x pin_y stages} {
+proc build_feed {block master name source points stages} {
   set built {}
   for {set i 0} {$i < $stages} {incr i} {
-    set x [expr {round([$box xMin] + ($pin_x - [$box xMin]) * $i / double($stages))}]
-    set y [expr {round([$box yMin] + ($pin_y - [$box yMin]) * $i / double($stages))}]
+    lassign [path_point $points [expr {$i / double($stages)}]] x y
     set repeater [odb::dbInst_create $block $master ${name}_clock_$i]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
@@ -96,13 +129,13 @@ proc build_feed {block master name source box pin_x pin_y stages} {
   return $built
 }
 
-# Choose a partition pin's feed
-# Each feed starts at a tree net or at the clock port and runs in a straight
-# line of repeaters to the pin, so that it loads its source with one input
-# pin alone. The nearest candidates by a rough estimate are each built,
-# timed at the pin and taken down again; the best is returned with the
-# arrival it gave.
-proc choose_feed {block master pin feeds wanted spacing stage_delay} {
+# Choose a clock pin's feed
+# Each feed starts at a tree net or at the clock port and runs in a line of
+# repeaters to the pin, through the given turns, so that it loads its source
+# with one input pin alone. The nearest candidates by a rough estimate are
+# each built, timed at the pin and taken down again; the best is returned
+# with the arrival it gave.
+proc choose_feed {block master pin feeds wanted spacing stage_delay {turns {}}} {
   set name [[$pin getInst] getName]
   set units [$block getDbUnitsPerMicron]
   set pin_box [$pin getBBox]
@@ -111,20 +144,25 @@ proc choose_feed {block master pin feeds wanted spacing stage_delay} {
   set ranked {}
   foreach candidate $feeds {
     lassign $candidate net arrival box
-    set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($units)}]
+    set points [concat [list [$box xMin] [$box yMin]] $turns [list $pin_x $pin_y]]
+    set distance 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      set distance [expr {$distance + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+    }
     set stages [expr {max(1, int(ceil($distance / $spacing)))}]
     set estimate [expr {$arrival + $stages * $stage_delay}]
-    lappend ranked [list [expr {abs($estimate - $wanted)}] $net $box $stages]
+    lappend ranked [list [expr {abs($estimate - $wanted)}] $net $points $stages]
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    lassign $candidate estimate net box stages
-    set repeaters [build_feed $block $master $name $net $box $pin_x $pin_y $stages]
+    lassign $candidate estimate net points stages
+    set repeaters [build_feed $block $master $name $net $points $stages]
     $pin connect [lindex $repeaters end]
     estimate_parasitics -placement
     set arrival [clock_arrival_at $name/clk clk slow]
+    puts [format "cts: %s from %s through %d repeaters arrives at %.1f ps" $name [$net getName] $stages $arrival]
     if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 0] - $wanted)} {
-      set best [list $arrival $net $box $stages $pin_x $pin_y]
+      set best [list $arrival $net $points $stages]
     }
     $pin disconnect
     foreach {repeater output} $repeaters {
@@ -200,8 +238,8 @@ if {[info exists chan_master]} {
     set name [[$pin getInst] getName]
     set wanted [expr {$register_mean - [dict get $insertion slow]}]
     set best [choose_feed $block $repeater_master $pin $feeds $wanted $clock_repeater_spacing $clock_repeater_delay]
-    lassign $best arrival net box stages pin_x pin_y
-    set repeaters [build_feed $block $repeater_master $name $net $box $pin_x $pin_y $stages]
+    lassign $best arrival net points stages
+    set repeaters [build_feed $block $repeater_master $name $net $points $stages]
     $pin connect [lindex $repeaters end]
     puts [format "cts: %s clk fed from %s through %d repeaters, arriving at %.1f ps for %.1f wanted" \
       $name [$net getName] $stages $arrival $wanted]
@@ -209,35 +247,31 @@ if {[info exists chan_master]} {
   estimate_parasitics -placement
 }
 
-# Hang each SRAM clock pin on the tree net nearest the registers' mean
-# Each micron of wire counts as 0.2 ps against a candidate, and none is
-# taken beyond reach.
-set tree_buffers [list_tree_buffers $block]
+# Feed each SRAM clock pin through repeaters of its own
+# An SRAM's clock pin stands at the far end of its bank channel, where no
+# register is placed, so a tree net hung on it directly arrived 60 to 85 ps
+# late. Its feed is chosen as a partition's is, for an arrival at the
+# registers' mean, and enters the channel at its south end and runs up it
+# 2 um off the macro's pin edge.
+set tree_buffers [concat [list_tree_buffers $block] [list $port_feed]]
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $hung_pins {
   lassign $entry pin kind
   if {$kind ne "sram"} {
     continue
   }
+  set name [[$pin getInst] getName]
   set pin_box [$pin getBBox]
-  set best ""
-  foreach candidate $tree_buffers {
-    lassign $candidate net arrival box
-    set distance [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($units)}]
-    if {$distance > $sram_clock_reach} {
-      continue
-    }
-    set cost [expr {abs($arrival - $register_mean) + 0.2 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no clock tree net within $sram_clock_reach um of [[$pin getInst] getName]"
-  }
-  lassign $best cost net arrival distance
-  $pin connect $net
-  puts [format "cts: %s clk on %s, driver arrival %.1f ps, %.1f um away" \
-    [[$pin getInst] getName] [$net getName] $arrival $distance]
+  set macro_box [[$pin getInst] getBBox]
+  set side [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ? -1 : 1}]
+  set lane_x [expr {($side < 0 ? [$macro_box xMin] : [$macro_box xMax]) + $side * round(2.0 * $units)}]
+  set turns [list $lane_x [expr {[$macro_box yMin] - round(1.0 * $units)}] $lane_x [$pin_box yMin]]
+  set best [choose_feed $block $sram_master $pin $tree_buffers $register_mean $sram_clock_spacing $sram_clock_stage_delay $turns]
+  lassign $best arrival net points stages
+  set repeaters [build_feed $block $sram_master $name $net $points $stages]
+  $pin connect [lindex $repeaters end]
+  puts [format "cts: %s clk fed from %s through %d repeaters, arriving at %.1f ps for %.1f wanted" \
+    $name [$net getName] $stages $arrival $register_mean]
 }
 global_connect
 

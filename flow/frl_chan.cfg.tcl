@@ -6,10 +6,10 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
 set fast_macro_libs $macro_libs
 
 # Outline
-# 14,000 um2 of core at 53% gives 166 x 85 um, on whole sites and rows. The
-# first synthesis, 21,700 cells with scan flops, places at 48% here, which
-# leaves 10% of growth to routing within 53%.
-set die_width 166.32
+# The first routed pass filled 53.4% of a 165.24 x 84.24 um core. A core
+# 4.32 um wider, 169.56 x 84.24 um, brings that to 52.0% and leaves about one
+# point for the port buffers and clock cells that the pass still lacked.
+set die_width 170.64
 set die_height 85.32
 set core_margin 0.54
 
@@ -26,7 +26,7 @@ set macro_halo 1.08
 set pin_layer M5
 set pins_in_span {2.0 40.0}
 set pins_mid_span {62.0 104.0}
-set pins_out_span {126.0 164.0}
+set pins_out_span {128.0 168.0}
 
 # Rows and taps
 set site asap7sc7p5t
@@ -55,7 +55,10 @@ set scan_chain_clocks {clk clk clk ring_clk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
-set sram_clock_reach 40
+set clock_sink_slew 70
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_spacing 40
+set sram_clock_stage_delay 40
 set clock_layers M4-M5
 
 # Repair after the tree and on global routes

@@ -41,6 +41,19 @@ foreach bank $banks {
   puts "plan: [$bank getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$bank getOrient]"
 }
 
+# Keep logic out of the channels between facing banks
+# A channel's wires can leave it at its south end alone, and 750 cells
+# placed inside one overflowed that end in global routing. A soft blockage
+# keeps the placer out and still lets repair buffers in.
+foreach {west east} $banks {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $channel setSoft
+  puts [format "plan: soft blockage from %.3f to %.3f um between %s and %s" \
+    [ord::dbu_to_microns [$west_box xMax]] [ord::dbu_to_microns [$east_box xMin]] [$west getName] [$east getName]]
+}
+
 # Group the pins along the south edge
 # Inputs enter at the west end next to the line banks' writers, outputs leave
 # at the east end after the superblock builder, and clocks, resets, ring and

@@ -484,6 +484,27 @@ foreach line $flop_lines {
 close $handle
 puts "scan: $restored first stages kept out, chains in $build_dir/scan_chains.tsv"
 
+# Buffer each scan input at its port
+# The ports had no loads when the ports were buffered at placement, so each
+# gets its buffer now, next to the pin.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location $location \
+    -buffer_name ${label}_port_buffer -net_name ${label}_port
+  puts "scan: buffered $name at its pin"
+}
+
 # Buffer the chains and the enable, then legalize
 estimate_parasitics -placement
 repair_design
