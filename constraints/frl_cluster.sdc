@@ -88,20 +88,24 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 4000 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
 } elseif {$mode eq "func"} {
-  # Time the scan ports as plain core-clock ports
-  # scan_en and test_mode are held by case analysis, so no shift path is live.
-  set_input_delay {*}$core -max 0 $core_scan_in
+  # Give the scan ports half a cycle of their clock
+  # scan_en and test_mode are held by case analysis, so no shift path is live
+  # and the scan ports carry no data, but their buffers and wires are timed.
+  set_input_delay {*}$core -max 500 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
-  set_output_delay {*}$core -max 0 $core_scan_out
+  set_output_delay {*}$core -max 500 $core_scan_out
   set_output_delay {*}$core -min 0 $core_scan_out
-  set_input_delay {*}$ring -max 0 $ring_scan_in
+  set_input_delay {*}$ring -max 500 $ring_scan_in
   set_input_delay {*}$ring -min 0 $ring_scan_in
-  set_output_delay {*}$ring -max 0 $ring_scan_out
+  set_output_delay {*}$ring -max 500 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
 } else {
-  # Take the static controls from the ideal clock edge, as the resets
-  set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
+  # Time the scan controls and ports as plain core-clock ports
+  # They change only while the core clock is stopped, so one core cycle from
+  # the mean register arrival is ample, and their hold checks make the flow
+  # buffer the enable tree and repair the shift paths.
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
   set_output_delay {*}$core -max 0 $core_scan_out
@@ -110,13 +114,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring -min 0 $ring_scan_in
   set_output_delay {*}$ring -max 0 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
-
-  # Bound the test pins, which are static outside the shift mode
-  # They change only while the core clock is stopped, so their wires need
-  # only to settle within one core cycle.
-  set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_en test_mode scan_in*}]
-  # Bound the scan outputs alike
-  set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
 }
 
 # Configuration ring
