@@ -312,7 +312,7 @@ check_corridor: $(TOP)/final.done
 
 # Regenerate the bump list
 bumps:
-	python3 scripts/bumps.py flow/frl_cluster.cfg.tcl flow/frl_cluster.bumps.csv
+	python3 scripts/bumps.py flow/frl_cluster.cfg.tcl flow/frl_cluster.bumps.csv --sources signoff/frl_cluster.sources.toml
 
 clean_chan:
 	rm -rf $(CHAN)

@@ -7,10 +7,11 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $chan_dir/frl_ch
 set fast_macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $chan_dir/frl_chan_fast.lib]
 
 # Outline
-# Two partitions of 166.32 um side by side with 2.16 um at each edge give the
-# width, and two rows of 85.32 um around a spine of 90.72 um, inside north and
-# south strips of 9.72 um, give the height (1.21 to 1).
-set die_width 340.2
+# Two partitions of 170.64 um side by side, 2.16 um at each edge and 3.24 um
+# between them give the width, and two rows of 85.32 um around a spine of
+# 90.72 um, inside north and south strips of 9.72 um, give the height (1.24
+# to 1).
+set die_width 348.84
 set die_height 280.8
 set core_margin 0.54
 
@@ -23,23 +24,32 @@ set strip_height 9.72
 # Spine plan, west to east, as column widths in um
 # Each front end's column lies west of its FEC buffer, facing the buffer's
 # pins, and the corrector's column follows the second buffer. A front end is
-# about 1,600 um2 after placement, which 27 um of spine hold at 70%.
+# about 1,600 um2 after placement, which 27 um of spine held at 70%, but the
+# fourth front end's column then also carried the crossbar's wires to the
+# east partitions and overflowed global routing (3,110 nets over 2,884
+# tracks). Columns of 32 um, from the spine's room in the east, hold it at
+# 59%. The crossbar's column, after the third buffer, lies under the east
+# partitions' input pins, so that the crossbar's wires to them cross no
+# buffer.
 set buffer_master fakeram_256x128
 set macro_halo 2.16
-set front_end_column 27.0
-set corrector_column 18.0
+set front_end_column 32.0
+set corrector_column 20.0
+set crossbar_column 40.0
 
 # Register fences
 # The bus entry and exit registers fill the strips under the corridor, and
 # the bus spine and lane output registers sit at the spine's middle height.
-set strip_region_width 60.0
+# Wider strip fences put registers beside the corridor, whose wires then
+# turned into it inside the strips and overflowed them.
+set strip_region_width 30.0
 set register_region_height 30.0
 set lane_out_column 20.0
 
 # Neighbour bus corridor over the east halves of the east partitions
-# The east partitions start at 171.72 um, so the middle of their east half is
-# at 296.46 um; 30 um round it, on the M7 grid, is the corridor.
-set corridor_x {281.408 311.408}
+# The east partitions start at 176.04 um, so the middle of their east half is
+# at 304.02 um. 30 um round it, on the M7 grid, is the corridor.
+set corridor_x {289.024 319.024}
 
 # Pins in microns along their edges
 set pin_layers_horizontal M4
@@ -58,12 +68,14 @@ set max_routing_layer M7
 # Grid
 set strap_pitch 5.4
 set upper_strap_pitch 10.8
-set supply_strap_pitch 25.0
+set supply_strap_width 1.6
+set supply_strap_spacing 4.65
+set supply_strap_pitch 12.5
 set bump_pitch 50.0
 set bump_size 16.0
 
 # Bump array, centred on the die: 7 columns by 6 rows
-set bump_origin {20.1 15.4}
+set bump_origin {24.42 15.4}
 set bump_columns 7
 set bump_rows 6
 
@@ -97,7 +109,10 @@ set scan_chain_plan {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set sram_clock_reach 40
+set clock_sink_slew 70
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_spacing 40
+set sram_clock_stage_delay 40
 set clock_repeater_spacing 60
 set clock_repeater_delay 25
 set clock_lateness_limit 15
@@ -111,4 +126,8 @@ set route_hold_margin 10
 
 # Routing
 set route_adjustment 0.25
+# M6 and M7 carry long straight wires, and the corridor's M7 must take the
+# 304 bus wires and the strips' control nets on 468 tracks, which a 0.25
+# cut would leave at 351.
+set upper_route_adjustment 0.1
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}

@@ -16,10 +16,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $upper_st
 
 # M8 and M9 straps under the bumps
 # Each 16 um pad covers one strap of each rail, so that every bump meets its
-# own rail whatever its place in the checkerboard.
-set m9_offset [expr {[lindex $bump_origin 0] - 4.0 - 0.8 - $core_margin}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch $supply_strap_pitch -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $supply_strap_pitch -offset $m9_offset
+# own rail whatever its place in the checkerboard. A second pair of straps
+# between the bump columns halves the resistance of M9, which held most of
+# the drop in the first flat analysis.
+set half_pair [expr {($supply_strap_width + $supply_strap_spacing) / 2}]
+set m9_offset [expr {[lindex $bump_origin 0] - $half_pair - $supply_strap_width / 2 - $core_margin}]
+add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing $supply_strap_spacing -pitch $supply_strap_pitch -offset 8.0
+add_pdn_stripe -grid core -layer M9 -width $supply_strap_width -spacing $supply_strap_spacing -pitch $supply_strap_pitch -offset $m9_offset
 
 # Vias between the layers
 # The cut pitches keep pdngen's via arrays on M6 to M7 and M8 to M9 within

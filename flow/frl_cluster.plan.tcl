@@ -40,8 +40,9 @@ foreach chan $chans place $chan_places {
 }
 
 # Place the FEC buffers west to east along the spine
-# Each buffer's pins face west, to its front end's column, and the corrector's
-# column follows the second buffer.
+# Each buffer's pins face west, to its front end's column. The corrector's
+# column follows the second buffer, and the crossbar's the third, under the
+# east partitions' input pins.
 set buffers [find_macros $block $buffer_master 4]
 set buffer_master_object [[lindex $buffers 0] getMaster]
 set buffer_width [ord::dbu_to_microns [$buffer_master_object getWidth]]
@@ -56,6 +57,9 @@ foreach buffer $buffers {
   if {$index == 1} {
     set corrector_x [list $x [expr {$x + $corrector_column}]]
     set x [expr {$x + $corrector_column}]
+  }
+  if {$index == 2} {
+    set x [expr {$x + $crossbar_column}]
   }
   incr index
 }
@@ -118,12 +122,36 @@ add_region $block lane_out [list [expr {$east_end - $lane_out_column}] $middle_y
 place_pin -pin_name clk -layer $pin_layers_horizontal -location [list 0 $spine_middle] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layers_horizontal -location [list 0 [expr {$spine_middle - 1.0}]] -force_to_die_boundary
 
+# Put the neighbour bus pins on every other M5 track across the corridor
+# Bit i enters north and leaves south at the same x. On M7, half of these
+# pins took the corridor's M7 tracks inside the strips, which the bus needs
+# on its way out of them, and global routing overflowed there.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set bus_bits [llength [get_ports nbr_xbar_in*]]
+set slots {}
+foreach track $m5_tracks {
+  set track_x [ord::dbu_to_microns $track]
+  if {$track_x >= $corridor_x0 + 0.1 && $track_x <= $corridor_x1 - 0.1} {
+    lappend slots $track_x
+  }
+}
+set slot_step [expr {[llength $slots] / $bus_bits}]
+if {$slot_step < 2} {
+  error "plan: the corridor has [llength $slots] M5 tracks for $bus_bits bus pins"
+}
+set slot_offset [expr {([llength $slots] - ($bus_bits - 1) * $slot_step - 1) / 2}]
+for {set bit 0} {$bit < $bus_bits} {incr bit} {
+  set pin_x [lindex $slots [expr {$slot_offset + $bit * $slot_step}]]
+  place_pin -pin_name nbr_xbar_in\[$bit\] -layer M5 -location [list $pin_x $die_height] -pin_size {0.024 0.084} -force_to_die_boundary
+  place_pin -pin_name nbr_xbar_out\[$bit\] -layer M5 -location [list $pin_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+}
+puts [format "plan: %d bus pins each way on M5 from %.3f to %.3f um" $bus_bits [lindex $slots $slot_offset] $pin_x]
+
 # Group the other pins by edge
 # Input links enter the west end of the spine and output lanes leave its east
 # end. The neighbour bus enters north and leaves south inside the corridor, and
 # ring and test pins sit on the south edge below the partitions' middle gap.
 set spine_span "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
-set corridor_span "$corridor_x0-$corridor_x1"
 set ring_test {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -133,7 +161,5 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names [get_ports rx_*] -region left:$spine_span
 set_io_pin_constraint -pin_names [get_ports tx_*] -region right:$spine_span
-set_io_pin_constraint -pin_names [get_ports nbr_xbar_in*] -region top:$corridor_span
-set_io_pin_constraint -pin_names [get_ports nbr_xbar_out*] -region bottom:$corridor_span
 set_io_pin_constraint -pin_names $ring_test -region bottom:[join $ring_pins_span -]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

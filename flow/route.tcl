@@ -7,6 +7,9 @@ read_timing_setup $level $platform_dir
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+if {[info exists upper_route_adjustment]} {
+  set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+}
 
 # Fill the rows before routing
 # Decap cells put in after routing can break spacing to the wires, so the

@@ -1,4 +1,4 @@
-include = "signoff/frl_cluster.limits.toml"
+include = ["signoff/frl_cluster.limits.toml", "signoff/frl_cluster.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -54,6 +54,24 @@ load_ff = 5.0
 name = "nbr_xbar_*"
 modes = ["shift"]
 input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan ports in the functional mode
+# scan_en and test_mode are held at 0 there, so the scan ports carry no data,
+# and they get half a cycle of their clock so that their buffers and wires
+# are still timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
