@@ -116,7 +116,7 @@ proc build_feed {block master name source points stages} {
   set built {}
   for {set i 0} {$i < $stages} {incr i} {
     lassign [path_point $points [expr {$i / double($stages)}]] x y
-    set repeater [odb::dbInst_create $block $master ${name}_clock_$i]
+    set repeater [odb::dbInst_create $block $master ${name}_clock_buffer_$i]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clock_$i]
@@ -141,33 +141,52 @@ proc choose_feed {block master pin feeds wanted spacing stage_delay {turns {}}} 
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set ranked {}
-  foreach candidate $feeds {
-    lassign $candidate net arrival box
-    set points [concat [list [$box xMin] [$box yMin]] $turns [list $pin_x $pin_y]]
-    set distance 0.0
-    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-      set distance [expr {$distance + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
-    }
-    set stages [expr {max(1, int(ceil($distance / $spacing)))}]
-    set estimate [expr {$arrival + $stages * $stage_delay}]
-    lappend ranked [list [expr {abs($estimate - $wanted)}] $net $points $stages]
-  }
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    lassign $candidate estimate net points stages
-    set repeaters [build_feed $block $master $name $net $points $stages]
-    $pin connect [lindex $repeaters end]
-    estimate_parasitics -placement
-    set arrival [clock_arrival_at $name/clk clk slow]
-    puts [format "cts: %s from %s through %d repeaters arrives at %.1f ps" $name [$net getName] $stages $arrival]
-    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 0] - $wanted)} {
-      set best [list $arrival $net $points $stages]
+  set tried {}
+  set per_stage {}
+
+  # Try the six best, then six more with the stage delay that the first
+  # six measured, should none come within 15 ps
+  foreach round {1 2} {
+    if {$round == 2} {
+      if {abs([lindex $best 0] - $wanted) <= 15.0 || [llength $per_stage] == 0} {
+        break
+      }
+      set stage_delay [expr {[tcl::mathop::+ {*}$per_stage] / [llength $per_stage]}]
+      puts [format "cts: %s stage delay measured at %.1f ps" $name $stage_delay]
     }
-    $pin disconnect
-    foreach {repeater output} $repeaters {
-      odb::dbInst_destroy $repeater
-      odb::dbNet_destroy $output
+    set ranked {}
+    foreach candidate $feeds {
+      lassign $candidate net arrival box
+      if {[dict exists $tried [$net getName]]} {
+        continue
+      }
+      set points [concat [list [$box xMin] [$box yMin]] $turns [list $pin_x $pin_y]]
+      set distance 0.0
+      foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set distance [expr {$distance + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+      }
+      set stages [expr {max(1, int(ceil($distance / $spacing)))}]
+      set estimate [expr {$arrival + $stages * $stage_delay}]
+      lappend ranked [list [expr {abs($estimate - $wanted)}] $net $points $stages $arrival]
+    }
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+      lassign $candidate estimate net points stages source_arrival
+      dict set tried [$net getName] 1
+      set repeaters [build_feed $block $master $name $net $points $stages]
+      $pin connect [lindex $repeaters end]
+      estimate_parasitics -placement
+      set arrival [clock_arrival_at $name/clk clk slow]
+      lappend per_stage [expr {($arrival - $source_arrival) / $stages}]
+      puts [format "cts: %s from %s through %d repeaters arrives at %.1f ps" $name [$net getName] $stages $arrival]
+      if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 0] - $wanted)} {
+        set best [list $arrival $net $points $stages]
+      }
+      $pin disconnect
+      foreach {repeater output} $repeaters {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+      }
     }
   }
   return $best
@@ -208,7 +227,7 @@ if {[info exists chan_master]} {
     set goal [expr {$register_mean + $lateness}]
     set stage 0
     while {[mean_clock_arrival clk slow] < $goal} {
-      set delay [odb::dbInst_create $block $delay_master clock_root_delay_$stage]
+      set delay [odb::dbInst_create $block $delay_master clock_root_delay_buffer_$stage]
       $delay setLocation [$root_box xMin] [$root_box yMin]
       $delay setPlacementStatus PLACED
       set output [odb::dbNet_create $block clock_root_delay_$stage]
@@ -252,8 +271,14 @@ if {[info exists chan_master]} {
 # register is placed, so a tree net hung on it directly arrived 60 to 85 ps
 # late. Its feed is chosen as a partition's is, for an arrival at the
 # registers' mean, and enters the channel at its south end and runs up it
-# 2 um off the macro's pin edge.
-set tree_buffers [concat [list_tree_buffers $block] [list $port_feed]]
+# 2 um off the macro's pin edge. Partition feeds are not offered, since
+# each must load its source with one pin alone.
+set tree_buffers [list $port_feed]
+foreach candidate [list_tree_buffers $block] {
+  if {![string match *_clock_* [[lindex $candidate 0] getName]]} {
+    lappend tree_buffers $candidate
+  }
+}
 set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $hung_pins {
   lassign $entry pin kind
@@ -284,12 +309,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing $build_dir cts_before_repair
 
+# Release the register fences
+# The fenced registers stay where placement put them, but the fences would
+# keep hold buffers out, and the port registers need them: their budgets
+# count from the mean clock arrival, and those at the die's edges are
+# clocked later than that.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach member [$group getInsts] {
+      $member setPlacementStatus LOCKED
+    }
+    odb::dbGroup_destroy $group
+  }
+  puts "cts: fence [$region getName] released, its registers locked"
+  odb::dbRegion_destroy $region
+}
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
-if {[info exists corridor_x]} {
-  fence_bus_buffers [ord::get_db_block]
-}
 detailed_placement
 check_placement
 

@@ -4,8 +4,6 @@ source flow/common.tcl
 source flow/reports.tcl
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_timing_setup $level $platform_dir
-set_propagated_clock [all_clocks]
 
 # Check the routed layout
 check_placement
@@ -103,12 +101,16 @@ if {[info exists corridor_x]} {
 # router's patches.
 save_stage $build_dir final
 write_verilog $build_dir/final.v
-write_sdc $build_dir/final.sdc
 
 # Extract and time the routed layout
+# The constraints are read on the extracted wires, so that the port budgets'
+# reference register is picked at the mean arrival of the routed tree.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_timing_setup $level $platform_dir
+set_propagated_clock [all_clocks]
+write_sdc $build_dir/final.sdc
 report_stage_timing $build_dir final
 report_clock_arrival $build_dir final clk
 report_clock_arrival $build_dir final ring_clk

@@ -4,29 +4,40 @@ source flow/common.tcl
 source flow/reports.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_timing_setup $level $platform_dir
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+if {[info exists upper_route_adjustment]} {
+  set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+}
 
 # Route globally
 # Overflow stops the stage here, since detailed routing of an overflowing
 # layout runs for hours and ends with shorts.
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100
 
+# Read the constraints on the global routes
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the routes, it picked one
+# 35 ps off the mean, which put hold buffers on the neighbour bus inputs that
+# then missed setup.
+source $platform_dir/setRC.tcl
+estimate_parasitics -global_routing
+read_timing_setup $level $platform_dir
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
 # Repair on global routes, then route again where cells moved
-# repair_design is left out here: on the top it buffered some 28,000 nets
-# over the partitions against crosstalk, which no limit asks for, and filled
-# the rows that hold repair needed.
+# repair_design runs here on the partition alone: on the top it buffered
+# some 28,000 nets over the partitions against crosstalk, which no limit asks
+# for, and filled the rows that hold repair needed.
 estimate_parasitics -global_routing
 report_stage_timing $build_dir groute_before_repair
+if {$level eq "frl_chan"} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
-if {[info exists corridor_x]} {
-  fence_bus_buffers [ord::get_db_block]
-}
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100
