@@ -85,7 +85,8 @@
       "+test=slow",
       "+test=lock",
       "+test=bist",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=flood"
     ]
   },
   "spec": "doc/spec.rst",

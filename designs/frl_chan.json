@@ -86,7 +86,8 @@
       "+test=slow",
       "+test=lock",
       "+test=bist",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=flood"
     ]
   },
   "spec": "doc/spec.rst",

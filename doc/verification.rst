@@ -97,10 +97,17 @@ unrep       0       9            as rates, with two unrepairable blocks: one set
                                  3), the other turns a video header into a gap
                                  (superblock 4), so that the rest of its packet is
                                  parsed as packets up to the next superblock start
+blank       0       11           a line of 1,170 video groups, 4,260 groups of
+                                 blanking, then a line of 40 video groups
+flood       0       74           8,200 lines of one video group, each with two gap
+                                 groups, two superblocks of gaps, then five superblocks
+                                 of back-to-back data islands and one more island
 ==========  ======  ===========  ======================================================
 
 The expected files of ``overflow`` give what the link carries. The channel at
-3 x 3 Gbps must drop video and raise its overflow event instead.
+3 x 3 Gbps must drop video and raise its overflow event instead. In the same
+way the island file of ``flood`` holds every island sent, and the channel
+drops whole islands at its full packet store.
 
 ==========  ============  ============  =========  =======  ==========
 profile     video groups  line ends     islands    flagged  unrepaired
@@ -113,6 +120,8 @@ fec         2,880         4             4          13       2
 golden      379 to 501    3 or 4        3 or 4     0        0
 overflow    5,400         3             3          0        0
 unrep       2,135         4             5          2        2
+blank       1,210         2             2          0        0
+flood       8,200         8,200         277        0        0
 ==========  ============  ============  =========  =======  ==========
 
 The figures are per link and count what the channel must deliver.
@@ -142,7 +151,9 @@ route         route changes between live links and away from an unplugged
               ``CHAN_MODE`` writes, hop counts and frames of other lengths
 core_reset    a core reset alone after odd and even numbers of writes, writes
               and status reads refused during it, resets started at stepped
-              points of a read and a write, the first cycle after the reset
+              points of a read and a write (a status read answered as done
+              must carry the running channel's status), the first cycle
+              after the reset
 ring_reset    a ring reset alone in mid-traffic, a frame started in its first
               ring cycle left unanswered, and the retry
 slow          format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
@@ -153,17 +164,30 @@ lock          all four links losing lock within 3 cycles, read back through
 bist          March C- on all 20 macros, every register written and read
               back, the write response's latency
 overflow      overflow at 3 x 3 Gbps with whole lines lost, an unrepairable
-              header, and catch-up at the high-water mark
+              header, catch-up at the high-water mark, and a blank target of
+              515 groups from 4,260 blanking groups at a scale of 31/256
+flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
+              at 4 x 6 Gbps a flood of islands that overflows the packet
+              store and keeps it from running empty for a whole output
+              superblock, so that 55 islands fill it and the 7 groups left
+              carry none
 ============  ==============================================================
 
-The ten runs take about 20 s together in Verilator. In the mutant checks
-the bench catches 30 of 30 and 18 of 20 mutants of the partition and 26 of
-30 and 18 of 20 of the top.
+The eleven runs take about 24 s together in Verilator. In the mutant checks
+the bench catches 30 of 30 and 20 of 20 mutants of the partition and 28 of
+30 and 19 of 20 of the top. The three survivors of the top fall in the two
+gaps named below: two need a late corrector (a lost overrun event of link 2,
+and corrections applied to a block released before its outcome), and one
+delays a channel node's ring reset by one ring cycle.
 
 What the bench does not check: BIST fault detection (no fault can be
 injected from the ports), correction turned off, overflow of the line-end
-queue and of the packet store, the gap positions of the output, and the
-scan chains, which the scan shift simulation covers.
+queue, the gap positions of the output, and the scan chains, which the scan
+shift simulation covers. Legal input never makes the corrector late, so the
+corrector overrun event and the release of a block whose corrections are
+still being written are not reached either. The ring cycle in which a node
+enters a ring reset is not checked, because the specification leaves a
+node's latency open and the nodes after it are in reset in that cycle.
 
 Other checks
 ------------

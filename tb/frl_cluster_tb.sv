@@ -167,6 +167,10 @@ module frl_cluster_tb;
   int dropped_groups [0:3];
   int lost_lines [0:3];
 
+  // island check that allows whole packets lost at a full packet store
+  bit island_drops [0:3];
+  int dropped_islands [0:3];
+
   int blank_scale = 256;
   bit nbr_check = 0;
   string test_name;
@@ -470,6 +474,8 @@ module frl_cluster_tb;
     subsequence[c] = 0;
     dropped_groups[c] = 0;
     lost_lines[c] = 0;
+    island_drops[c] = 0;
+    dropped_islands[c] = 0;
   endfunction
 
   // allow channel c to move to a superblock start of link k
@@ -501,6 +507,10 @@ module frl_cluster_tb;
     end
     if (kind == 0 && subsequence[c]) begin
       check_subsequence(c, line_end, data);
+      return;
+    end
+    if (kind == 1 && island_drops[c]) begin
+      check_island_drops(c, data);
       return;
     end
     k = stream_link[c][kind];
@@ -606,6 +616,30 @@ module frl_cluster_tb;
       end
     end
     fail($sformatf("channel %0d: video group %016h is not in the line starting at group %0d", c, data, index));
+    stream_dead[c] = 1;
+  endfunction
+
+  // match each delivered island to a sent one, allowing whole islands to be dropped
+  function automatic void check_island_drops(input int c, input logic [63:0] data);
+    int k;
+    int index;
+    k = stream_link[c][1];
+    index = stream_index[c][1];
+    if (index < island_total[k] && expected_island[k][index] == data) begin
+      stream_index[c][1]++;
+      return;
+    end
+    if (index % ISLAND_GROUPS == 0) begin
+      for (int i = index + ISLAND_GROUPS; i < island_total[k]; i += ISLAND_GROUPS) begin
+        if (expected_island[k][i] == data) begin
+          dropped_islands[c] += (i - index) / ISLAND_GROUPS;
+          stream_index[c][1] = i + 1;
+          return;
+        end
+      end
+    end
+    fail($sformatf("channel %0d: island group %016h is not the start of a later island, at group %0d of link %0d", c,
+                   data, index, k));
     stream_dead[c] = 1;
   endfunction
 
@@ -1438,6 +1472,9 @@ module frl_cluster_tb;
                      status));
     else if (!write && status == 1 && result != 32'd0)
       fail($sformatf("hop %0d: refused status read answered %08h", hop, result));
+    else if (!write && status == 0 && hop != TOP_HOP && (result & 32'h0001_07FF) != 32'h0001_0000)
+      fail($sformatf("hop %0d: status read meeting a core reset answered %08h, not the enabled and empty channel",
+                     hop, result));
     else if (write && result != (status == 0 ? value : previous))
       fail($sformatf("hop %0d: write of %08h over %08h meeting a core reset answered %08h with status %0d", hop,
                      value, previous, result, status));
@@ -1448,6 +1485,9 @@ module frl_cluster_tb;
     wait_cycles(60);
     repeat (4) @(posedge ring_clk);
     u_ring.read_register(hop, hop == TOP_HOP ? LINK_STATUS : CHAN_STATUS, 0, current);
+    if (hop != TOP_HOP && (current & 32'h0001_07FF) != 32'h0001_0000)
+      fail($sformatf("hop %0d: CHAN_STATUS reads %08h after the core reset, not the enabled and empty channel", hop,
+                     current));
     if (write) begin
       u_ring.read_register(hop, address, 0, current);
       if (current != (status == 0 ? value : previous))
@@ -1567,6 +1607,48 @@ module frl_cluster_tb;
     $display("channel %0d: catch-up held %0d line ends to at most %0d blanking groups, against a target of %0d",
              c, checked, 4 * (ISLAND_GROUPS + 1) + 1, target);
     if (checked == 0) fail($sformatf("channel %0d: no line end with video waiting", c));
+  endtask
+
+  // hold the blanking after each output line end to the input measure in force when it was sent
+  // The measure after input line m is in force once the header that ends it left the
+  // link 1,000 cycles before the output line end. Line ends near a later header are skipped.
+  task automatic check_blank_target(input int c, input int scale, input int least_target);
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    int k;
+    int checked;
+    int largest;
+    k = stream_link[c][0];
+    lines = find_lines(k, line_end, next_header);
+    checked = 0;
+    largest = -1;
+    for (int n = 0; n < monitor_line_ends(c) && n < 64; n++) begin
+      longint sent;
+      int measured;
+      bit unsure;
+      int target;
+      if (monitor_blanking(c, n) < 0) continue;
+      sent = monitor_line_end_time(c, n);
+      measured = -1;
+      unsure = 0;
+      for (int m = 0; m < lines; m++) begin
+        if (next_header[m] < 0) continue;
+        if (payload_time(k, next_header[m]) + 1000 <= sent) measured = m;
+        else if (payload_time(k, next_header[m]) <= sent) unsure = 1;
+      end
+      if (measured < 0 || unsure) continue;
+      target = (next_header[measured] - line_end[measured] - 1) * scale / 256;
+      checked++;
+      if (target > largest) largest = target;
+      if (monitor_blanking(c, n) < target)
+        fail($sformatf("channel %0d: %0d blanking groups after output line %0d, the blank target is %0d", c,
+                       monitor_blanking(c, n), n, target));
+    end
+    $display("channel %0d: blanking after %0d output line ends held to targets up to %0d groups", c, checked,
+             largest);
+    if (largest < least_target)
+      fail($sformatf("channel %0d: no output line end with a blank target of %0d groups or more", c, least_target));
   endtask
 
   // overflow tests
@@ -1985,7 +2067,16 @@ module frl_cluster_tb;
     load_expected(2, "overflow", 0, 1);
     follow(3, 2);
     subsequence[3] = 1;
-    write_top(XBAR_ROUTE, 32'h0000_6054);
+
+    // measure more than 4,096 blanking groups and scale them by 31/256, with catch-up out of reach
+    link_load(3, "blank", 0);
+    load_expected(3, "blank", 0, 1);
+    follow(2, 3);
+    write_top(XBAR_ROUTE, 32'h0000_6754);
+    write_channel(2, BLANK_SCALE, 32'h0000_001F);
+    write_channel(2, PACE, 32'h03FF_0010);
+    mode_old[2] = mode_bits(0, 2'd0);
+    set_mode(2, 0, 0, 2'd0);
     for (int c = 0; c < 2; c++) write_channel(c, BLANK_SCALE, 32'(blank_scale));
     write_channel(3, BLANK_SCALE, 32'h0000_03FF);
     write_channel(3, PACE, 32'h0000_0000);
@@ -1999,8 +2090,9 @@ module frl_cluster_tb;
       link_start(0, 0);
       link_start(1, 200);
       link_start(2, 400);
+      link_start(3, 600);
     join_none
-    wait_links(3);
+    wait_links(4);
     drain(60000);
     check_complete();
     $display("channel 1: %0d video groups lost to overflow, %0d lines delimited, %0d lines lost whole",
@@ -2015,6 +2107,63 @@ module frl_cluster_tb;
     check_channel_status(0, 32'h0000_000C);
     check_channel_status(1, 32'h0000_0001);
     check_catch_up(3, 25 * 1023 / 256);
+    check_channel_status(2, 32'd0);
+    check_blank_target(2, 31, 512);
+  endtask
+
+  // 8,200 lines of one video group, then a flood of data islands, on every channel
+  // The packet store holds four islands, which last through a pause in the front end's
+  // read-out only at 4 x 6 Gbps or slower, so the output slows down before the flood.
+  task automatic run_flood();
+    logic [31:0] value;
+    int flood_start;
+    blank_scale = 0;
+    for (int k = 0; k < 4; k++) begin
+      link_load(k, "flood", 0);
+      load_expected(k, "flood", 0, 1);
+      follow(k, k);
+      island_drops[k] = 1;
+    end
+    configure_straight(0, 1, 2'd3);
+    fork
+      link_start(0, 0);
+      link_start(1, 97);
+      link_start(2, 211);
+      link_start(3, 305);
+    join_none
+
+    // slow every channel once its link has sent the lines
+    flood_start = 0;
+    while (flood_start < parsed_superblocks[0] && island_first[0][flood_start + 1] == 0) flood_start++;
+    for (int c = 0; c < 4; c++) begin
+      wait_superblock(c, flood_start - 2);
+      set_mode(c, 0, 1, 2'd1);
+    end
+    for (int c = 0; c < 4; c++) settle_mode(c);
+
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    for (int c = 0; c < 4; c++) begin
+      int most;
+      case (c)
+        0: most = gen_lane[0].u_monitor.most_islands;
+        1: most = gen_lane[1].u_monitor.most_islands;
+        2: most = gen_lane[2].u_monitor.most_islands;
+        default: most = gen_lane[3].u_monitor.most_islands;
+      endcase
+      $display("channel %0d: %0d islands dropped at the full packet store, at most %0d islands in a superblock", c,
+               dropped_islands[c], most);
+      if (dropped_islands[c] == 0) fail($sformatf("channel %0d: no island dropped in the flood", c));
+      if (most < SUPERBLOCK_GROUPS / (ISLAND_GROUPS + 1))
+        fail($sformatf("channel %0d: at most %0d islands in an output superblock, the flood fills one with %0d", c,
+                       most, SUPERBLOCK_GROUPS / (ISLAND_GROUPS + 1)));
+      check_channel_status(c, 32'h0000_0002);
+      read_channel(c, LINE_COUNT, value);
+      if (value[15:0] != 16'(line_end_total[c]))
+        fail($sformatf("channel %0d: LINE_COUNT says %0d lines received, the link sent %0d", c, value[15:0],
+                       line_end_total[c]));
+    end
   endtask
 
   initial begin
@@ -2046,6 +2195,7 @@ module frl_cluster_tb;
       "lock": run_lock();
       "bist": run_bist();
       "overflow": run_overflow();
+      "flood": run_flood();
       default: known = 0;
     endcase
     if (!known) fail($sformatf("unknown run %s", test_name));

@@ -45,6 +45,8 @@ module lane_monitor
   int island_groups = 0;
   int gap_groups = 0;
   int line_ends = 0;
+  int superblock_islands = 0;
+  int most_islands = 0;
   longint first_start = -1;
   longint last_start = -1;
 
@@ -89,6 +91,7 @@ module lane_monitor
         emit(0, packet_left == 0 && packet_end, group);
       end else begin
         island_groups++;
+        if (packet_left == 0) superblock_islands++;
         if (blanking_run >= 0) blanking_run++;
         emit(1, 0, group);
       end
@@ -213,6 +216,7 @@ module lane_monitor
     in_superblock = 1;
     awaiting_start = 0;
     packet_left = 0;
+    superblock_islands = 0;
     for (int k = 0; k < 4; k++) begin
       scrambler[k] = lane_seed(k);
       syndrome[k] = 32'd0;
@@ -229,6 +233,7 @@ module lane_monitor
     else fail($sformatf("%s: superblock %0d words break the rate of mode %03b", name(), superblocks,
                         candidate[0]));
     mode_known = candidate_ok[0] || candidate_ok[1];
+    if (superblock_islands > most_islands) most_islands = superblock_islands;
     superblocks++;
     if (lanes == 4) four_lane_superblocks++;
     else three_lane_superblocks++;

@@ -363,6 +363,47 @@ def unrep_profile():
     return Profile("unrep", {0: LinkCase(superblocks, errors)})
 
 
+def blank_profile():
+    """A long line with more than 4,096 blanking groups after it, then a short line."""
+    builder = TrafficBuilder(seeded(9, 0))
+    builder.video(1170, 255)
+    builder.start_line()
+    builder.island()
+    while builder.line_total < 4260:
+        builder.gap()
+    builder.video(40, 255)
+    builder.island()
+    count = builder.complete + int(builder.remaining != GROUPS)
+    return Profile("blank", {0: LinkCase(builder.close(count))})
+
+
+def flood_profile():
+    """8,200 lines of one video group, a pause, then five superblocks of back-to-back data islands."""
+    builder = TrafficBuilder(seeded(10, 0))
+    for _ in range(8200):
+        if builder.remaining < 2:
+            builder.gap()
+        builder.push(model.video_header(1, end=True))
+        builder.data()
+        builder.gap()
+        builder.gap()
+
+    # pause for two superblocks while the output rate changes
+    builder.gaps_until(GROUPS)
+    pause_end = builder.complete + 2
+    while builder.complete < pause_end:
+        builder.gap()
+
+    # flood the packet store, then leave it time to empty before the last island
+    while builder.complete < pause_end + 5:
+        builder.island()
+    for _ in range(150):
+        builder.gap()
+    builder.island()
+    count = builder.complete + int(builder.remaining != GROUPS)
+    return Profile("flood", {0: LinkCase(builder.close(count))})
+
+
 PROFILES = {
     "workload": workload_profile,
     "rates": rates_profile,
@@ -372,6 +413,8 @@ PROFILES = {
     "golden": golden_profile,
     "overflow": overflow_profile,
     "unrep": unrep_profile,
+    "blank": blank_profile,
+    "flood": flood_profile,
 }
 
 
