@@ -64,10 +64,11 @@ def main():
 
 def write_sources(args, pad_lines, strap_width, strap_spacing, strap_pitch, origin_x, size):
     # Find each rail's M9 strap centres
-    # The grid puts a VDD strap and a VSS strap under the first bump column,
-    # either side of its centre, and repeats the pair at the strap pitch.
+    # The grid puts a VSS strap and then a VDD strap under the first bump
+    # column, the pair's centre half a strap width west of the column's, and
+    # repeats the pair at the strap pitch.
     half_pair = (strap_width + strap_spacing) / 2
-    first = {"VDD": origin_x - half_pair, "VSS": origin_x + half_pair}
+    first = {"VSS": origin_x - half_pair - strap_width / 2, "VDD": origin_x + half_pair - strap_width / 2}
 
     # Take four points along each strap of the pad's rail under the pad
     points = {"VDD": [], "VSS": []}

@@ -78,7 +78,44 @@ load_ff = 5.0
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "frl_chan/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement"
+reason = "scan chains are stitched after the first placement, through the partitions' scan pins, which synthesis tied low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.cfg_ack", "u_cfg_core.cfg_loaded", "u_cfg_core.snapshot_ack", "u_cfg_node.cfg_req", "u_cfg_node.snapshot_req"]
+reason = "four-phase handshake of the register set and the status snapshot, and the core's loaded flag, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_node.cfg_set", "u_cfg_node.cfg_configured"]
+reason = "the register set is held from the request until the acknowledge has crossed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.snapshot_status", "u_cfg_core.snapshot_events"]
+reason = "the snapshot is held from the core's acknowledge until the ring drops its request"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_chan*.rst_n", "u_chan*.ring_rst_n"]
+reason = "each partition releases both resets through its own reset synchronisers, which the partition's own crossings check passes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.hold", "u_core_reset.meta"]
+reason = "core reset pin, asserted asynchronously and released through the top's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.hold", "u_ring_reset.meta"]
+reason = "ring reset pin, asserted asynchronously and released through the top's reset synchroniser"
