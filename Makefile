@@ -266,7 +266,7 @@ signoff: signoff_layout
 
 # README picture of the routed top
 picture: $(TOP)/final.done
-	FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) IMAGE_STAGE=final IMAGE_WIDTH=720 IMAGE_OUT=doc/images/frl_cluster.png $(IMAGE_RUN) flow/image.tcl
+	FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) IMAGE_STAGE=final IMAGE_WIDTH=540 IMAGE_OUT=doc/images/frl_cluster.png $(IMAGE_RUN) flow/image.tcl
 
 # Continuous integration
 ci:

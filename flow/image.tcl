@@ -19,13 +19,15 @@ if {[info exists ::env(IMAGE_STAGE)]} {
 }
 read_def $build_dir/$stage.def
 
-# Draw cells, macros, pins, M5 and M7 straps
-# Rails and the wide upper straps are left out, since they hide the cells.
+# Draw macros, pins and the upper signal wires
+# The supply nets and the lower layers are left out, since they hide the
+# rest at this scale.
 set options {}
-foreach layer {M1 M2 M3 M4 M6 M8 M9} {
+lappend options -display_option {Nets/Power false}
+lappend options -display_option {Nets/Ground false}
+foreach layer {M1 M2 M3 M4 M5} {
   lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Nets/Signal false}
 set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)
