@@ -38,20 +38,23 @@ R6   A 4K line at 24 bpp into 3 x 3 Gbps peaked      medium    The specification
 R7   Status crossed by toggle: four links losing     medium    Status crosses as a snapshot held until         ``lock``: all four links lose lock within 3
      lock within 3 cycles flipped the toggle four              acknowledged. Events are sticky bits that the   cycles, read back through the ring.
      times and the ring saw nothing.                           ring clears.
-R8   signoff adds ``macro_mw`` to the macro's        high      The limits add 0.2 mW, so each macro counts 3   The partition's sign-off power and drop (run
-     Liberty power, so 3 mW counted each SRAM at               mW. Macro clocks are never gated. Each bump is  3). Still open: the top's sign-off and the
-     5.8 mW, and single-point bump feeds overstated            a 16 um pad fed at the M9 strap points under    flat analysis of both levels at 1.25 times
-     the drop.                                                 it.                                             the workload's power.
+R8   signoff adds ``macro_mw`` to the macro's        high      The limits add 0.2 mW, so each macro counts 3   Run 5: sign-off power lists each line bank at
+     Liberty power, so 3 mW counted each SRAM at               mW. Macro clocks are never gated. Each bump is  2.84 mW from its Liberty at the workload, to
+     5.8 mW, and single-point bump feeds overstated            a 16 um pad fed at the M9 strap points under    which the drop adds 0.2 mW; the top's drop is
+     the drop.                                                 it.                                             fed at the M9 strap points under each pad;
+                                                                                                               the flat analysis counts each of the 20
+                                                                                                               macros at 3 mW (60 mW).
 R9   The partition was sized from the synthesized    medium    The outline is fixed from the routed cell area  Run 2 measured 53.4% on the routed
-     cell area, so routing growth of 8 to 24% would            of the first full pass.                         partition, so the outline grows before
-     take it to 55 to 60%.                                                                                     freeze. Open until then.
+     cell area, so routing growth of 8 to 24% would            of the first full pass.                         partition; the outline grew by 4.32 um and
+     take it to 55 to 60%.                                                                                     ``scripts/check_levels.py`` measures 52.6% on
+                                                                                                               the routed partition of run 5.
 R10  The size check allows 1.5 times ``cells``, so   low       Kept on purpose at twice the estimates, since   Run 1: 23,263 partition cells at
      52,000 and 40,000 admit 78,000 and 60,000                 synthesis settings alone move the count by      ``STAGE_DEPTH`` 30 and 48,580 top cells,
      synthesized cells.                                        half.                                           against 26,000 and 20,000.
 R11  The neighbour bus corridor had no width, and    low       A corridor about 30 um wide above the east      ``scripts/check_floorplan.py`` holds the bus
      304 bits need 19.5 um of fully used M7.                   halves of ``u_chan1`` and ``u_chan3``.          pins and corridor at placement. The routed
-                                                                                                               check found bus wires outside it in run 2:
-                                                                                                               open.
+                                                                                                               check still finds 2,526 bus wire pieces
+                                                                                                               outside it in run 5: open.
 C1   4K120 at 3 x 6 Gbps passed the one-line rule,   high      A second rule: video, islands and headers of a  ``slow``: 4K120 at 3 x 6 refused, 4K120 at 4
      but a line period drains only 910 groups, so              line period must fit the output's capacity      x 8 over six lines with no overflow.
      every later line overflowed.                              over that period.

@@ -92,9 +92,14 @@ Clock trees
 -----------
 
 Clock wires are priced as M5 for the tree, and routed on M4 and M5 in the
-partition and on M4 to M7 in the top. The SRAM clock pins are taken off the
-clock before the tree is built and hung afterwards on the tree net whose
-arrival comes nearest the registers' mean, within 40 um of the pin.
+partition and on M4 to M7 in the top. The tree aims at 70 ps of slew at
+the register clock pins at the slow corner, which keeps them within the
+60 ps limit at the typical one. The SRAM clock pins are taken off the clock
+before the tree is built and fed afterwards like the partition pins below:
+a line of repeaters from a free-running tree net, chosen by timing for an
+arrival at the registers' mean. In the partition the line enters the bank
+channel at its south end and runs up it, 2 um off the bank's pin edge, to
+the clock pin at the channel's far end.
 
 The partition's insertion delay is the mean arrival of ``clk`` at its
 registers, measured on the routed layout by the final stage and written to
@@ -106,7 +111,9 @@ tree net at which the pin's arrival, plus the insertion delay, comes nearest
 the top registers' mean at the slow corner. A feed is a straight line of
 repeaters from a tree net or from the clock port to the pin, about 60 um
 apart. The six best candidates by a rough estimate are each built and timed
-at the pin, and the best is kept. Where even the feed from the port comes
+at the pin, and the best is kept; when none comes within 15 ps, six more are
+tried with the stage delay that the first six measured. Where even the feed
+from the port comes
 more than 15 ps late, buffers between the port and the tree's root make the
 top's registers later by that much, and the feeds are chosen again.
 
@@ -117,22 +124,32 @@ partition pin's arrival and the earliest and latest arrivals measured inside
 the partition.
 
 After the tree the constraints are read again with the tree marked as
-built, so that the port budgets count from the mean register arrival. Setup
-is then repaired, with a margin, and hold with a larger one, because the
-SRAM inputs lose hold slack from global to detailed routing.
+built, so that the port budgets count from the mean register arrival. The
+SDC picks the register nearest that mean as the budgets' reference when it
+is read, so the global-route and final stages read it only once the wires
+are estimated or extracted. The top's register fences are then released,
+their registers locked where placement put them, because the port registers
+at the die's edges are clocked later than the mean and need hold buffers
+that the fences would keep out. Setup is then repaired, with a margin, and
+hold with a larger one, because the SRAM inputs lose hold slack from global
+to detailed routing.
 
 Routing and final views
 -----------------------
 
 Global routing stops the flow when it overflows. It is repaired once more
-on its own wires and routed again. The neighbour bus keeps to its corridor
-because its three register stages are fenced inside the corridor's x range,
-and every buffer that a repair puts on a hop between them joins the nearest
-of those fences that has room before the cells are legalized. The hops over the partition
-rows then run straight up M7 in the corridor. The spine's own nets also
-cross the partitions on M6 and M7 where the FEC buffers close the spine's
-lower layers, so M7 over the partitions is left open to them. The kit's LEF has no antenna rules, and
-the stage checks that. Fillers and decap cells go in before detailed
+on its own wires and routed again. The partition's repair includes
+``repair_design``; the top's leaves it out, since there it buffered some
+28,000 nets against crosstalk. The neighbour bus's three register stages
+are placed inside the corridor's x range, and its pins sit on every other
+M5 track across the corridor, so that the corridor's M7 is left to the hops
+over the partition rows. Repair buffers on those hops are not held to the
+corridor after the fences are released, and run 5 found 2,526 bus wire
+pieces outside it, which stays open. The spine's own nets also cross the
+partitions on M6 and M7 where the FEC buffers close the spine's lower
+layers, so M6 and M7 over the partitions are left open to them, with a
+routing cut of 0.1 in place of 0.25. The kit's LEF has no antenna rules,
+and the stage checks that. Fillers and decap cells go in before detailed
 routing, so that the router sees them. The final stage checks placement and
 routing, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``,
 extracts ``final.spef``, and reports timing at both corners. In the top it
@@ -140,10 +157,11 @@ also counts the wires of the neighbour bus over the partitions that leave
 the corridor, into ``final_corridor.txt``, and ``make check_corridor`` fails
 on any. ``make check_scan`` holds each final netlist to its chain file:
 every chain link, the scan ports and the partition pins that it passes, and
-every scan flop in exactly one chain. ``scripts/gds_merge.py`` merges the DEF with the cells'
-layouts into ``final.gds``, with the platform's layer map and every cell kept
-as an instance. The kit has no layout for its SRAMs, which stay empty
-cells.
+every scan flop in exactly one chain. ``scripts/gds_merge.py`` merges the
+DEF with the cells' layouts into ``final.gds``, with the platform's layer
+map and every cell kept as an instance. It reads the DEF at the cells' GDS
+unit of 0.25 nm and stops when the layout's width misses the die. The kit
+has no layout for its SRAMs, which stay empty cells.
 
 The partition's LEF and its Liberty views for the slow, typical and fast
 corners are written from its final layout, each in a session with only that

@@ -147,25 +147,33 @@ Floorplan and sizes
 
 The partition was first sized at 0.15 um2 a cell with scan and 8 to 24% of
 growth from synthesis to routing, which gave about 14,000 um2 of core at 53%.
-Its outline is 166.32 x 85.32 um with a core of 165.24 x 84.24 um (13,920
-um2). The routed partition of run 2 holds 7,436 um2 of cells, taps and
-macros, 53.4% of that core, so the outline must grow by about 1 um of width
-(to about 14,030 um2) before it is frozen.
+The routed partition of the first full pass held 7,436 um2 of cells, taps
+and macros, 53.4% of a 165.24 x 84.24 um core. The outline was then widened
+by 4.32 um, and it is fixed at RTL freeze at 170.64 x 85.32 um with a core
+of 169.56 x 84.24 um (14,284 um2), which the routed partition fills to
+about 52%.
 
 ==========================  ==============================================
 dimension                   derivation
 ==========================  ==============================================
-die width 340.2 um          two partitions of 166.32 um, a 3.24 um middle
-                            channel and 2.16 um channels at both edges
+partition 170.64 x 85.32    core of 169.56 x 84.24 um inside a 0.54 um
+um                          margin, on whole sites and rows
+die width 348.84 um         two partitions, a 3.24 um middle channel and
+                            2.16 um channels at both edges
 die height 280.8 um         two partitions of 85.32 um, the 90.72 um spine
                             (84 um FEC buffer and its halos) and two 9.72 um
                             strips for the neighbour bus registers
-neighbour bus corridor      30 um from x = 281.4 um, above the east halves
+spine columns               from the west: a 32 um front end column before
+                            each FEC buffer, a 20 um corrector column after
+                            the second and a 40 um crossbar column after the
+                            third, under the east partitions' input pins
+neighbour bus corridor      30 um from x = 289.0 um, above the east halves
                             of ``u_chan1`` and ``u_chan3``: 304 bits need
                             19.5 um of fully used M7
 line banks                  16.72 x 42 um each, in pairs mirrored about a
                             9.63 um pin channel under the partition's north
-                            edge
+                            edge, with a soft placement blockage in each
+                            channel
 bumps                       50 um pitch, 42 pads of 16 um, VDD and VSS in a
                             checkerboard over the whole block
 ==========================  ==============================================
@@ -175,8 +183,8 @@ The static drop budget is 3% at 1.25 times the workload's power, which is
 its cells and the top 1.8% from the bumps to the partition pins and its own
 cells.
 
-The core clock's insertion delay into the partition is 228 ps at SS and
-133 ps at FF on its routed layout. The top's tree feeds each partition
+The core clock's insertion delay into the partition is 214 ps at SS and
+127 ps at FF on its routed layout of run 5. The top's tree feeds each partition
 clock pin through its own line of repeaters, chosen so that the partition's
 registers arrive with the top's, within the 100 ps of skew across the
 hierarchy.

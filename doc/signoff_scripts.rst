@@ -126,57 +126,48 @@ cells of each level's own netlist, without fill, decap and taps::
 Figures on the snapshot
 -----------------------
 
-These figures were measured on the routed databases of both levels of one
-flow run, whose final stages carry the input hashes ``091daf19`` (partition)
-and ``1d6e289a`` (top) in ``final.inputs``. The partition power report came from the sign-off power
-check of an earlier partition layout of the same RTL under the top's
-workload, and matched 29,976 of the partition's 30,962 logic instances by
-name. The others take the mean power of their cell type.
+These figures were measured on a copy of the routed databases of both
+levels of run 5, laid out at commit ``c4041a3``. The power came from the
+sign-off power checks of the same layouts under the top's workload, and
+every instance of both levels was matched by name.
 
 =============================  ===============================  ==========
 figure                         measured                         result
 =============================  ===============================  ==========
-partition utilization          53.4%                            fail
+partition utilization          52.6%                            pass
 widest top channel             9.72 um (north strip)            pass
-SLVT share                     0.3% partition, 6.2% top         pass
+SLVT share                     1.2% partition, 3.8% top         pass
 signal layers                  M5 partition, M7 top             pass
-scan shift, top                8 chains, 35,448 flops           pass
-scan shift, partition alone    4 chains, 5,965 flops            pass
-flat setup WNS, SS             -42.5 ps                         fail
-flat hold WNS, FF              -22.4 ps                         fail
-core clock skew, SS and FF     134.2 ps and 85.2 ps             fail
-flat VDD drop                  4.54% (estimate)                 fail
-flat VSS drop                  4.14% (estimate)                 fail
-VDD drop, top and partition    4.27% and 0.40% (estimate)
-VSS drop, top and partition    3.77% and 0.35% (estimate)
+scan shift, top                8 chains, 35,471 flops           pass
+scan shift, partition alone    4 chains, 5,968 flops            pass
+four-state reset check         23 outputs                       pass
+flat setup WNS, SS             +35.2 ps                         pass
+flat hold WNS, FF              +2.8 ps                          pass
+core clock skew, SS and FF     82.4 ps and 53.4 ps              pass
+flat VDD drop                  6.93%                            fail
+flat VSS drop                  10.94%                           fail
 =============================  ===============================  ==========
 
 Flat timing on the same databases:
 
-==========  =========  =========  ========  =========  ==========  =========
-run         setup WNS  setup TNS  hold WNS  hold TNS   skew        unclocked
-==========  =========  =========  ========  =========  ==========  =========
-func SS     -42.5 ps   -433.9 ps  -10.0 ps  -57.8 ps   134.2 ps    0
-func FF     238.5 ps   0          -22.4 ps  -848.4 ps  85.2 ps     0
-shift SS    238.3 ps   0          -10.0 ps  -57.8 ps   (134.2 ps)  8,192
-shift FF    557.3 ps   0          -22.4 ps  -846.4 ps  (85.2 ps)   8,192
-==========  =========  =========  ========  =========  ==========  =========
+==========  =========  =========  ========  ========  ==========  =========
+run         setup WNS  setup TNS  hold WNS  hold TNS  skew        unclocked
+==========  =========  =========  ========  ========  ==========  =========
+func SS     35.2 ps    0          20.4 ps   0         82.4 ps     0
+func FF     239.3 ps   0          2.8 ps    0         53.4 ps     0
+shift SS    61.1 ps    0          23.6 ps   0         (82.4 ps)   8,192
+shift FF    467.8 ps   0          4.8 ps    0         (53.4 ps)   8,192
+==========  =========  =========  ========  ========  ==========  =========
 
-Setup fails at the slow corner inside the top (18 endpoints). The worst
-paths run from ``u_mbist.bist_sel`` to the inputs of ``u_fec_buf2.u_ram``. The worst setup path that
-crosses a partition edge has 255.5 ps of slack (``u_xbar`` into
-``u_chan0``). Hold fails at the fast corner across the edge, from the output
-flops of ``u_chan1`` (``u_sb_build.lane_out_data``) to ``u_lane_out`` in the
-top. Of the 101 failing hold endpoints, these are the worst (-22.4 ps). Skew passes at FF and fails at SS, where
-the partitions' registers see ``clk`` from 342.1 to 447.3 ps and the top's
-from 416.9 to 476.3 ps. The reading of the SPEF files left 2,443 drivers
-unannotated (243 in each partition alone, mostly tie cells), and 31 coupling
-capacitors of the top's SPEF name nodes of nets that share their name with a
-clock buffer.
+The worst hold paths cross the partition edge, from the output flops of
+``u_chan1`` (``u_sb_build.lane_out_data``) to ``u_lane_out`` in the top,
+with 10.4 ps at FF. At SS the partitions' registers and SRAMs see ``clk``
+from 376.6 to 443.8 ps and the top's registers from 410.0 to 459.1 ps; the
+earliest is a line bank's clock pin.
 
-The drop figures are estimates, because the top's cells took the partition's
-mean power per cell type and the SRAM views are typical only. The power
-before the factor of 1.25 was 56.4 mW of cells and 60 mW of SRAMs. Most of
-the drop is in the top grid: the M9 straps already reach 3.5% between the
-pads, and the worst points lie over the line banks in the west halves of
-``u_chan0`` and ``u_chan2``, at the SRAM pin vias.
+The drop rests on typical-only SRAM views. The power before the factor of
+1.25 was 81.3 mW of cells and 60 mW of SRAMs. Most of the drop is in the
+top grid: the worst points lie at the neighbour bus registers in the north
+and south strips and in the spine's bus register fence, inside the
+corridor's x range, where the top has no M7 strap. The partitions' own
+share stays under 0.5%.
