@@ -17,4 +17,15 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 2      frl_cluster  route       -231.8     -1,974    +8.5       none      0      10,390 um2  ``r02_first_routed_pass``
 3      frl_chan     sign-off    met, func  0         -37 shift  none      open   4,569 um2   ``r03_partition_signoff``
 4      both, flat   route       -42.5      -433.9    -22.4      none      0      28,666 um2  ``r04_flat_analysis``
+5      frl_chan     groute      n/a        n/a       n/a        565 over  n/a    n/a         ``r05_second_pass``
+                                                                374
+5      frl_chan     route       +34.6      0         +10.5      none      0      4,640 um2   ``r05_second_pass``
+5      frl_chan     sign-off    +32.8      0         +10.4      none      0      4,640 um2   ``r05_second_pass``
+5      frl_cluster  groute      n/a        n/a       n/a        3,110     n/a    n/a         ``r05_second_pass``
+                                                                over
+                                                                2,884
+5      frl_cluster  clock tree  -6.9       -12.9     -48.2      n/a       n/a    n/a         ``r05_second_pass``
+5      frl_cluster  route       +44.6      0         +9.0       none      0      10,355 um2  ``r05_second_pass``
+5      frl_cluster  sign-off    +10.1      0         +8.8       none      2      10,355 um2  ``r05_second_pass``
+5      both, flat   route       +35.2      0         +2.8       none      0      28,915 um2  ``r05_second_pass``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

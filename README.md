@@ -8,80 +8,92 @@ channel partition `frl_chan` for a sink of 3 or 4 lanes at 3 to 10 Gbps.
 The partition is hardened once and placed four times; the design holds 20
 SRAM macros.
 
-![Placed top level](doc/images/frl_cluster.png)
+![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of run 2 (`make picture`): the four
-partitions around the spine, which holds the four FEC buffers with their
-front ends and the corrector.
+The picture shows the routed top level of run 5 (`make picture`), with its
+macros and its signal wires on M6 (blue) and M7 (pink): the four partitions
+around the spine, the four FEC buffers in the spine, the spine's nets that
+cross the partitions on M7, and the neighbour bus over the east
+partitions.
 
 ## Targets and results
 
-The figures come from runs 1 and 2 (see `runs/runs.rst`), laid out from
-the tree at commit `1496a68`. Later commits changed constraints and the
-bench and have not yet been rebuilt to GDS. Timing is at 1.0 GHz at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, hold at FF.
+The figures come from run 5 (see `runs/runs.rst`): both levels laid out
+from the tree at commit `c4041a3`, and signed off with the testbench of
+commit `657d4b9`. Timing is at 1.0 GHz at SS (0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty, hold at FF.
 
 | target | specification | frl_chan | frl_cluster | state |
 |---|---|---|---|---|
-| setup, core clock | slack >= 0 | +32.2 ps (routed) | -231.8 ps, -42.6 ps in its own clock group (routed) | top open |
-| hold | slack >= 0 | +17.0 ps at FF | +8.5 ps at FF | met in the flow |
-| shift mode | slack >= 0 | -37 ps hold at scan_in | not run | open |
-| core clock skew across the hierarchy | <= 100 ps | 55 ps inside | 134 ps at SS, 85 ps at FF in flat timing | open |
-| SLVT share | <= 28% | 0.3% | 6.2% | met |
-| partition utilization | <= 53% | 53.4% (routed) | | open |
-| top channel width | <= 10 um | | 2.2 to 9.7 um | met |
-| routing layers | M5 / M7 | M1 to M5 | up to M7, but bus wires leave the 30 um corridor | top open |
-| static IR drop, flat, at 1.25x workload | <= 3% per rail | 0.40% of the flat drop; within its 0.6% in sign-off | 4.5% on VDD and 4.1% on VSS flat, an estimate | open |
-| flat timing across the hierarchy | slack >= 0 | | -42.5 ps setup at SS, -22.4 ps hold at FF | open |
-| scan shift through every chain | every chain | 4 chains | 8 chains, 35,448 flops | met |
-| memory BIST on every macro | passes on the final netlist | passes on the RTL (20 macros) | gate-level run not yet clean | open |
+| setup, core clock, both modes | slack >= 0 | +32.8 ps (sign-off) | +10.1 ps (sign-off) | met |
+| hold, both modes | slack >= 0 | +10.4 ps at FF (sign-off) | +8.8 ps at FF (sign-off) | met |
+| flat timing across the hierarchy | slack >= 0 | | func: +35.2 ps setup at SS, +2.8 ps hold at FF; shift: +61.1 ps, +4.8 ps | met |
+| core clock skew across the hierarchy | <= 100 ps | 25 ps inside | 82.4 ps at SS in flat timing | met |
+| clock slew at TT | <= 60 ps | 23.3 ps | 40.0 ps | met |
+| slew, capacitance | Liberty limits | met | 6 pins over 320 ps of slew, worst 380 ps | top open |
+| clock-domain crossings | every crossing listed and of its scheme | met | the ring reset reaches 76 ring registers around its synchroniser, through the reset bypass as synthesized | top open |
+| SLVT share | <= 28% | 1.2% | 3.8% | met |
+| partition utilization | <= 53% | 52.6% (routed) | | met |
+| top channel width | <= 10 um | | 2.16 to 9.72 um | met |
+| routing layers | M5 / M7 | M1 to M5 | up to M7, but 2,526 neighbour bus wire pieces leave the 30 um corridor | top open |
+| static IR drop at workload power, each level | 0.6% / 1.8% | 0.42% (sign-off) | 3.80% on VDD, 5.98% on VSS (sign-off), worst in the north strip | top open |
+| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 6.93% on VDD and 10.94% on VSS, worst at the neighbour bus registers | open |
+| scan shift through every chain | every chain | 4 chains, 5,968 flops | 8 chains, 35,471 flops | met |
+| memory BIST on every macro | passes on the final netlist | passes (gate-level sign-off) | passes (gate-level sign-off) | met |
+| four-state outputs after reset | no control output unknown | | 23 outputs known | met |
 | sustained throughput | >= 666 groups per 1,000 cycles | | 666 | met |
-| cells, planned 26,000 and 20,000 | size check 1.5 x cells | 23,263 at `STAGE_DEPTH` 30 | 48,580 of its own | within the check |
-| mutants caught | 85% and 70% | 30 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
+| coverage, lines and branches | >= 90% | 98.7%, 96.9% | 99.2%, 98.0% | met |
+| mutants caught | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
+| DRC and LVS | no marker beyond a stock block's | met | LVS met; DRC finds 2 markers of rule V0.M1.AUX.3 in the spine | top open |
+| cells, planned 26,000 and 20,000 | size check 1.5 x cells | 23,186 synthesized, 31,459 placed | 69,117 placed, the partitions as macros | within the check |
 
 ## Status
 
-The design is not signed off. Both levels are placed, routed and streamed
-to GDS on the planned floorplan, the testbench passes all ten runs on the
-RTL, and the mutant checks pass at both levels.
+The design is not signed off. The partition `frl_chan` gives SIGNOFF PASS
+on its routed layout of run 5; the top `frl_cluster` does not yet.
+
+The RTL is frozen at commit `5e33582`. From there on an RTL change needs a
+reason from a report, a review or a failing test. The outline joins the
+limits at the freeze: the partition is 170.64 x 85.32 um (core 169.56 x
+84.24 um), which its routed cells, taps and macros fill to 52.6%, and the
+die is 348.84 x 280.8 um.
 
 Closed:
 
 - specification, reference model, review table, RTL of every unit at full
   size, and the self-checking testbench with the power-virus workload;
-- synthesis, floorplan, power grid, placement, scan, clock trees, routing and
-  GDS of both levels, with timing met at placement (+97 ps and +111 ps);
-- the partition's routed functional timing at both corners;
-- equivalence of the placed and stitched netlists of both levels with the
-  RTL, the four-state reset check, and the scan shift simulation through
-  every chain.
+- both levels synthesized, placed, scanned, clock-tree built, routed and
+  streamed to GDS, with timing met in both modes at both corners, alone and
+  flat across the hierarchy;
+- the partition's whole sign-off;
+- the project's own scripts on run 5: flat timing, skew, utilization and
+  channels, SLVT share, scan shift through every chain and the four-state
+  reset check.
 
 Open, with figures in `signoff/pending`:
 
-- the top misses setup after routing and lets neighbour bus wires leave the
-  corridor;
-- the partition is 0.4 points over its 53% utilization, so its outline must
-  grow before RTL freeze;
-- the partition's sign-off misses on clock slew, three slew pins, shift-mode
-  scan timing and LVS; fixes for the shift timing, the crossings and the
-  gate-level reset are committed but not yet rerun;
-- flat timing across both levels misses setup by 42.5 ps and hold by
-  22.4 ps, and the core clock skew is 134 ps at SS;
-- the flat static drop estimate is 4.5% against 3%, most of it on M9
-  between the pads;
-- the top's whole sign-off has not been run.
+- the top's sign-off: its own drop of 3.80% and 5.98% against its 1.8%, six
+  pins over the slew limit, the ring reset reaching ring registers around
+  its synchroniser after synthesis merged its test bypass, two DRC markers
+  in the spine, and its first recorded run;
+- the flat static drop: 6.93% on VDD and 10.94% on VSS at 1.25 times the
+  workload's power, worst at the neighbour bus registers, where the
+  corridor has no M7 strap;
+- 2,526 neighbour bus wire pieces outside the corridor over the partitions.
 
-The RTL is not frozen.
+`runs/r05_second_pass.rst` gives the causes and the next fixes.
 
+## Building and testing
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`
-on both levels, the partition's flow through placement with its floorplan
-check and equivalence proof, and `signoff run --early` on both levels.
+It runs the model's tests, `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, the partition's flow
+through placement with its floorplan check and equivalence proof, and
+`signoff run --early` on both levels.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off with the project's own scripts.
 
