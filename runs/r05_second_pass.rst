@@ -120,8 +120,11 @@ check          what it found                                               cause
 crossings      ``ring_rst_n`` reaches 76 ring-domain registers             Synthesis merged the reset synchroniser's
                                                                            test bypass with the registers' reset logic
                                                                            (OA222), so ``test_mode`` held at 0 no
-                                                                           longer blocks the pin. Open: keep the
-                                                                           synchroniser's logic apart in synthesis.
+                                                                           longer blocks the pin in the netlist. A
+                                                                           trial that kept the synchroniser's own
+                                                                           hierarchy in synthesis found 854 such
+                                                                           crossings from both resets, so the merge
+                                                                           is not the whole cause. Open.
 electrical     6 pins over 320 ps of slew (worst 380 ps)                   The top's flow has no ``repair_design``
                                                                            after the tree; with a 20% slew margin it
                                                                            buffered 12,467 nets. Open: an ECO.
