@@ -26,9 +26,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Static drop at workload power: 3% at 1.25 times the power is 2.4%, of which the partition keeps 0.6%
+# Static drop at workload power: 3% at 1.25 times the power is 2.4%, of which the partition keeps 0.5%
+# (split re-derived once from the routed partition's 0.42%)
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.5
 
 # Each SRAM macro counts as 3 mW for the drop analysis: its Liberty gives 2.8 mW at 1 GHz with
 # its clock running, so 0.2 mW is added to each instance
@@ -39,3 +40,8 @@ macro_mw.fakeram_256x64 = 0.2
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at the RTL freeze: 170.64 x 85.32 um, which the routed cells, taps and line banks fill to 53%
+[[goal]]
+figure = "die_area_um2"
+max = 14560

@@ -88,9 +88,10 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# Static drop at workload power: 3% at 1.25 times the power is 2.4%, of which the top keeps 1.8%
+# Static drop at workload power: 3% at 1.25 times the power is 2.4%, of which the top keeps 1.9%
+# (split re-derived once from the routed partition's 0.42%)
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.9
 
 # Each SRAM macro counts as 3 mW for the drop analysis: its Liberty gives 2.8 mW at 1 GHz with
 # its clock running, so 0.2 mW is added to each instance
@@ -106,3 +107,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_sustained_groups_per_kcycle"
 min = 666
+
+# Outline at the RTL freeze: 348.84 x 280.8 um, two partitions wide and two high around the spine, 1.24 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 97955
