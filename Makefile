@@ -247,6 +247,79 @@ $(TOP_EARLY)/synth.done: $(TOP_EARLY)/synth.inputs
 
 synth_frl_cluster_early: $(TOP_EARLY)/synth.done
 
+# Hand-off views
+# Each level's views are written into $(BUILD)/views/LEVEL from its final
+# database. The partition's LEF and timing views are those of its abstract.
+VIEWS = $(BUILD)/views
+LIB_CORNERS = slow typical fast
+SDC_MODES = func shift
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Name a level's views
+# The kit's extraction rules hold one model, so each level has one SPEF.
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef $(LIB_CORNERS:%=_%.lib) .v _pg.v _rc0.spef $(SDC_MODES:%=_%.sdc))
+
+# Write a level's netlists, SPEF and the constraints of each mode
+define write_views
+	FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHAN_DIR=$(CHAN) VIEW_DIR=$(VIEWS)/$(1) VIEW_STEP=netlist VIEW_CORNERS=slow \
+	  $(PNR_RUN) -log $(BUILD)/$(1)/views_netlist.log flow/views.tcl
+	for mode in $(SDC_MODES); do \
+	  FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHAN_DIR=$(CHAN) VIEW_DIR=$(VIEWS)/$(1) VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNERS="slow fast" \
+	    $(PNR_RUN) -log $(BUILD)/$(1)/views_$$mode.log flow/views.tcl; \
+	done
+endef
+
+# List a level's views, and fail on one that is missing or empty
+# The LEF must also give both supply pins, which the integration grid joins.
+define list_views
+	@status=0; \
+	for file in $(call view_files,$(1)); do \
+	  if [ -s $$file ]; then ls -sh $$file; else echo "views: $$file is missing or empty"; status=1; fi; \
+	done; \
+	for use in POWER GROUND; do \
+	  grep -q "USE $$use ;" $(VIEWS)/$(1)/$(1).lef 2>/dev/null || { echo "views: $(VIEWS)/$(1)/$(1).lef has no $$use pin"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+$(CHAN)/views.inputs: $(CHAN)/final.done $(CHAN)/abstract.done FORCE
+	$(call stamp,$(CHAN)/final.odb $(CHAN)/final.gds $(CHAN_VIEW_LEF) $(LIB_CORNERS:%=$(CHAN)/frl_chan_%.lib) flow/views.tcl flow/frl_chan.cfg.tcl constraints/frl_chan.sdc $(RCX_RULES),views)
+
+$(CHAN)/views.done: $(CHAN)/views.inputs
+	@echo "views: frl_chan"
+	rm -rf $(VIEWS)/frl_chan
+	mkdir -p $(VIEWS)/frl_chan
+	cp $(CHAN)/final.gds $(VIEWS)/frl_chan/frl_chan.gds
+	cp $(CHAN_VIEW_LEF) $(LIB_CORNERS:%=$(CHAN)/frl_chan_%.lib) $(VIEWS)/frl_chan/
+	$(call write_views,frl_chan)
+	touch $@
+
+# Write the top's timing views, one corner a session, and its LEF
+# As for the partition's abstract, the timing views are written without port
+# drivers and with one corner loaded, since with several the fast view takes
+# the slow clock-to-output. They read the SPEF that write_views leaves.
+$(TOP)/views.inputs: $(TOP)/final.done $(CHAN)/abstract.done FORCE
+	$(call stamp,$(TOP)/final.odb $(TOP)/final.gds $(CHAN_VIEW_LEF) $(LIB_CORNERS:%=$(CHAN)/frl_chan_%.lib) flow/views.tcl flow/frl_cluster.cfg.tcl constraints/frl_cluster.sdc $(RCX_RULES),views)
+
+$(TOP)/views.done: $(TOP)/views.inputs
+	@echo "views: frl_cluster"
+	rm -rf $(VIEWS)/frl_cluster
+	mkdir -p $(VIEWS)/frl_cluster
+	cp $(TOP)/final.gds $(VIEWS)/frl_cluster/frl_cluster.gds
+	$(call write_views,frl_cluster)
+	for corner in $(LIB_CORNERS); do \
+	  FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) VIEW_DIR=$(VIEWS)/frl_cluster VIEW_STEP=timing VIEW_CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	    $(PNR_RUN) -log $(TOP)/views_$$corner.log flow/views.tcl; \
+	done
+	touch $@
+
+.PHONY: views views_frl_chan views_frl_cluster
+views_frl_chan: $(CHAN)/views.done
+	$(call list_views,frl_chan)
+views_frl_cluster: $(TOP)/views.done
+	$(call list_views,frl_cluster)
+views: views_frl_chan views_frl_cluster
+
 # Whole sign-off of both levels with the project's own scripts
 # Every step runs even when an earlier one fails, and the target fails if
 # any did.
@@ -262,6 +335,7 @@ signoff: signoff_layout
 	bash tools/reset_xcheck.sh || status=1; \
 	bash tools/eqcheck.sh frl_chan $(BUILD)/frl_chan/final.v || status=1; \
 	bash tools/eqcheck.sh frl_cluster $(BUILD)/frl_cluster/final.v || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # README picture of the routed top

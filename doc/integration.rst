@@ -513,3 +513,133 @@ its open items concern integration:
 
 The README's status section and ``signoff/pending`` give the figures and
 their state.
+
+Hand-off views
+--------------
+
+Each level is handed over as a set of views written from its final routed
+database. ``make views`` writes them for both levels into
+``build/views/frl_chan/`` and ``build/views/frl_cluster/``, and ``make
+views_frl_chan`` or ``make views_frl_cluster`` writes one level. ``make
+signoff`` writes them too, after its checks. The views are build outputs
+and are never committed. In the table, ``LEVEL`` stands for ``frl_chan`` or
+``frl_cluster``.
+
+=====================  ===========================  ========================  =====================
+view                   corner or mode               file                      target
+=====================  ===========================  ========================  =====================
+merged layout (GDS)    none                         ``LEVEL.gds``             ``views_LEVEL``
+abstract (LEF)         none                         ``LEVEL.lef``             ``views_LEVEL``
+timing view (Liberty)  SS, 0.63 V, 100 C            ``LEVEL_slow.lib``        ``views_LEVEL``
+timing view (Liberty)  TT, 0.70 V, 25 C             ``LEVEL_typical.lib``     ``views_LEVEL``
+timing view (Liberty)  FF, 0.77 V, 0 C              ``LEVEL_fast.lib``        ``views_LEVEL``
+netlist                none                         ``LEVEL.v``               ``views_LEVEL``
+netlist with supplies  none                         ``LEVEL_pg.v``            ``views_LEVEL``
+parasitics (SPEF)      the kit's one RC model       ``LEVEL_rc0.spef``        ``views_LEVEL``
+constraints (SDC)      ``func``                     ``LEVEL_func.sdc``        ``views_LEVEL``
+constraints (SDC)      ``shift``                    ``LEVEL_shift.sdc``       ``views_LEVEL``
+=====================  ===========================  ========================  =====================
+
+The partition's LEF and timing views are copies of its abstract (``make
+abstract_frl_chan``), the same files that the top was built against. The
+top's LEF and timing views are written by ``views_frl_cluster`` in the same
+way.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS is the merged layout with the kit's cells, and the top's GDS holds
+the partition's layout as one cell placed four times. The kit has no layout
+for its SRAMs, so ``fakeram_256x64`` and ``fakeram_256x128`` are empty cells
+in both files, and you must replace them with the memories' own layout.
+
+The LEF gives every signal pin, an obstruction over the whole outline on
+each layer that the level uses, and the supply pins ``VDD`` and ``VSS``.
+The supply pins are the straps of the grid's top layer, which the power grid
+script declares as the level's pins: the M5 straps in ``frl_chan``, and
+the M9 straps in ``frl_cluster`` (27 of ``VDD`` and 28 of ``VSS``, 1.6 um
+wide). The bumps are not drawn in the layout, and their places are listed
+in ``flow/frl_cluster.bumps.csv``. Note that the top's M9 obstruction covers
+its M9 supply pins, so the bumps must land on the pins directly, and no
+signal may cross the block on M8 or M9.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output. The views are
+written from the constraints of the layout flow, in which ``scan_en`` and
+``test_mode`` are free, so each model holds the arcs of both modes. Port
+drivers are left out, because the model would count their delay into every
+arc. The SRAMs have one view for every corner, derated by 10% in the
+constraints, and the top's views take the partition's view of the same
+corner. The model leaves out exceptions with a ``-to`` list, which are the
+bounds on the crossings between ``clk`` and ``ring_clk``, so it can be
+tighter than the layout. On run 5 the top's clock-to-output at
+``tx_c0_valid`` (least slew and load) reads 523 ps at SS, 387 ps at TT and
+309 ps at FF.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL.v`` leaves out supply pins and the cells without logic (taps,
+fillers and decaps), for simulation, timing and equivalence. ``LEVEL_pg.v``
+keeps every cell with its ``VDD`` and ``VSS`` connections, for LVS and power
+analysis. In the top's netlists each partition is an instance of
+``frl_chan`` (``u_chan0`` to ``u_chan3``), described by the partition's own
+netlist.
+
+The kit's extraction rules hold one model, which sign-off uses at SS, TT
+and FF alike, so each level has one SPEF. The views script reads the number
+of models from the rules, writes one SPEF for each, and stops when the rules
+do not give that number. The top's SPEF holds only the top's nets. For flat
+timing, read the partition's SPEF once for each instance
+(``read_spef -path u_chan0`` and so on).
+
+Constraints
+~~~~~~~~~~~
+
+The committed SDC of each level holds both modes and picks one by the
+variable ``SIGNOFF_MODE``, as sign-off reads it. The views script reads it in
+each mode on the final layout, with its SPEF and propagated clocks, and
+writes the result as a plain SDC whose header names the script and the
+source. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis and ``clk`` runs at 1 ns. In ``shift`` they are held at 1 and both
+clocks run at 10 ns. Port drivers and loads are included. The reasons for
+each exception are given in ``constraints/LEVEL.sdc``.
+
+The port budgets count from a reference register, which the written SDC
+names. It is picked at the mean clock arrival at SS and FF together. On run
+5 the arrival of the core clock's register lies within 0.44 ps of the mean
+at both corners in ``frl_chan`` and within 0.04 ps in ``frl_cluster``, and
+that of the ring clock's within 0.12 ps. Sign-off picks the register at
+each corner in turn, so its budgets can differ from the delivered SDC's by
+that much. The reference register was not measured at TT.
+
+Checks and what was run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views_LEVEL`` lists every view with its size, and fails when one is
+missing or empty or when the LEF has no ``POWER`` or no ``GROUND`` pin. You
+can see it fail by emptying a file in the views folder. On run 5, an
+emptied ``frl_chan_fast.lib`` and a LEF whose ground pin was changed to
+``USE SIGNAL`` each made the target fail with the file's name, and
+``make views_frl_chan RCX_RULES=/dev/null`` stopped at the SPEF for want of a
+model count.
+
+On copies of run 5's final databases, ``make views`` with two router
+threads took 1 min 42 s and 2 min 10 s in two runs, of which ``frl_chan``
+took 17 s. When nothing has changed, it only lists the views. Each written SDC
+was read back on the same database at SS and FF, and gave the same worst
+setup and hold slack as the committed SDC in that mode, at both levels and
+in both modes. The LEF and timing views have not been read by a chip-level
+flow, and the timing views have not been compared with the layout's own
+timing, which sign-off does not judge either. The views carry the state of
+the database that they come from, and on run 5 the top is not signed off.
+
+The stage stamps hash the paths of their files, so a build folder copied to
+another place looks changed, and make would rerun its stages. To write views
+from such a copy, mark its final stages as done::
+
+    make views BUILD=DIR -o DIR/frl_chan/final.done \
+      -o DIR/frl_chan/abstract.done -o DIR/frl_cluster/final.done
