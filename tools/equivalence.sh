@@ -4,7 +4,7 @@
 set -euo pipefail
 
 if [[ $# -ne 2 ]]; then
-  echo "usage: tools/eqcheck.sh frl_chan|frl_cluster NETLIST" >&2
+  echo "usage: tools/equivalence.sh frl_chan|frl_cluster NETLIST" >&2
   exit 2
 fi
 level=$1
@@ -17,22 +17,22 @@ cd "$(dirname "$0")/.."
 # Check tools and inputs
 for tool in gatesyn eqcheck python3; do
   if ! command -v "$tool" > /dev/null; then
-    echo "eqcheck: $tool not found"
+    echo "equivalence: $tool not found"
     exit 1
   fi
 done
 case $level in
   frl_chan|frl_cluster) ;;
-  *) echo "eqcheck: unknown level $level"; exit 1 ;;
+  *) echo "equivalence: unknown level $level"; exit 1 ;;
 esac
 if [[ ! -s $netlist ]]; then
-  echo "eqcheck: netlist $netlist missing"
+  echo "equivalence: netlist $netlist missing"
   exit 1
 fi
 netlist=$(realpath "$netlist")
 stages=$(realpath "build/$level/stages")
 if [[ ! -f $stages/hints.lec ]]; then
-  echo "eqcheck: synthesis stages $stages missing"
+  echo "equivalence: synthesis stages $stages missing"
   exit 1
 fi
 
