@@ -333,8 +333,8 @@ signoff: signoff_layout
 	python3 scripts/scan_shift.py $(BUILD) --level frl_chan || status=1; \
 	python3 scripts/scan_shift.py $(BUILD) --level frl_cluster || status=1; \
 	bash tools/reset_xcheck.sh || status=1; \
-	bash tools/eqcheck.sh frl_chan $(BUILD)/frl_chan/final.v || status=1; \
-	bash tools/eqcheck.sh frl_cluster $(BUILD)/frl_cluster/final.v || status=1; \
+	bash tools/equivalence.sh frl_chan $(BUILD)/frl_chan/final.v || status=1; \
+	bash tools/equivalence.sh frl_cluster $(BUILD)/frl_cluster/final.v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

@@ -197,6 +197,6 @@ script                         check
 =============================  ==================================================
 ``tools/reset_xcheck.sh``      no control output of the top is unknown after
                                reset, in the four-state simulator
-``tools/eqcheck.sh``           a placed or stitched netlist equals the RTL
+``tools/equivalence.sh``           a placed or stitched netlist equals the RTL
 ``scripts/scan_shift.py``      a pattern shifts through every chain of a level
 =============================  ==================================================

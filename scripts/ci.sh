@@ -58,7 +58,7 @@ cluster_function=$!
 # partition through placement, its floorplan and its equivalence
 check "flow frl_chan to placement" make place_frl_chan
 check "floorplan frl_chan" make check_floorplan_frl_chan
-check "equivalence frl_chan" bash tools/eqcheck.sh frl_chan build/frl_chan/place.v
+check "equivalence frl_chan" bash tools/equivalence.sh frl_chan build/frl_chan/place.v
 
 # constraints of both levels before routing
 check "early frl_chan" signoff_step "$jobs" build/signoff/ci_early_frl_chan signoff/frl_chan.toml --early build/frl_chan/place.def
