@@ -42,6 +42,16 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the reset synchronisers' test muxes
+# Every level has two, and a build without them has lost the cell that
+# keeps the pins' resets off the registers in the functional mode.
+set test_muxes [get_cells -hierarchical -quiet *u_test_mux]
+if {[llength $test_muxes] != 2} {
+  error "synth: [llength $test_muxes] reset test muxes found, 2 expected"
+}
+set_dont_touch $test_muxes
+puts "synth: [llength $test_muxes] reset test muxes kept"
+
 # Read constraints of the flow's own mode
 set ::env(SIGNOFF_MODE) flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
