@@ -142,6 +142,13 @@ are the configuration set and status snapshot (held data qualified by a
 synchronised request or acknowledge), the core-in-reset flag (synchroniser)
 and the two resets.
 
+In test mode a ``reset_sync`` passes its reset pin to its output. That
+choice is one kit cell (``AO22x1``, instance ``u_test_mux``), which
+synthesis keeps as placed. With ``test_mode`` held at 0 the pin then reaches
+only the synchroniser's own two flops, in the netlist as in the RTL. Left to
+synthesis, the choice can be built with a redundant term that carries the pin
+past the held select to every register of the domain.
+
 Floorplan and sizes
 -------------------
 

@@ -132,3 +132,9 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_reset.hold", "u_ring_reset.meta"]
 reason = "ring reset pin, asserted asynchronously and released through the ring's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in test mode each reset synchroniser passes its pin to the registers, so that the tester drives the resets while the chains shift"

@@ -8,6 +8,8 @@ module reset_sync (
 
   logic meta;
   logic hold;
+  logic pin_reset;
+  logic func_mode;
 
   // assert at once, release after two clock edges
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -21,6 +23,18 @@ module reset_sync (
   end
 
   // take the reset from the pin in test mode
-  assign rst_out = test_mode ? ~rst_n_in : hold;
+  // The choice is a kit cell so that synthesis keeps its form. A free cover
+  // may add the redundant term (rst_n_in | ~hold), which test_mode held at 0
+  // does not block, so the pin would reach every register through it.
+  assign pin_reset = ~rst_n_in;
+  assign func_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_test_mux (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (func_mode),
+    .B2 (hold),
+    .Y  (rst_out)
+  );
 
 endmodule
