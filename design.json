@@ -65,10 +65,13 @@
     "top": "frl_cluster_tb",
     "files": [
       "tb/frl_tb_pkg.sv",
+      "tb/activity_pkg.sv",
       "tb/frl_cluster_tb.sv",
       "tb/lane_monitor.sv",
       "tb/link_source.sv",
-      "tb/ring_ctrl.sv"
+      "tb/macro_probe.sv",
+      "tb/ring_ctrl.sv",
+      "tb/virus_monitor.sv"
     ],
     "inc": [],
     "data": [

@@ -118,6 +118,12 @@ corrector                       flagged blocks are taken in turn, starting after
                                 served last; a block is never dropped
 correction table of a slot      the corrector writes it before its read-out; the read-out
                                 end clears it
+``FEC_CTRL`` against traffic    taken for each block when its last character arrives; a
+                                block already queued for the corrector is corrected
+line-end queue                  a line end that meets 8 recorded ones is dropped, unless
+                                the output takes one in the same cycle
+packet store                    judged at a packet's first group; a packet that meets 4
+                                stored ones is dropped whole
 route change against traffic    applied at the old link's next start group, then from the
                                 new link's next start group
 ``CHAN_MODE`` against traffic   enable 0 stops the input at once and the output at its

@@ -227,8 +227,14 @@ The read-out applies the block's corrections to each word as it leaves the
 macro. If the corrector has not finished the block when its read-out starts,
 the block is released as received, marked unrepaired, and the corrector
 overrun event is raised. With legal input the corrector always finishes in
-time, so the event marks a fault. When correction is off (``FEC_CTRL``), flagged
-blocks are released as received and marked unrepaired.
+time, so the event marks a fault.
+
+When correction is off (``FEC_CTRL``), flagged blocks are not given to the
+corrector. They are released as received and marked unrepaired, and each
+counts as an unrepaired block in ``FEC_COUNT`` and raises the unrepaired-block
+event, never the overrun event. The setting is taken when the block's last
+character arrives, so a block that was already queued for the corrector is
+still corrected after correction is turned off.
 
 A block that is not received completely is never released. If block 0 or 2
 is released and the next block never completes, its last two characters are
@@ -297,15 +303,22 @@ raised, and the pointers are unchanged. The end of each line is recorded as
 the sequence number after its last group, in a queue of 8 entries. A line
 end whose group was dropped is recorded on the last group written, unless
 that group already ends a line. A line end arriving at a full queue is
-dropped and raises its own event.
+dropped and raises its own event. Its line's video stays in the buffer and
+leaves in one packet with the next line whose end was kept, so the output
+joins the two lines. The lines received in ``LINE_COUNT`` count the line
+ends that the queue recorded, and the lines sent count the line ends that
+the output sent, so the two agree once the queue is empty.
 
 Packet store
 ~~~~~~~~~~~~
 
 ``pkt_store`` holds up to four data-island packets of 8 groups in
 flip-flops, in order of arrival. A packet is stored only when its last
-group has arrived. A packet arriving at a full store is dropped and raises
-the packet overflow event.
+group has arrived. The store is judged when the first group of a packet
+arrives: a packet that meets four stored packets is dropped whole, even if
+one of them leaves before its last group, and the packet overflow event is
+raised with its last group. A packet cut at a superblock start is discarded
+without that event.
 
 Output schedule
 ~~~~~~~~~~~~~~~
@@ -468,7 +481,47 @@ format 2. Its lines are synthetic: each holds 1,440 video groups and one
 data island, and the blanking is cut so that video, islands and headers
 fill 75% of the payload groups and gap groups the rest, because the output
 carries only 83% of the input's payload groups. A line then takes about
-2,960 cycles and the line buffer peaks near 240 groups. The neighbour bus
-is inverted every cycle. The FEC buffers are then accessed in about 67% of
-cycles (a write and a read-out word every three cycles) and each line bank
-in about 25%.
+2,970 cycles and the line buffer peaks near 240 groups. The neighbour bus
+is inverted every cycle, so each of its bits toggles in every cycle at both
+ports and in each of its three registers.
+
+SRAM duty
+~~~~~~~~~
+
+An access to a macro is legal only when the function has a word to store or
+a stored word to read, and each word is stored once and read once. The
+legal cycles of a macro are therefore bounded by the rates, whatever the
+traffic.
+
+=====================  ==============================================  ==========================
+macro                  legal accesses                                  share of cycles
+=====================  ==============================================  ==========================
+FEC buffer             256 words written and 256 read out in each      512 / 766.5 = 66.8%
+                       superblock of 766.5 cycles
+line bank              one write and one read for each video group     2 ``Cv`` / 4 = 27.2% at
+                       of its turn, at most ``Cv`` groups a cycle      4 x 10 Gbps
+                       in the channel
+=====================  ==============================================  ==========================
+
+``Cv`` is the most video that a channel can send for long. The output
+carries ``C = 502 n R / (18 (n + 2040))`` payload groups a cycle (0.5458 at
+4 x 10 Gbps), and a video packet holds at most 255 groups after its header,
+so ``Cv = 255 C / 256`` (0.5436). Any more video would fill the line buffer.
+
+A FEC buffer has no legal access in a cycle in which no macro word has
+filled (a link word brings 4 characters and a macro word holds 8), in which
+the read-out waits for the two groups of its last word to leave at one a
+cycle, or in which the core is in reset, the link is unlocked or BIST holds
+the macro. A line bank has none in a cycle that is another bank's turn
+(group ``q`` goes to bank ``q mod 4``), that falls in blanking or a line gap
+with no video for the bank, in which the staging queue is full at the
+output's rate, or in which the core is in reset, BIST holds the macro or the
+channel is disabled.
+
+The workload's video is 1,440 of about 1,944 payload groups a line, 0.485
+groups a cycle. Each FEC buffer is accessed in every legal cycle (66.8% of
+cycles), and each line bank in 24.3% of cycles, which is 89% of its legal
+cycles. The banks stay below their bound because each output line must also
+carry its data island, its video headers and its blank target. A workload
+with more video than the output has room for beside them would overflow the
+line buffer within a few lines.

@@ -87,6 +87,11 @@ fec         0 to 3  12           as rates, with every block of superblocks 2 and
                                  characters only in superblock 6, unrepairable blocks
                                  with every error in video payload in superblocks 5
                                  and 8, and single errors in superblocks 10 and 11
+fecoff      0 to 3  5            as rates, with every block of superblocks 1 and 2
+                                 flagged by one or two errors in each codeword, all
+                                 in video payload and all within the corrector's
+                                 reach, and one block of superblock 3 hit in its
+                                 parity characters only
 golden      0 to 3  2            short lines with mixed packets, and a video packet
                                  (links 0 and 2) or data island (links 1 and 3) cut at
                                  the start of superblock 1
@@ -107,7 +112,9 @@ flood       0       74           8,200 lines of one video group, each with two g
 The expected files of ``overflow`` give what the link carries. The channel at
 3 x 3 Gbps must drop video and raise its overflow event instead. In the same
 way the island file of ``flood`` holds every island sent, and the channel
-drops whole islands at its full packet store.
+drops whole islands at its full packet store. The files of ``fecoff`` are
+written with correction off, so every flagged block is expected as received
+and unrepaired, although the corrector would repair each one.
 
 ==========  ============  ============  =========  =======  ==========
 profile     video groups  line ends     islands    flagged  unrepaired
@@ -117,6 +124,7 @@ rates       2,880         4             4          0        0
 slow        7,200         4             4          0        0
 k120        8,640         6             6          0        0
 fec         2,880         4             4          13       2
+fecoff      1,440         2             2          9        9
 golden      379 to 501    3 or 4        3 or 4     0        0
 overflow    5,400         3             3          0        0
 unrep       2,135         4             5          2        2
@@ -140,12 +148,17 @@ runs them all.
 run           what it covers
 ============  ==============================================================
 workload      the power virus at 4 x 12 Gbps in and 4 x 10 Gbps out, the
-              neighbour bus inverted every cycle, and
-              ``FIGURE sustained_groups_per_kcycle``
+              neighbour bus inverted every cycle,
+              ``FIGURE sustained_groups_per_kcycle``, and the port rates,
+              SRAM duty and bus toggles described below
 rates         every output rate on 3 and 4 lanes, with a lane change in
               mid-traffic taking effect at the next output superblock
 fec           every block of all four links flagged for eight block periods,
-              errors in the last words, unrepairable blocks, ``FEC_COUNT``
+              errors in the last words, unrepairable blocks, ``FEC_COUNT``,
+              then correction off (``FEC_CTRL`` 0) with the ``fecoff``
+              profile: flagged blocks delivered as received, counted as
+              unrepaired, the unrepaired-block and unrepaired-group events
+              and no overrun
 route         route changes between live links and away from an unplugged
               one, a channel disabled and re-enabled in mid-traffic, refused
               ``CHAN_MODE`` writes, hop counts and frames of other lengths
@@ -170,24 +183,122 @@ flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
               at 4 x 6 Gbps a flood of islands that overflows the packet
               store and keeps it from running empty for a whole output
               superblock, so that 55 islands fill it and the 7 groups left
-              carry none
+              carry none, the first four islands of the flood kept, and the
+              packet overflow event clear before the flood. Channel 3 sends
+              the lines at 4 x 6 Gbps, so its line-end queue overflows:
+              line ends dropped but never the first eight, the video of
+              joined lines delivered in order, the line-end queue event,
+              and ``LINE_COUNT`` counting only the recorded lines
 ============  ==============================================================
 
-The eleven runs take about 24 s together in Verilator. In the mutant checks
+The eleven runs take about 25 s together in Verilator (24.9 s in one run
+of ``tests/run_bench.sh``, the workload 2.3 s of it). The workload, fec and
+flood runs also pass in the four-state simulator with seed 1, where the
+virus window opens 90 ns later and channel 3 drops 1,045 line ends rather
+than 1,140. The other runs were not repeated there. In the mutant checks
 the bench catches 30 of 30 and 20 of 20 mutants of the partition and 28 of
-30 and 19 of 20 of the top. The three survivors of the top fall in the two
-gaps named below: two need a late corrector (a lost overrun event of link 2,
-and corrections applied to a block released before its outcome), and one
-delays a channel node's ring reset by one ring cycle.
+30 and 19 of 20 of the top. Those mutant figures were taken before the
+checks of correction off, the line-end queue and the power virus were
+added, and have not been taken again. The three survivors of the top fall
+in the two gaps named below: two need a late corrector (a lost overrun
+event of link 2, and corrections applied to a block released before its
+outcome), and one delays a channel node's ring reset by one ring cycle.
 
 What the bench does not check: BIST fault detection (no fault can be
-injected from the ports), correction turned off, overflow of the line-end
-queue, the gap positions of the output, and the scan chains, which the scan
-shift simulation covers. Legal input never makes the corrector late, so the
-corrector overrun event and the release of a block whose corrections are
-still being written are not reached either. The ring cycle in which a node
-enters a ring reset is not checked, because the specification leaves a
-node's latency open and the nodes after it are in reset in that cycle.
+injected from the ports), the gap positions of the output, and the scan
+chains, which the scan shift simulation covers. Legal input never makes the
+corrector late, so the corrector overrun event and the release of a block
+whose corrections are still being written are not reached either. The ring
+cycle in which a node enters a ring reset is not checked, because the
+specification leaves a node's latency open and the nodes after it are in
+reset in that cycle. A change of ``FEC_CTRL`` while blocks wait for the
+corrector is not run. Which line ends the full queue drops is checked only
+in that the first eight are kept, and which islands the full store drops
+only in that the first four of the flood are kept, because the ports do
+not show when a group reaches the queue or the store. The SRAM duty is
+checked as counts over the window, not cycle by cycle.
+
+``FIGURE sustained_groups_per_kcycle`` is measured over the superblocks that
+a channel delivered whole, so it still reads 666 when a link stops after
+four superblocks (see the demonstrations below). The port rates of the
+power virus checks are what catch a stopped link.
+
+Power virus checks
+------------------
+
+The workload run counts activity over a window of four whole lines of
+link 0, 11,870 cycles, which opens once the last link has sent five
+superblocks. Probes that the bench binds into the SRAM models count each
+macro's writes and reads at its pins, and the bench counts words and
+neighbour bus toggles at the ports, so nothing reaches into the design.
+The legal cycles of each macro are those of the SRAM duty table in the
+specification. Each figure is printed as a ``FIGURE`` line, and the run
+fails when one is out of its range.
+
+=================================  ============================  ===================  ================
+figure                             measure                       range                workload run
+=================================  ============================  ===================  ================
+``virus_linkK_accepted_gbps``      words at ``rx_lK`` of 72      4 x 12 Gbps, within  47.998 to 48.004
+                                   bits, over the window         two words
+``virus_chanC_sent_gbps``          words at ``tx_cC``, 4 lanes   4 x 10 Gbps, within  39.997
+                                   of 18 bits, over the window   two words
+``virus_fec_bufK_legal_pct``       accesses over legal cycles    99% to 101%          99.96 to 100.00
+``virus_chanC_bankB_legal_pct``    accesses over legal cycles    85% to 100%          88.98 to 89.26
+``virus_nbr_toggle_pct``           toggles of the least active   100%                 100.00
+                                   of the 608 bus port bits
+=================================  ============================  ===================  ================
+
+The run also prints ``virus_clk_period_ns`` and the window as
+``virus_from_ns`` and ``virus_to_ns`` (7,237 and 19,107 ns), so that the
+power analysis can take the same window. The log line beside each macro's
+figure gives its writes, reads and duty: 66.8% of cycles for the FEC
+buffers and 24.2% to 24.3% for the line banks.
+
+A FEC buffer is held close to 100% on both sides, because fewer accesses
+would lose data and more would be illegal. A line bank is held to 85%: the
+workload's video gives 89%, and the rest of its legal cycles is left to the
+islands, headers and blanking of each line. The statement that the power
+virus accesses every SRAM in every legal cycle is therefore met by the four
+FEC buffers and not by the 16 line banks. A probe that cannot place its
+macro, a macro with other than one probe, and an empty window fail the run.
+
+Failing demonstrations
+----------------------
+
+Every check added with the power virus, correction off and the line-end
+queue was seen to fail once on a bad input. You repeat the first four with
+the bench that ``tests/run_bench.sh`` builds, for example
+``BUILD/obj/Vfrl_cluster_tb +test=workload +virus_stop_link=2 +period_ns=1``
+from the repository's root. None of these options is in the default runs.
+
+=================================  ==================================  ==========================================
+run and option                     bad input                           what the run printed
+=================================  ==================================  ==========================================
+``workload +virus_stop_link=2``    link 2 stops after four             ``link 2 accepted at 0.000 Gbps``, and
+                                   superblocks                         ``fec_buf2`` and ``chan2_bank0`` to
+                                                                       ``chan2_bank3`` at 0.00% of their legal
+                                                                       cycles, 6 errors
+``workload +virus_hold_nbr``       the neighbour bus is held still     ``a neighbour bus bit toggled in 0 of
+                                                                       11870 cycles``, 1 error
+``fec +fec_keep_correction``       the ``fecoff`` profile is sent      repaired video groups against the
+                                   with correction on                  expected ones on all four channels,
+                                                                       ``FEC_COUNT`` 13 to 17 repaired where 11
+                                                                       were expected, no unrepaired-block or
+                                                                       unrepaired-group event, 19 errors
+``flood +flood_fast_lines``        channel 3 sends the lines at        channel 3 ``EVENTS 00, expected 10``
+                                   4 x 10 Gbps                         before the flood and ``02, expected
+                                                                       12`` after it, ``no line end dropped``,
+                                                                       4 errors
+=================================  ==================================  ==========================================
+
+No input can make a correct queue or store drop its first line ends or
+islands, since both start empty. Those two checks were seen to fail in the
+flood run of a copy of the bench that was not kept, which forced the
+store's room signal low for the first island of channel 0 and the line-end
+queue's room signal low for the first line end of channel 3. That run
+printed ``island 0 of the flood dropped, while the store had room for
+four`` and ``line end 0 dropped, while the queue had room for eight``, with
+2 errors.
 
 Other checks
 ------------

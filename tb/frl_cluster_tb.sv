@@ -135,6 +135,14 @@ module frl_cluster_tb;
     .ring_out_valid (ring_out_valid)
   );
 
+  virus_monitor u_virus (
+    .clk      (clk),
+    .rx_valid (rx_valid),
+    .tx_valid (tx_valid),
+    .nbr_in   (nbr_in),
+    .nbr_out  (nbr_out)
+  );
+
   // expected streams of each link
   logic [65:0] expected_video [0:3][0:VIDEO_MAX-1];
   logic [63:0] expected_island [0:3][0:ISLAND_MAX-1];
@@ -170,9 +178,16 @@ module frl_cluster_tb;
   // island check that allows whole packets lost at a full packet store
   bit island_drops [0:3];
   int dropped_islands [0:3];
+  int first_dropped_island [0:3];
+
+  // video check that allows line ends lost at a full line-end queue
+  bit line_end_drops [0:3];
+  int dropped_line_ends [0:3];
+  int first_dropped_line [0:3];
 
   int blank_scale = 256;
   bit nbr_check = 0;
+  bit nbr_hold = 0;
   string test_name;
 
   // link helpers
@@ -476,6 +491,10 @@ module frl_cluster_tb;
     lost_lines[c] = 0;
     island_drops[c] = 0;
     dropped_islands[c] = 0;
+    first_dropped_island[c] = -1;
+    line_end_drops[c] = 0;
+    dropped_line_ends[c] = 0;
+    first_dropped_line[c] = -1;
   endfunction
 
   // allow channel c to move to a superblock start of link k
@@ -519,6 +538,7 @@ module frl_cluster_tb;
       stream_index[c][kind]++;
       return;
     end
+    if (kind == 0 && line_end_drops[c] && line_end_dropped(c, line_end, data)) return;
 
     // look for the start of a superblock of the new link
     if (jump_armed[c][kind]) begin
@@ -632,6 +652,7 @@ module frl_cluster_tb;
     if (index % ISLAND_GROUPS == 0) begin
       for (int i = index + ISLAND_GROUPS; i < island_total[k]; i += ISLAND_GROUPS) begin
         if (expected_island[k][i] == data) begin
+          if (first_dropped_island[c] < 0) first_dropped_island[c] = index / ISLAND_GROUPS;
           dropped_islands[c] += (i - index) / ISLAND_GROUPS;
           stream_index[c][1] = i + 1;
           return;
@@ -663,7 +684,7 @@ module frl_cluster_tb;
           fail($sformatf("neighbour bus out %076h, expected %076h", nbr_out, nbr_history[3]));
         nbr_errors++;
       end
-      nbr_in <= ~nbr_in;
+      if (!nbr_hold) nbr_in <= ~nbr_in;
     end else begin
       nbr_cycles = 0;
     end
@@ -883,6 +904,7 @@ module frl_cluster_tb;
       load_expected(k, "workload", k, 1);
       follow(k, k);
     end
+    virus_bad_input();
     configure_straight(2, 1, 2'd3);
     nbr_check = 1;
     fork
@@ -891,6 +913,7 @@ module frl_cluster_tb;
       link_start(2, 385);
       link_start(3, 577);
     join_none
+    virus_window(577);
     wait_links(4);
     drain(20000);
     check_complete();
@@ -907,6 +930,7 @@ module frl_cluster_tb;
     expect_top(LINK_STATUS, 32'h0000_000F, 32'h0000_000F, "workload");
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'd0);
     if (nbr_errors == 0) $display("neighbour bus: %0d cycles checked", nbr_cycles);
+    u_virus.check(12, 4, 10, period_ns);
   endtask
 
   // load one profile on every link and follow link k on channel k
@@ -1029,6 +1053,7 @@ module frl_cluster_tb;
     end
     expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "fec");
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
+    fec_off_phase();
   endtask
 
   // route changes between live links and away from an unplugged one
@@ -2114,6 +2139,8 @@ module frl_cluster_tb;
   // 8,200 lines of one video group, then a flood of data islands, on every channel
   // The packet store holds four islands, which last through a pause in the front end's
   // read-out only at 4 x 6 Gbps or slower, so the output slows down before the flood.
+  // Channel 3 sends the lines at 4 x 6 Gbps from the start, slower than they arrive,
+  // so its line-end queue fills and drops line ends.
   task automatic run_flood();
     logic [31:0] value;
     int flood_start;
@@ -2125,12 +2152,21 @@ module frl_cluster_tb;
       island_drops[k] = 1;
     end
     configure_straight(0, 1, 2'd3);
+
+    // keep channel 3 at 4 x 10 Gbps when asked, which the line-end checks must refuse
+    if ($test$plusargs("flood_fast_lines")) $display("channel 3 left at 4 x 10 Gbps");
+    else begin
+      mode_old[3] = mode_bits(1, 2'd1);
+      set_mode(3, 0, 1, 2'd1);
+    end
+    line_end_drops[3] = 1;
     fork
       link_start(0, 0);
       link_start(1, 97);
       link_start(2, 211);
       link_start(3, 305);
     join_none
+    line_end_queue_phase(3);
 
     // slow every channel once its link has sent the lines
     flood_start = 0;
@@ -2158,12 +2194,149 @@ module frl_cluster_tb;
       if (most < SUPERBLOCK_GROUPS / (ISLAND_GROUPS + 1))
         fail($sformatf("channel %0d: at most %0d islands in an output superblock, the flood fills one with %0d", c,
                        most, SUPERBLOCK_GROUPS / (ISLAND_GROUPS + 1)));
-      check_channel_status(c, 32'h0000_0002);
+      if (first_dropped_island[c] >= 0 && first_dropped_island[c] < 4)
+        fail($sformatf("channel %0d: island %0d of the flood dropped, while the store had room for four", c,
+                       first_dropped_island[c]));
+      check_channel_status(c, c == 3 ? 32'h0000_0012 : 32'h0000_0002);
       read_channel(c, LINE_COUNT, value);
-      if (value[15:0] != 16'(line_end_total[c]))
-        fail($sformatf("channel %0d: LINE_COUNT says %0d lines received, the link sent %0d", c, value[15:0],
-                       line_end_total[c]));
+      if (value[15:0] != 16'(line_end_total[c] - dropped_line_ends[c]))
+        fail($sformatf("channel %0d: LINE_COUNT says %0d lines received, the link sent %0d and %0d were dropped", c,
+                       value[15:0], line_end_total[c], dropped_line_ends[c]));
     end
+    check_line_end_drops(3);
+  endtask
+
+  // power virus window and bad inputs
+
+  localparam int VIRUS_LINES = 4;
+  localparam int VIRUS_STOP = 4;
+
+  // leave one link idle or the neighbour bus still, which the virus checks must refuse
+  task automatic virus_bad_input();
+    int link;
+    if ($value$plusargs("virus_stop_link=%d", link)) begin
+      if (link < 0 || link > 3) begin
+        fail($sformatf("virus_stop_link=%0d names no link", link));
+        return;
+      end
+      link_set(link, VIRUS_STOP - 1, -1, -1, 0);
+      end_after(link, VIRUS_STOP);
+      $display("link %0d stops after %0d superblocks", link, VIRUS_STOP);
+    end
+    if ($test$plusargs("virus_hold_nbr")) begin
+      nbr_hold = 1;
+      $display("neighbour bus held still");
+    end
+  endtask
+
+  // count over whole lines, from five superblocks after the last link started
+  // The links carry lines of nearly equal period, so a window of whole lines
+  // of link 0 holds the same share of video and blanking on every channel.
+  task automatic virus_window(input int last_delay);
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    longint length;
+    lines = find_lines(0, line_end, next_header);
+    if (lines <= VIRUS_LINES) begin
+      fail($sformatf("virus: link 0 carries %0d lines, the window needs %0d", lines, VIRUS_LINES + 1));
+      return;
+    end
+    length = longint'(line_end[VIRUS_LINES] - line_end[0]) * 1533 / 1004;
+    wait_cycles(last_delay + 5 * 1533 / 2);
+    u_virus.open_window();
+    wait_cycles(int'(length));
+    u_virus.close_window();
+  endtask
+
+  // line-end queue and correction-off checks
+
+  // accept a video group whose line end was lost at a full line-end queue
+  function automatic bit line_end_dropped(input int c, input bit line_end, input logic [63:0] data);
+    int k;
+    int index;
+    k = stream_link[c][0];
+    index = stream_index[c][0];
+    if (index >= video_total[k] || line_end || !expected_video[k][index][64]
+        || expected_video[k][index][63:0] != data)
+      return 0;
+    if (first_dropped_line[c] < 0) begin
+      first_dropped_line[c] = 0;
+      for (int i = 0; i < index; i++) first_dropped_line[c] += int'(expected_video[k][i][64]);
+    end
+    dropped_line_ends[c]++;
+    stream_index[c][0]++;
+    return 1;
+  endfunction
+
+  // read a channel's events in mid-traffic, after a status read has brought them across
+  task automatic expect_channel_events(input int c, input logic [4:0] expected, input string what);
+    logic [31:0] value;
+    read_channel(c, LINE_COUNT, value);
+    read_channel(c, EVENTS, value);
+    if (value[4:0] != expected)
+      fail($sformatf("%s: channel %0d EVENTS %02h, expected %02h", what, c, value[4:0], expected));
+    else
+      $display("[%0t] %s: channel %0d EVENTS %02h", $time, what, c, value[4:0]);
+  endtask
+
+  // before the islands, only the slow channel has lost line ends
+  task automatic line_end_queue_phase(input int slow);
+    wait_superblock(slow, 12);
+    for (int c = 0; c < 4; c++)
+      expect_channel_events(c, c == slow ? 5'h10 : 5'h00, "lines at 4 x 10 and 4 x 6 Gbps");
+  endtask
+
+  // the first eight line ends fit the empty queue, and later ones were dropped
+  task automatic check_line_end_drops(input int c);
+    $display("channel %0d: %0d of %0d line ends dropped at the full line-end queue, the first at line end %0d", c,
+             dropped_line_ends[c], line_end_total[stream_link[c][0]], first_dropped_line[c]);
+    if (dropped_line_ends[c] == 0) fail($sformatf("channel %0d: no line end dropped at 4 x 6 Gbps", c));
+    else if (first_dropped_line[c] < 8)
+      fail($sformatf("channel %0d: line end %0d dropped, while the queue had room for eight", c,
+                     first_dropped_line[c]));
+  endtask
+
+  // correction off: flagged blocks leave as received, marked unrepaired
+  task automatic fec_off_phase();
+    logic [31:0] earlier [0:3];
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) read_top(FEC_COUNT + 8'(k), earlier[k]);
+    u_ring.command(2'b01, TOP_HOP, EVENTS, 32'h0000_FFFF, 0, value);
+    for (int c = 0; c < 4; c++) u_ring.command(2'b01, c + 1, EVENTS, 32'h0000_001F, 0, value);
+
+    // leave correction on when asked, which the checks below must refuse
+    if ($test$plusargs("fec_keep_correction")) $display("[%0t] correction left on", $time);
+    else begin
+      write_top(FEC_CTRL, 32'h0000_0000);
+      $display("[%0t] correction off", $time);
+    end
+    prepare_straight("fecoff", 0);
+    fork
+      link_start(0, 0);
+      link_start(1, 1);
+      link_start(2, 2);
+      link_start(3, 3);
+    join_none
+
+    // The links still show the end of the fec profile until they start again.
+    wait_superblock(3, 1);
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    for (int k = 0; k < 4; k++) begin
+      read_top(FEC_COUNT + 8'(k), value);
+      $display("link %0d: FEC_COUNT %0d repaired, %0d unrepaired after the fecoff profile", k, value[15:0],
+               value[31:16]);
+      if (counts[6 * k + 4] != 0 || counts[6 * k + 5] == 0)
+        fail($sformatf("link %0d: the fecoff files expect %0d repaired and %0d unrepaired blocks", k,
+                       counts[6 * k + 4], counts[6 * k + 5]));
+      if (value[15:0] != earlier[k][15:0] || value[31:16] != earlier[k][31:16] + counts[6 * k + 5][15:0])
+        fail($sformatf("link %0d: FEC_COUNT %0d repaired and %0d unrepaired, expected %0d and %0d", k,
+                       value[15:0], value[31:16], earlier[k][15:0], earlier[k][31:16] + counts[6 * k + 5][15:0]));
+    end
+    expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "correction off");
+    for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
   endtask
 
   initial begin

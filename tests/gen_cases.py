@@ -239,6 +239,7 @@ class Profile:
     name: str
     links: dict
     golden: bool = False
+    correction: bool = True
 
 
 def seeded(profile_index, link):
@@ -300,6 +301,33 @@ def fec_profile():
 
         links[link] = LinkCase(superblocks, sorted(errors, key=lambda e: (e.superblock, e.block, e.position)))
     return Profile("fec", links)
+
+
+def repairable_errors(rng, payload_groups, superblock, block):
+    """One or two errors in every codeword that the corrector would repair, in video payload where there is any."""
+    errors = []
+    for codeword in range(model.CODEWORDS):
+        candidates = video_symbols(payload_groups, block, codeword) or list(range(251, model.CODEWORD_SYMBOLS))
+        symbols = rng.sample(candidates, min(rng.choice((1, 2)), len(candidates)))
+        errors += [codeword_error(codeword, symbol, rng.randint(1, 255)) for symbol in symbols]
+    if block_outcome(payload_groups, block, errors).unrepaired:
+        raise RuntimeError("a correction-off block would not be repaired with correction on")
+    return block_errors(superblock, block, errors)
+
+
+def fecoff_profile():
+    """Flagged blocks that the corrector would repair, received with correction off."""
+    links = {}
+    for link in range(LINKS):
+        superblocks = rates_traffic(11, link, 5)
+        rng = seeded(111, link)
+        errors = []
+        for superblock in (1, 2):
+            for block in range(model.SUPERBLOCK_BLOCKS):
+                errors += repairable_errors(rng, superblocks[superblock], superblock, block)
+        errors += block_errors(3, link, [codeword_error(j, 251 + j, 0xA5) for j in range(model.CODEWORDS)])
+        links[link] = LinkCase(superblocks, sorted(errors, key=lambda e: (e.superblock, e.block, e.position)))
+    return Profile("fecoff", links, correction=False)
 
 
 def golden_profile():
@@ -410,6 +438,7 @@ PROFILES = {
     "slow": slow_profile,
     "k120": k120_profile,
     "fec": fec_profile,
+    "fecoff": fecoff_profile,
     "golden": golden_profile,
     "overflow": overflow_profile,
     "unrep": unrep_profile,
@@ -442,7 +471,7 @@ def write_profile(profile, output):
     size = 0
     counts = [0] * (LINKS * 6)
     for link, case in sorted(profile.links.items()):
-        reception = model.receive_link(case.superblocks, case.errors)
+        reception = model.receive_link(case.superblocks, case.errors, profile.correction)
         delivery = model.deliver(reception.superblocks)
         repaired = sum(1 for outcome in reception.outcomes if not outcome[2])
         unrepaired = len(reception.outcomes) - repaired

@@ -21,15 +21,18 @@ for file in rtl/common/*.sv rtl/top/*.sv rtl/chan/*.sv; do
   [ "$file" = rtl/common/frl_pkg.sv ] || sources+=("$file")
 done
 sources+=(tb/frl_tb_pkg.sv)
-for file in tb/*.sv; do
+for file in tb/*_pkg.sv; do
   [ "$file" = tb/frl_tb_pkg.sv ] || sources+=("$file")
+done
+for file in tb/*.sv; do
+  [[ $file == *_pkg.sv ]] || sources+=("$file")
 done
 
 # build the bench once
 echo "building the bench in $build"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/models \
-    --top-module frl_cluster_tb -Mdir "$build/obj" -j 4 --threads 1 \
+    --top-module frl_cluster_tb -Mdir "$build/obj" -j "${BENCH_JOBS:-4}" --threads 1 \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed"

@@ -336,6 +336,22 @@ def test_fec_profile_keeps_parsing():
         print(f"link {link}: {len(reception.outcomes)} flagged, {unrepaired} unrepaired", flush=True)
 
 
+def test_fecoff_profile_needs_correction_off():
+    profile = gen_cases.fecoff_profile()
+    assert not profile.correction
+    for case in profile.links.values():
+        corrected = model.receive_link(case.superblocks, case.errors)
+        received = model.receive_link(case.superblocks, case.errors, correction_on=False)
+        assert [(s, b) for s, b, _ in corrected.outcomes] == [(s, b) for s, b, _ in received.outcomes]
+        assert not any(u for _, _, u in corrected.outcomes)
+        assert all(u for _, _, u in received.outcomes)
+        assert all((s, b) in {(s, b) for s, b, _ in received.outcomes} for s in (1, 2) for b in range(4))
+        assert corrected.superblocks == case.superblocks
+        assert received.superblocks != case.superblocks
+        for sent, arrived in zip(case.superblocks, received.superblocks):
+            assert model.group_roles(sent) == model.group_roles(arrived)
+
+
 def test_unrep_profile_damage_ends():
     case = gen_cases.unrep_profile().links[0]
     reception = model.receive_link(case.superblocks, case.errors)
