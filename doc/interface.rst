@@ -132,4 +132,9 @@ route change against traffic    applied at the old link's next start group, then
 write against core reset        refused with status 1; the set is unchanged
 status read against core reset  refused with status 1, data 0
 ring reset against the core     the core keeps its set and traffic
+status read against ring reset  cancelled without an answer, and the core keeps its
+                                events, unless the node acted on the read before the
+                                reset's first ``ring_clk`` edge, in which case the
+                                events it moved are lost (see Ring reset timing in the
+                                specification)
 ==============================  =========================================================

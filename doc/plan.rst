@@ -185,10 +185,95 @@ bumps                       50 um pitch, 42 pads of 16 um, VDD and VSS in a
                             checkerboard over the whole block
 ==========================  ==============================================
 
+Power grid
+----------
+
 The static drop budget is 3% at 1.25 times the workload's power, which is
-2.4% at the workload's power. The partition keeps 0.6% from its M5 pins to
-its cells and the top 1.8% from the bumps to the partition pins and its own
-cells.
+2.4% at the workload's power. The partition keeps 0.5% from its M5 pins to
+its cells and the top 1.9% from the bumps to the partition pins and its own
+cells. The split was set once more from the routed partition's 0.42% with
+the sum held at 2.4%.
+
+Currents
+~~~~~~~~
+
+The grid is sized for the current of each region at 1.25 times the
+workload's power at 0.63 V. ``scripts/grid_currents.py`` sums the workload
+power of each instance from the sign-off power reports of both levels,
+with every SRAM at 3 mW, by region of the routed layout. The table gives
+the run-5 layouts, on which the grid below was derived.
+
+==========================  =======  ========  ==============
+region                      cells    mW        mA at 1.25x
+==========================  =======  ========  ==============
+spine logic                 59,722   30.36     60.24
+FEC buffers (4 SRAMs)       4        12.00     23.81
+spine bus register fence    2,139    4.32      8.57
+north strip, bus corridor   1,401    2.68      5.31
+north strip, elsewhere      3,328    3.89      7.72
+south strip, bus corridor   566      1.45      2.88
+south strip, elsewhere      1,961    1.98      3.93
+one partition's logic       31,459   9.15      18.16
+one partition's line banks  4        12.00     23.81
+whole cluster                        141.29    280.33
+==========================  =======  ========  ==============
+
+Both sign-off power figures hold the SRAMs, each at its Liberty figure at
+the run's own clock and activity plus the limits' 0.2 mW: 3.04 mW in the
+partition and 3.11 mW at the top. The levels therefore add to 4 x 21.30 +
+57.13 = 142.3 mW, and the table, with every SRAM at exactly 3 mW, to 141.3
+mW. The flat analysis takes the table's figures.
+
+The bus registers are the densest load of the top: the north strip's
+corridor draws 5.3 mA on 30 x 7 um of rows, about 25 mA per 1,000 um2,
+against 2.3 mA per 1,000 um2 in the spine.
+
+Resistances
+~~~~~~~~~~~
+
+Sheet resistances are the platform's wire values times the layer's minimum
+width, since the technology LEF gives none. M8 and M9 take the extraction
+rules' values. A via's resistance is the platform's value for one cut over
+the cut count.
+
+=====  ==========  ==========  =======================================
+layer  ohm/sq      cut (ohm)   use
+=====  ==========  ==========  =======================================
+M1     1.27        17.2 (V1)   rails, with M2 above them
+M2     0.83        17.2 (V2)   rails
+M5     0.46        11.8 (V5)   straps, 0.12 um on a 5.4 um pitch
+M6     0.38        8.2 (V6)    straps, 0.288 um on a 5.4 um pitch
+M7     0.40        8.2 (V7)    straps, 0.544 um on a 10.8 um pitch
+M8     0.34        6.3 (V8)    2 um straps every 3.125 um
+M9     0.36                    2 um straps every 3.125 um, pads above
+=====  ==========  ==========  =======================================
+
+Grid
+~~~~
+
+M8 and M9 carry no signals. Each takes straps of 2 um, the widest the
+technology allows (MAXWIDTH 2.0), alternating VSS and VDD every 3.125 um
+over the whole core, so that each rail has 32% of each layer and every
+16 um pad covers at least two straps of its own rail. Each rail's 21 bumps
+feed 13.4 mA at 1.25 times the power. A bump's current spreads through the
+two layers, about 1.1 ohm/sq for one rail with both together, from the pad's
+8 um half width to the 35 um half diagonal of its share of the checkerboard,
+which gives I R / (2 pi) ln(35/8), about 3.5 mV or 0.55%. The 1.6 um straps
+on a 12.5 um pitch of the first pass held each rail to 13% of a layer and
+2.8 ohm/sq, 1.4% by the same estimate.
+
+The M8 offset places a strap of each rail over the rows of both strips:
+VSS and VDD over the south strip, VDD and VSS over the north one.
+
+M6 and M7 keep the stock pitches. The M6 offset puts a pair of both rails
+over each strip's rows and keeps every pair 0.5 um off the partitions' pin
+edges. M7 straps stand everywhere except in the neighbour bus corridor over
+the partitions. Over the spine the corridor holds five pairs of 0.16 um
+straps 6.5 um apart, and over the strips the same straps are cut to stubs
+where each joins an M8 strap of its rail to the nearest M6 strap: there the
+corridor's M7 takes the bus wires leaving their registers. Without the
+stubs the bus registers in the strips were fed only sideways along M6 over
+15 um, which gave the largest drop of run 5.
 
 The core clock's insertion delay into the partition is 214 ps at SS and
 127 ps at FF on its routed layout of run 5. The top's tree feeds each partition

@@ -446,12 +446,43 @@ load: input words and groups are ignored from the reset until the load is
 done, which takes at most 40 core cycles.
 
 A ring reset alone clears the ring side: the nodes' sets return to their
-reset values with the configured bit clear, events and outstanding frames
-are lost. The core keeps its configuration and traffic runs on. After
-either reset, a node ignores its input until ``valid`` has been low for a
-cycle, so a frame already running when the reset ends is not taken up in
-its middle. A ring reset must not be applied while a write response is
-outstanding.
+reset values with the configured bit clear, and the events that the nodes
+hold and outstanding frames are lost. Events that a core has not yet moved
+into a snapshot stay in the core and are reported by the next read. The
+core keeps its configuration and traffic runs on. After either reset, a
+node ignores its input until ``valid`` has been low for a cycle, so a frame
+already running when the reset ends is not taken up in its middle. A ring
+reset must not be applied while a write response is outstanding.
+
+Ring reset timing
+~~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` is asserted asynchronously and released through each level's
+reset synchroniser. Every node therefore enters and leaves a ring reset at
+the same rising edges of ``ring_clk``, counted from the change of
+``ring_rst_n``:
+
+=======================  ======================================================
+change                   ring side
+=======================  ======================================================
+``ring_rst_n`` falls     from the first rising edge after the fall, the nodes'
+                         sets and control state hold their reset values,
+                         ``ring_out_valid`` is 0 and no node requests
+                         anything of the core
+``ring_rst_n`` rises     the ring is still in reset at the first and second
+                         rising edges after the rise and works from the third,
+                         so a frame is taken only if its first byte is sampled
+                         at ``ring_in`` on the third edge or later
+=======================  ======================================================
+
+Each node also acts on a command at a fixed edge. With the ring idle, the
+node of hop ``h`` acts on a command frame ``8 + h`` rising edges after the
+edge that samples the frame's first byte at ``ring_in``. A ring reset whose
+first edge falls from the first byte's edge to that edge, both included,
+cancels the command, which is then not answered and has no effect on the
+core. A status or ``EVENTS`` read that
+its node acted on before the reset's first edge has moved the core's events
+into a snapshot, and the reset loses them.
 
 Memory test
 -----------

@@ -142,7 +142,8 @@ own encoder against ``golden_lK.hex``, and every enabled channel's output is
 decoded and held to the model's streams: start words, scrambling, RS
 syndromes of every block, packet headers, and the video, line ends and
 islands of the routed link. ``tests/run_bench.sh`` builds the bench once and
-runs them all.
+runs them all, or the runs named after the build folder. ``BENCH_JOBS`` sets
+the number of build jobs (4 by default).
 
 ============  ==============================================================
 run           what it covers
@@ -158,7 +159,12 @@ fec           every block of all four links flagged for eight block periods,
               then correction off (``FEC_CTRL`` 0) with the ``fecoff``
               profile: flagged blocks delivered as received, counted as
               unrepaired, the unrepaired-block and unrepaired-group events
-              and no overrun
+              and no overrun,
+              then at every node a status read cancelled by a ring reset
+              whose first edge is the one where the node acts on it (see
+              Ring reset timing in the specification), the node's ID read
+              from the first ring cycle after each reset, and the cores'
+              unrepaired-block events read back after all five resets
 route         route changes between live links and away from an unplugged
               one, a channel disabled and re-enabled in mid-traffic, refused
               ``CHAN_MODE`` writes, hop counts and frames of other lengths
@@ -189,9 +195,11 @@ flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
               line ends dropped but never the first eight, the video of
               joined lines delivered in order, the line-end queue event,
               and ``LINE_COUNT`` counting only the recorded lines
+bist_fault    March C- at every node with a fault placed in one SRAM model,
+              which alone must fail (see Memory fault runs)
 ============  ==============================================================
 
-The eleven runs take about 25 s together in Verilator (24.9 s in one run
+The eleven functional runs take about 25 s together in Verilator (24.9 s in one run
 of ``tests/run_bench.sh``, the workload 2.3 s of it). The workload, fec and
 flood runs also pass in the four-state simulator with seed 1, where the
 virus window opens 90 ns later and channel 3 drops 1,045 line ends rather
@@ -299,6 +307,136 @@ queue's room signal low for the first line end of channel 3. That run
 printed ``island 0 of the flood dropped, while the store had room for
 four`` and ``line end 0 dropped, while the queue had room for eight``, with
 2 errors.
+
+Memory fault runs
+-----------------
+
+The SRAM models in ``tb/models`` can each hold one behavioural fault, which
+``+sram_fault`` selects and ``+fault_macro`` places. The macro is named by its
+path below the top, such as ``u_chan1.u_line_buf.u_bank2.u_ram`` or
+``u_fec_buf3.u_ram``. Every other instance, and every run without these
+plusargs, behaves exactly as the plain model. The netlist simulations of
+sign-off use the same models without these plusargs. The faulty model
+prints the fault it holds at time 0.
+
+========================  ============================================================  =========
+plusarg                   meaning                                                       default
+========================  ============================================================  =========
+``+sram_fault=KIND``      ``stuck``, ``transition``, ``coupling`` or ``decoder``
+``+fault_macro=PATH``     the faulty instance
+``+fault_addr=HEX``       word of the faulty cell, of the coupling's aggressor, or the  ``5a``
+                          address that selects the wrong word
+``+fault_bit=N``          bit of the faulty cell or of the aggressor                    37
+``+fault_value=V``        stuck: the value read; transition: the value the cell cannot  1
+                          change to; coupling: the aggressor's new value that couples
+``+fault_pair_addr=HEX``  word of the coupling's victim, or the word that the faulty    ``a5``
+                          address selects
+``+fault_pair_bit=N``     bit of the victim                                             21
+``+fault_coupling=TYPE``  ``idempotent`` (the victim is forced to ``+fault_forced``)    idempotent
+                          or ``inversion`` (the victim is inverted)
+``+fault_forced=V``       value forced on the victim                                    0
+========================  ============================================================  =========
+
+The run ``+test=bist_fault`` starts March C- at every node and reads
+``BIST_STATUS`` of each. The node that holds the faulty macro must report
+done, fail and that macro's bit alone, and every other node done without a
+fail. The run fails on a missing or unknown kind, on a path that names none
+of the 20 macros, and when the fault goes undetected, so a fault that is
+never placed cannot pass. The model stops the run on an unknown kind or
+coupling type.
+
+March C- detects every stuck-at fault, every transition fault, every address
+decoder fault, and coupling faults of the inversion, idempotent and state
+kinds between cells in different words, in either address order, as long
+as they are not linked to other faults. Advances in Electronic Testing:
+Challenges and Methodologies gives these fault models in section 8.3 and the
+march patterns in section 8.4.2. The controller writes only all-zero and
+all-one words, so a coupling between two cells of one word escapes where the
+forced value is the one the word write gives the victim anyway (a rising
+aggressor that sets its victim to 1, or a falling one that clears it).
+Section 8.4.3 of the same book treats memory data backgrounds. March C-
+also has no pause, so it does not test data retention.
+
+The eight runs of ``tests/run_bench.sh`` place one fault of each kind in one
+line bank and in one FEC buffer. Each passed in Verilator and in the
+four-state simulator, whose memories start unknown.
+
+=========================  =================================  ====================================  ===========  ======
+run                        macro                              fault                                 status       time
+=========================  =================================  ====================================  ===========  ======
+bist_stuck_256x64          ``u_chan0.u_line_buf.u_bank3``     bit 37 of word 5a stuck at 0          hop 1: 0x83  0.5 s
+bist_stuck_256x128         ``u_fec_buf1``                     bit 101 of word 3c stuck at 1         hop 0: 0x23  0.5 s
+bist_transition_256x64     ``u_chan1.u_line_buf.u_bank2``     bit 5 of word c3 cannot rise          hop 2: 0x43  0.4 s
+bist_transition_256x128    ``u_fec_buf2``                     bit 127 of word ff cannot fall        hop 0: 0x43  0.4 s
+bist_coupling_256x64       ``u_chan2.u_line_buf.u_bank1``     bit 12 of word 10 rising forces bit   hop 3: 0x23  0.5 s
+                                                              50 of word 11 to 0
+bist_coupling_256x128      ``u_fec_buf3``                     bit 0 of word f0 falling inverts bit  hop 0: 0x83  0.5 s
+                                                              64 of word 0f
+bist_decoder_256x64        ``u_chan3.u_line_buf.u_bank0``     address 80 selects word 00            hop 4: 0x13  0.6 s
+bist_decoder_256x128       ``u_fec_buf0``                     address 01 selects word fe            hop 0: 0x13  0.5 s
+=========================  =================================  ====================================  ===========  ======
+
+The status column is ``BIST_STATUS`` of the faulty macro's node, and every
+other node read 0x01. Times are the Verilator run times of one build. The
+eight runs add about 4 s, so ``tests/run_bench.sh`` runs them by default.
+
+You can see the checks fail as follows. With
+``+fault_macro=u_chan4.u_line_buf.u_bank1.u_ram`` the run stops with an error
+that names no macro, and with ``+sram_fault=stuk`` the model stops it. The
+intra-word coupling that escapes makes the run fail, as it should:
+
+.. code-block:: text
+
+   +test=bist_fault +sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram
+   +fault_addr=20 +fault_bit=3 +fault_value=1 +fault_pair_addr=20 +fault_pair_bit=9
+   +fault_coupling=idempotent +fault_forced=1
+
+   ERROR node 3: BIST_STATUS 00000001 with a coupling fault in
+   u_chan2.u_line_buf.u_bank1.u_ram, expected 00000023
+
+With ``+fault_forced=0`` in the same command the fault is detected and the
+run passes.
+
+Mutants
+-------
+
+In the sign-off mutant check of run 5 the bench caught 30 of 30 and 20 of 20
+mutants of the partition and 28 of 30 and 19 of 20 of the top, before the
+ring reset check of the ``fec`` run was added. That check now catches the
+top's survivor 28, which takes the reset off the ``hold`` register of
+``u_chan1``'s ring reset synchroniser, so that the node enters a ring reset
+one ring cycle late. The node then still acts, at the reset's first edge, on
+a status read that the specification cancels, and the core's events go into
+a snapshot that the reset discards. The ``fec`` run fails at hop 2 with
+``EVENTS 00000000 after ring resets that cancelled status reads, expected
+00000008``, and the other 18 runs pass. The sign-off mutant check itself has
+not been run again since.
+
+You can repeat this on a copy of the RTL outside the repository. In the
+copy, give ``reset_sync`` a twin whose ``hold`` is clocked without the
+reset, give ``frl_chan`` a twin that uses it for ``u_ring_reset``, and
+instantiate that twin as ``u_chan1`` in ``frl_cluster``. Both simulators
+fail the ``fec`` run on the copy and pass it on the RTL.
+
+The other two survivors of the top need a late corrector, which no legal
+input makes. Mutant 6 loses the corrector overrun event of link 2, and
+mutant 107 applies corrections to a block released before its outcome is
+known. Both stay listed.
+
+Not checked
+-----------
+
+The bench does not check correction turned off, overflow of the line-end
+queue, the gap positions of the output, or the scan chains, which the scan
+shift simulation covers. Legal input never makes the corrector late, so the
+corrector overrun event and the release of a block whose corrections are
+still being written are not reached either. March C- is shown to find one
+fault of each kind per macro size, not every fault of every macro, and a
+coupling between two cells of one word whose forced value matches the
+written word escapes it. The state kind of coupling has no fault model in
+``tb/models`` and was not run. The ring reset check holds every node to the
+edge where it enters the reset and to the first ring cycle after it, with
+the ring idle. It does not cover a reset that meets a frame being forwarded.
 
 Other checks
 ------------

@@ -683,6 +683,26 @@ STATUS_DONE = 0
 STATUS_CORE_RESET = 1
 STATUS_ILLEGAL = 2
 STATUS_NO_REGISTER = 3
+EVENTS_ADDRESS = 0x11
+
+# Ring timing in rising edges of ring_clk
+RESET_RELEASE_EDGES = 3
+COMMAND_EDGES = 8
+
+
+def command_edge(first_byte_edge, hop):
+    """Edge at which the node of a hop acts on a command, with the ring idle."""
+    return first_byte_edge + COMMAND_EDGES + hop
+
+
+def reset_cancels(first_byte_edge, hop, reset_edge):
+    """Whether a ring reset whose first edge is reset_edge cancels the command."""
+    return first_byte_edge <= reset_edge <= command_edge(first_byte_edge, hop)
+
+
+def ring_takes(first_byte_edge, release_edge):
+    """Whether a frame is taken after a ring reset, release_edge being the first edge after ring_rst_n rose."""
+    return first_byte_edge >= release_edge + RESET_RELEASE_EDGES - 1
 
 
 def command_frame(op, hop, address, data=0):
@@ -754,6 +774,7 @@ class RingNode:
         self.values = {address: d.reset for address, d in registers.items()}
         self.core_in_reset = False
         self.status_values = {}
+        self.core_events = 0
 
     def pass_frame(self, frame):
         """Frame sent on by this node, or the response that replaces it, or None."""
@@ -772,8 +793,11 @@ class RingNode:
         if definition is None:
             return response_frame(STATUS_NO_REGISTER, address, 0)
 
-        # read a register
+        # read a register, moving the core's events with a snapshot
         if op == OP_READ:
+            if definition.kind in ("status", "events") and not self.core_in_reset:
+                self.raise_events(self.core_events)
+                self.core_events = 0
             if definition.kind == "status":
                 if self.core_in_reset:
                     return response_frame(STATUS_CORE_RESET, address, 0)
@@ -795,7 +819,15 @@ class RingNode:
         raise NotImplementedError("a write to a status or identity register has no defined answer")
 
     def raise_events(self, bits):
-        self.values[0x11] |= bits & self.definitions[0x11].mask
+        self.values[EVENTS_ADDRESS] |= bits & self.definitions[EVENTS_ADDRESS].mask
+
+    def core_raises_events(self, bits):
+        """Events that the core holds until a snapshot moves them to the node."""
+        self.core_events |= bits & self.definitions[EVENTS_ADDRESS].mask
+
+    def ring_reset(self):
+        """The ring side returns to its reset values, and the core keeps what it holds."""
+        self.values = {address: d.reset for address, d in self.definitions.items()}
 
 
 def ring_chain():

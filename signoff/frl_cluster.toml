@@ -125,3 +125,21 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test mode each reset synchroniser passes its pin to the registers, so that the tester drives the resets while the chains shift"
+
+# Memory fault runs
+# March C- with one faulty SRAM model, which alone must be reported failing.
+# design.json holds at most twelve bench runs, so these run as an extra bench,
+# which counts for coverage and mutants.
+[[extra_bench]]
+top = "frl_cluster_tb"
+files = ["tb/frl_tb_pkg.sv", "tb/activity_pkg.sv", "tb/frl_cluster_tb.sv", "tb/lane_monitor.sv", "tb/link_source.sv", "tb/macro_probe.sv", "tb/ring_ctrl.sv", "tb/virus_monitor.sv"]
+plusargs = [
+  "+test=bist_fault +sram_fault=stuck +fault_macro=u_chan0.u_line_buf.u_bank3.u_ram +fault_addr=5a +fault_bit=37 +fault_value=0",
+  "+test=bist_fault +sram_fault=stuck +fault_macro=u_fec_buf1.u_ram +fault_addr=3c +fault_bit=101 +fault_value=1",
+  "+test=bist_fault +sram_fault=transition +fault_macro=u_chan1.u_line_buf.u_bank2.u_ram +fault_addr=c3 +fault_bit=5 +fault_value=1",
+  "+test=bist_fault +sram_fault=transition +fault_macro=u_fec_buf2.u_ram +fault_addr=ff +fault_bit=127 +fault_value=0",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram +fault_addr=10 +fault_bit=12 +fault_value=1 +fault_pair_addr=11 +fault_pair_bit=50 +fault_coupling=idempotent +fault_forced=0",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=f0 +fault_bit=0 +fault_value=0 +fault_pair_addr=0f +fault_pair_bit=64 +fault_coupling=inversion",
+  "+test=bist_fault +sram_fault=decoder +fault_macro=u_chan3.u_line_buf.u_bank0.u_ram +fault_addr=80 +fault_pair_addr=00",
+  "+test=bist_fault +sram_fault=decoder +fault_macro=u_fec_buf0.u_ram +fault_addr=01 +fault_pair_addr=fe",
+]

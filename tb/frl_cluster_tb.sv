@@ -1044,6 +1044,10 @@ module frl_cluster_tb;
     wait_links(4);
     drain(20000);
     check_complete();
+
+    // cancel a status read at every node while the cores hold their events
+    ring_reset_keeps_events(32'h0000_00F0, 32'h0000_0008);
+
     for (int k = 0; k < 4; k++) begin
       read_top(FEC_COUNT + 8'(k), value);
       $display("link %0d: FEC_COUNT %0d repaired, %0d unrepaired", k, value[15:0], value[31:16]);
@@ -1053,6 +1057,9 @@ module frl_cluster_tb;
     end
     expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "fec");
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
+
+    // configure the nodes again, which the ring resets above left at reset
+    configure_straight(0, 1, 2'd3);
     fec_off_phase();
   endtask
 
@@ -1951,6 +1958,59 @@ module frl_cluster_tb;
     check_complete();
   endtask
 
+  // meet a status read with a ring reset at the edge where its node acts on it
+  // The node of hop h acts on a command 8 + h ring edges after ring_in sampled its
+  // first byte. A reset whose first edge is that one cancels the read, which must
+  // then leave the core's events in place. The next frame starts at the third edge
+  // after the release, the first that the ring takes, so it must be answered.
+  task automatic ring_reset_meets_read(input int hop);
+    logic [7:0] bytes [0:15];
+    logic [31:0] value;
+    int count_before;
+    bytes[0] = {2'b10, 3'b000, 3'(hop)};
+    bytes[1] = hop == TOP_HOP ? LINK_STATUS : CHAN_STATUS;
+    for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
+    count_before = u_ring.frame_count;
+    u_ring.between_edges = 1;
+
+    // send the read, its first byte sampled at the first rising edge after this one
+    @(posedge ring_clk);
+    #1;
+    fork
+      u_ring.send(bytes, 6);
+      begin
+        repeat (8 + hop) @(posedge ring_clk);
+        #2 ring_rst_n = 1'b0;
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    #3 ring_rst_n = 1'b1;
+    if (u_ring.frame_count != count_before)
+      fail($sformatf("hop %0d: a status read met by a ring reset was answered", hop));
+
+    // read the node's ID with a first byte sampled at the third edge after the release
+    repeat (2) @(posedge ring_clk);
+    #1;
+    u_ring.read_register(hop, ID, 0, value);
+    u_ring.between_edges = 0;
+    $display("[%0t] hop %0d: status read cancelled by a ring reset, ID %08h read from the first cycle after it", $time,
+             hop, value);
+    if (value != (hop == TOP_HOP ? 32'h4652_4C00 : 32'h4652_4C01))
+      fail($sformatf("hop %0d: ID %08h read from the first cycle after a ring reset", hop, value));
+  endtask
+
+  // cancel a status read at every node, then find the core's events still there
+  task automatic ring_reset_keeps_events(input logic [31:0] top_events, input logic [31:0] channel_events);
+    logic [31:0] value;
+    for (int hop = 0; hop < 5; hop++) ring_reset_meets_read(hop);
+    for (int hop = 0; hop < 5; hop++) begin
+      u_ring.read_register(hop, EVENTS, 0, value);
+      if (value != (hop == TOP_HOP ? top_events : channel_events))
+        fail($sformatf("hop %0d: EVENTS %08h after ring resets that cancelled status reads, expected %08h", hop,
+                       value, hop == TOP_HOP ? top_events : channel_events));
+    end
+  endtask
+
   // the slowest legal rate with the largest line, and 4K120 at 4 x 8 Gbps
   task automatic run_slow();
     blank_scale = 32;
@@ -2016,11 +2076,30 @@ module frl_cluster_tb;
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'd0);
   endtask
 
+  // BIST_STATUS of each node after the last March C-
+  logic [31:0] bist_status [0:4];
+
+  // start March C- at every node, wait for each to finish and re-arm them
+  task automatic run_march();
+    longint limit;
+    write_top(TOP_BIST_CTRL, 32'h0000_0001);
+    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0001);
+    for (int node = 0; node < 5; node++) begin
+      limit = frl_tb_pkg::cycle + 60000;
+      do begin
+        wait_cycles(500);
+        u_ring.read_register(node, BIST_STATUS, 0, bist_status[node]);
+      end while (!bist_status[node][0] && frl_tb_pkg::cycle < limit);
+      $display("node %0d: BIST_STATUS %08h", node, bist_status[node]);
+      if (!bist_status[node][0]) fail($sformatf("node %0d: BIST not done", node));
+    end
+    write_top(TOP_BIST_CTRL, 32'h0000_0000);
+    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0000);
+  endtask
+
   // March C- on every macro, legal pairs, then traffic again
   task automatic run_bist();
-    logic [31:0] value;
     logic [31:0] accepted;
-    longint limit;
 
     check_register_patterns();
     check_write_latency();
@@ -2043,20 +2122,10 @@ module frl_cluster_tb;
     end
 
     // run March C- at every node
-    write_top(TOP_BIST_CTRL, 32'h0000_0001);
-    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0001);
-    for (int node = 0; node < 5; node++) begin
-      limit = frl_tb_pkg::cycle + 60000;
-      do begin
-        wait_cycles(500);
-        u_ring.read_register(node, BIST_STATUS, 0, value);
-      end while (!value[0] && frl_tb_pkg::cycle < limit);
-      $display("node %0d: BIST_STATUS %08h", node, value);
-      if (!value[0]) fail($sformatf("node %0d: BIST not done", node));
-      if (value[1] || value[7:4] != 4'd0) fail($sformatf("node %0d: BIST failed, status %08h", node, value));
-    end
-    write_top(TOP_BIST_CTRL, 32'h0000_0000);
-    for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0000);
+    run_march();
+    for (int node = 0; node < 5; node++)
+      if (bist_status[node][1] || bist_status[node][7:4] != 4'd0)
+        fail($sformatf("node %0d: BIST failed, status %08h", node, bist_status[node]));
 
     // run the short profile through the tested macros
     blank_scale = 256;
@@ -2072,6 +2141,53 @@ module frl_cluster_tb;
     drain(10000);
     check_complete();
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0004);
+  endtask
+
+  // memory fault runs
+
+  // node and macro number of a +fault_macro path below the top
+  function automatic bit fault_target(input string path, output int node, output int macro);
+    for (int m = 0; m < 4; m++) begin
+      if (path == $sformatf("u_fec_buf%0d.u_ram", m)) begin
+        node = TOP_HOP;
+        macro = m;
+        return 1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (path == $sformatf("u_chan%0d.u_line_buf.u_bank%0d.u_ram", c, m)) begin
+          node = c + 1;
+          macro = m;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // March C- with a fault in one macro, which alone must fail
+  task automatic run_bist_fault();
+    string kind;
+    string path;
+    int fault_node;
+    int fault_macro;
+    if (!$value$plusargs("sram_fault=%s", kind) || !(kind inside {"stuck", "transition", "coupling", "decoder"})) begin
+      fail("bist_fault needs +sram_fault=stuck, transition, coupling or decoder");
+      return;
+    end
+    if (!$value$plusargs("fault_macro=%s", path) || !fault_target(path, fault_node, fault_macro)) begin
+      fail("bist_fault needs +fault_macro naming one of the 20 macros, such as u_chan1.u_line_buf.u_bank2.u_ram");
+      return;
+    end
+    $display("[%0t] %s fault in %s, expected at node %0d macro %0d", $time, kind, path, fault_node, fault_macro);
+
+    run_march();
+    for (int node = 0; node < 5; node++) begin
+      logic [31:0] expected;
+      expected = node == fault_node ? 32'h0000_0003 | (32'h0000_0010 << fault_macro) : 32'h0000_0001;
+      if ((bist_status[node] & 32'h0000_00F3) != expected)
+        fail($sformatf("node %0d: BIST_STATUS %08h with a %s fault in %s, expected %08h", node, bist_status[node],
+                       kind, path, expected));
+    end
   endtask
 
   // an overflowing source at 3 x 3 Gbps and an unrepairable header
@@ -2367,6 +2483,7 @@ module frl_cluster_tb;
       "slow": run_slow();
       "lock": run_lock();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       "overflow": run_overflow();
       "flood": run_flood();
       default: known = 0;

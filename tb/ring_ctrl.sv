@@ -42,14 +42,22 @@ module ring_ctrl
     end
   end
 
+  // drive each byte half a cycle after a rising edge instead of at it
+  // In Verilator the ring's input register can take a byte at the very edge
+  // that drives it, so a check that counts edges from a frame's first byte sets
+  // this, and every simulator then samples the byte at the next rising edge.
+  bit between_edges = 0;
+
   // drive bytes on consecutive ring cycles, then one idle cycle
   task automatic send(input logic [7:0] bytes [0:15], input int length);
     for (int i = 0; i < length; i++) begin
-      @(posedge ring_clk);
+      if (between_edges) @(negedge ring_clk);
+      else @(posedge ring_clk);
       ring_in_data <= bytes[i];
       ring_in_valid <= 1'b1;
     end
-    @(posedge ring_clk);
+    if (between_edges) @(negedge ring_clk);
+    else @(posedge ring_clk);
     ring_in_data <= 8'd0;
     ring_in_valid <= 1'b0;
     @(posedge ring_clk);

@@ -420,6 +420,34 @@ def test_ring_frames():
     assert model.parse_response(model.ring_transfer(chain, model.command_frame(model.OP_READ, 1, 0x05))).status == 3
 
 
+def test_ring_reset():
+    chain = model.ring_chain()
+    node = chain[2]
+    node.command(model.OP_WRITE, 0x02, 0x40)
+    node.core_raises_events(0b01000)
+
+    # a read whose node would act at the reset's first edge is cancelled
+    assert model.command_edge(1, 2) == 11
+    assert model.reset_cancels(1, 2, 11)
+    assert not model.reset_cancels(1, 2, 12)
+    assert not model.reset_cancels(5, 2, 4)
+    node.ring_reset()
+    assert node.values[0x02] == 256
+
+    # the first frame taken after the release reads the core's events
+    assert not model.ring_takes(2, 1)
+    assert model.ring_takes(3, 1)
+    response = model.parse_response(model.ring_transfer(chain, model.command_frame(model.OP_READ, 2, 0x11)))
+    assert (response.status, response.value) == (model.STATUS_DONE, 0b01000)
+
+    # a reset after a status read loses the events it moved
+    node.core_raises_events(0b00001)
+    model.ring_transfer(chain, model.command_frame(model.OP_READ, 2, 0x10))
+    node.ring_reset()
+    response = model.parse_response(model.ring_transfer(chain, model.command_frame(model.OP_READ, 2, 0x11)))
+    assert response.value == 0
+
+
 # Generated cases
 
 def test_cases_match_generator(tmp_path):
