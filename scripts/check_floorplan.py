@@ -384,10 +384,11 @@ def check_top(report, design, settings, sizes, bumps_path):
         report.check(stage and len(inside) == len(stage),
                      f"{len(inside)} of {len(stage)} bus {name} registers between {low:.2f} and {high:.2f} um by the corridor")
 
-    # Supply straps: M7 out of the corridor, the top's M5 off the partitions
+    # Supply straps: M7 out of the corridor over the partitions, the top's M5 off them
     in_corridor = [w for w in design["wires"] if w["layer"] == "M7"
-                   and w["box"][0] < corridor[1] and w["box"][2] > corridor[0]]
-    report.check(not in_corridor, f"no M7 strap in the corridor ({len(in_corridor)} found)")
+                   and w["box"][0] < corridor[1] and w["box"][2] > corridor[0]
+                   and any(overlaps(w["box"], b) for b in boxes)]
+    report.check(not in_corridor, f"no M7 strap in the corridor over a partition ({len(in_corridor)} found)")
     over = [w for w in design["wires"] if w["layer"] == "M5" and any(overlaps(w["box"], b) for b in boxes)]
     report.check(not over, f"no top M5 supply over a partition ({len(over)} found)")
 

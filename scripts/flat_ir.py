@@ -468,14 +468,27 @@ def main():
         for level, move, who, sheet in levels:
             add_wires(level, grid, move, who, sheet, arrays)
 
-        # Fix every M9 node under a pad
+        # Fix every M9 node under a pad, and list them by pad
         keys = np.array(list(grid.index.keys()), dtype=np.int64)
         ids = np.array(list(grid.index.values()), dtype=np.int64)
         fixed = set()
+        per_pad = []
         for pad_net, px, py, size in pads:
             if pad_net == net:
                 under = (keys[:, 0] == 9) & (np.abs(keys[:, 1] - px) <= size / 2) & (np.abs(keys[:, 2] - py) <= size / 2)
+                if not under.any():
+                    print(f"FAIL flat IR drop: the {net} pad at ({px / scale:.1f}, {py / scale:.1f}) um has no feed node")
+                    return 1
+                per_pad.append(int(under.sum()))
                 fixed.update(ids[under].tolist())
+        print(f"  feed nodes under each {net} pad: {min(per_pad)} to {max(per_pad)}, {len(per_pad)} pads")
+        cuts = {}
+        for level, _move, who, _sheet in levels:
+            for via_net, layer, _x, _y, ohm in level.vias:
+                if via_net == net:
+                    key = ("top" if who == "top" else "partitions", layer)
+                    cuts[key] = cuts.get(key, 0) + round(CUT_OHM[layer] / ohm)
+        print("  via cuts: " + ", ".join(f"{who} V{layer}{layer + 1} {count}" for (who, layer), count in sorted(cuts.items())))
         count = len(grid.index)
         print(f"  {count} nodes, {len(grid.edges)} resistors, {len(fixed)} feed points")
 
@@ -565,6 +578,28 @@ def main():
             top_side.append(float(landing_drop.max()))
             partition_share = max(partition_share, rise)
             split[name] = (float(drop[ids[rail]].max()), rise, int(landing.sum()))
+        # Break the worst node's drop into its segments
+        # The drop on each layer is read at that layer's node nearest the
+        # worst node, so each step down the stack is one segment.
+        segments = []
+        owner_of_worst = owner[worst_node]
+        for layer in range(9, 1, -1):
+            chosen = keys[:, 0] == layer
+            if layer <= 5 and owner_of_worst != "top":
+                chosen &= owner[ids] == owner_of_worst
+            elif layer <= 5:
+                chosen &= owner[ids] == "top"
+            if not chosen.any():
+                continue
+            near = np.argmin((keys[chosen, 1] - where[1]) ** 2 + (keys[chosen, 2] - where[2]) ** 2)
+            segments.append((layer, float(drop[ids[chosen][near]])))
+        steps = []
+        previous = 0.0
+        for layer, value in segments:
+            steps.append(f"M{layer} {100 * (value - previous) / SUPPLY_V:+.2f}%")
+            previous = value
+        print(f"  {net} worst node by segment, pads down to the rail: " + ", ".join(steps))
+
         results[net] = {"worst": worst, "where": (where[1] / scale, where[2] / scale, int(where[0])),
                         "top": max(top_side), "partition": partition_share, "split": split}
         print(f"  worst {net} drop {worst * 1e3:.2f} mV ({100 * worst / SUPPLY_V:.2f}%) on M{where[0]} at "
