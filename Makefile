@@ -144,8 +144,11 @@ $(TOP)/groute.inputs: $(TOP)/cts.done FORCE
 $(TOP)/route.inputs: $(TOP)/groute.done FORCE
 	$(call stamp,$(TOP)/groute.odb flow/route.tcl flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS),route)
 
-$(TOP)/final.inputs: $(TOP)/route.done FORCE
-	$(call stamp,$(TOP)/route.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py $(CHAN)/final.gds flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,final)
+$(TOP)/eco.inputs: $(TOP)/route.done FORCE
+	$(call stamp,$(TOP)/route.odb flow/eco.tcl $(STAGE_SCRIPTS) flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,eco)
+
+$(TOP)/final.inputs: $(TOP)/eco.done FORCE
+	$(call stamp,$(TOP)/eco.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py $(CHAN)/final.gds flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,final)
 
 # Layout stages of either level
 # A stage runs the router on its own script, with the level's settings read
@@ -186,6 +189,12 @@ $(BUILD)/%/groute.done: $(BUILD)/%/groute.inputs
 $(BUILD)/%/route.done: $(BUILD)/%/route.inputs
 	@echo "route: $*"
 	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/route.log flow/route.tcl
+	touch $@
+
+# Repair the last misses on the routed top
+$(BUILD)/%/eco.done: $(BUILD)/%/eco.inputs
+	@echo "eco: $*"
+	FLOW_LEVEL=$* BUILD_DIR=$(BUILD)/$* CHAN_DIR=$(CHAN) FLOW_CORNERS=1 $(PNR_RUN) -log $(BUILD)/$*/eco.log flow/eco.tcl
 	touch $@
 
 # Finish a level: database, DEF, netlist, timing, GDS and picture
@@ -321,12 +330,21 @@ views_frl_cluster: $(TOP)/views.done
 views: views_frl_chan views_frl_cluster
 
 # Whole sign-off of both levels with the project's own scripts
-# Every step runs even when an earlier one fails, and the target fails if
-# any did.
+# The sign-off command runs on both levels side by side and records their
+# figures in runs/signoff.csv. Every own check runs even when an earlier one
+# fails, and the target fails if any did.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_CHAN_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 10
 signoff: signoff_layout
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/frl_chan.toml || status=1; \
-	signoff run signoff/frl_cluster.toml || status=1; \
+	signoff run signoff/frl_chan.toml --record -j $(SIGNOFF_CHAN_JOBS) > $(SIGNOFF_LOGS)/frl_chan.log 2>&1 & chan=$$!; \
+	signoff run signoff/frl_cluster.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster.log 2>&1 & top=$$!; \
+	wait $$chan || status=1; \
+	wait $$top || status=1; \
+	tail -n 40 $(SIGNOFF_LOGS)/frl_chan.log $(SIGNOFF_LOGS)/frl_cluster.log; \
+	$(MAKE) --no-print-directory -k check_scan check_corridor || status=1; \
 	python3 scripts/check_levels.py $(BUILD) || status=1; \
 	python3 scripts/flat_timing.py $(BUILD) --work $(BUILD)/flat_timing || status=1; \
 	python3 scripts/flat_ir.py $(BUILD) --partition-power $(BUILD)/signoff/frl_chan/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster/power/instances.tsv --maps $(BUILD)/flat_ir || status=1; \
@@ -361,7 +379,7 @@ route_frl_cluster: $(TOP)/route.done
 final_frl_cluster: $(TOP)/final.done
 
 # Build both levels to GDS, the partition and its views first
-signoff_layout: $(CHAN)/final.done $(CHAN)/abstract.done $(TOP)/final.done check_scan check_corridor
+signoff_layout: $(CHAN)/final.done $(CHAN)/abstract.done $(TOP)/final.done
 
 # Hold the placed levels to the floorplan
 check_floorplan_frl_chan: $(CHAN)/place.done

@@ -325,9 +325,19 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Repair slew and load behind the tree on the top
+# The partition repairs them on its global routes. On the top, that repair
+# buffered some 28,000 nets over the partitions, so it runs here, on the
+# placement's wires.
+if {$level eq "frl_cluster"} {
+  repair_design
+}
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+if {![info exists hold_on_routes_only]} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+}
 detailed_placement
 check_placement
 

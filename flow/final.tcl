@@ -2,7 +2,11 @@
 
 source flow/common.tcl
 source flow/reports.tcl
-read_db $build_dir/route.odb
+if {[info exists eco_setup_margin]} {
+  read_db $build_dir/eco.odb
+} else {
+  read_db $build_dir/route.odb
+}
 set ::clock_tree_built 1
 
 # Check the routed layout

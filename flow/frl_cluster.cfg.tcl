@@ -46,6 +46,10 @@ set strip_region_width 30.0
 set register_region_height 30.0
 set lane_out_column 20.0
 
+# Strip rows kept open beside the corridor for the bus's port, hold and
+# repair buffers, which run three times the registers' own area.
+set strip_bus_margin 60.0
+
 # Neighbour bus corridor over the east halves of the east partitions
 # The east partitions start at 176.04 um, so the middle of their east half is
 # at 304.02 um. 30 um round it, on the M7 grid, is the corridor.
@@ -66,11 +70,24 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Grid
+# doc/plan.rst derives these from the regions' currents.
 set strap_pitch 5.4
+set m5_strap_width 0.216
+set m6_offset 0.513
+set north_m6_offset 278.79
 set upper_strap_pitch 10.8
-set supply_strap_width 1.6
-set supply_strap_spacing 4.65
-set supply_strap_pitch 12.5
+set corridor_strap_width 0.16
+set corridor_strap_spacing 0.32
+set corridor_strap_pitch 6.5
+set corridor_strap_inset 0.5
+set corridor_strap_count 5
+set south_m7_stubs {{0.0 3.3} {4.9 6.6}}
+set north_m7_stubs {{1.36 4.76} {7.66 9.06}}
+set supply_strap_width 2.0
+set supply_strap_spacing 1.125
+set supply_strap_pitch 6.25
+set m8_offset 1.0
+set m9_offset 1.0
 set bump_pitch 50.0
 set bump_size 16.0
 
@@ -122,7 +139,23 @@ set clock_layers M4-M7
 # Repair after the tree and on global routes
 set setup_margin 10
 set hold_margin 10
+# The top repairs hold on its global routes alone. On the placement's wires
+# the tree reached the bus entry registers later than it did once routed,
+# and the hold chains on the bus inputs came out twice as long as needed.
+# These chains may use the kit's delay cells, which give a BUFx2 chain's
+# delay in a third of its cells in the crowded strip rows.
+set hold_on_routes_only 1
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_hold_margin 10
+
+# Repair on the routed layout
+# The last slew, setup and hold misses are repaired on the extracted wires
+# in a stage of their own before the final one.
+# A hold margin just under 0 pads only the ends that miss: at 0 the repair
+# also padded 401 ends that met narrowly, with 359 cells in crowded rows
+# that the router could not wire clean.
+set eco_setup_margin 0
+set eco_hold_margin -0.001
 
 # Routing
 set route_adjustment 0.25

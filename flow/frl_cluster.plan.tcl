@@ -163,3 +163,29 @@ set_io_pin_constraint -pin_names [get_ports rx_*] -region left:$spine_span
 set_io_pin_constraint -pin_names [get_ports tx_*] -region right:$spine_span
 set_io_pin_constraint -pin_names $ring_test -region bottom:[join $ring_pins_span -]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Keep the spine's logic out of the strips
+# The strips hold the bus registers and their buffers next to the corridor,
+# and the south strip the ring and test pins' buffers. Spine logic that the
+# placer spread into the rest of the strips drew M7 bundles over the
+# partitions back to the spine. The blockages are soft, since the strips'
+# taps stand under them, and they keep global placement out.
+set strip_keep [list [list [expr {$corridor_x0 - $strip_bus_margin}] [expr {$die_width - $core_margin}]]]
+set south_keep [concat $strip_keep [list $ring_pins_span]]
+foreach {strip_y0 strip_y1 keep} [list \
+    $core_margin $strip_height $south_keep \
+    [expr {$die_height - $strip_height}] [expr {$die_height - $core_margin}] $strip_keep] {
+  set x $core_margin
+  foreach span [lsort -real -index 0 $keep] {
+    lassign $span keep_x0 keep_x1
+    if {$keep_x0 > $x} {
+      [odb::dbBlockage_create $block {*}[lmap value [list $x $strip_y0 $keep_x0 $strip_y1] {ord::microns_to_dbu $value}]] setSoft
+      puts [format "plan: strip blockage from %.2f to %.2f um at %.2f um" $x $keep_x0 $strip_y0]
+    }
+    set x $keep_x1
+  }
+  if {$x < $die_width - $core_margin} {
+    [odb::dbBlockage_create $block {*}[lmap value [list $x $strip_y0 [expr {$die_width - $core_margin}] $strip_y1] {ord::microns_to_dbu $value}]] setSoft
+    puts [format "plan: strip blockage from %.2f to %.2f um at %.2f um" $x [expr {$die_width - $core_margin}] $strip_y0]
+  }
+}

@@ -37,7 +37,13 @@ if {$level eq "frl_chan"} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -congestion_iterations 100

@@ -33,7 +33,9 @@ pdngen
 
 # Open the corridor's M7 to the router again
 if {$level eq "frl_cluster"} {
-  odb::dbObstruction_destroy $corridor_block
+  foreach corridor_block $corridor_blocks {
+    odb::dbObstruction_destroy $corridor_block
+  }
 }
 
 # Check that every supply shape is connected

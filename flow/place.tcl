@@ -19,7 +19,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
-optimize_mirroring
 check_placement
 
 # Report timing at the slow corner

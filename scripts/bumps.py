@@ -37,6 +37,7 @@ def main():
         strap_width = float(settings["supply_strap_width"][0])
         strap_spacing = float(settings["supply_strap_spacing"][0])
         strap_pitch = float(settings["supply_strap_pitch"][0])
+        strap_offset = float(settings["m9_offset"][0]) + float(settings["core_margin"][0])
     except (KeyError, ValueError) as error:
         sys.exit(f"bumps: setting missing or unreadable in {args.settings}: {error}")
 
@@ -59,16 +60,15 @@ def main():
     print(f"bumps: wrote {rows * columns} pads to {args.output}")
 
     if args.sources:
-        write_sources(args, lines[2:], strap_width, strap_spacing, strap_pitch, origin_x, size)
+        write_sources(args, lines[2:], strap_width, strap_spacing, strap_pitch, strap_offset, size)
 
 
-def write_sources(args, pad_lines, strap_width, strap_spacing, strap_pitch, origin_x, size):
+def write_sources(args, pad_lines, strap_width, strap_spacing, strap_pitch, strap_offset, size):
     # Find each rail's M9 strap centres
-    # The grid puts a VSS strap and then a VDD strap under the first bump
-    # column, the pair's centre half a strap width west of the column's, and
-    # repeats the pair at the strap pitch.
-    half_pair = (strap_width + strap_spacing) / 2
-    first = {"VSS": origin_x - half_pair - strap_width / 2, "VDD": origin_x + half_pair - strap_width / 2}
+    # The grid's first M9 strap is a VSS one at the offset from the core's
+    # edge, a VDD strap follows at the spacing, and the pair repeats at the
+    # strap pitch.
+    first = {"VSS": strap_offset, "VDD": strap_offset + strap_width + strap_spacing}
 
     # Take four points along each strap of the pad's rail under the pad
     points = {"VDD": [], "VSS": []}
