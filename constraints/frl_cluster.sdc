@@ -101,18 +101,21 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -min 0 $ring_scan_out
 } else {
   # Time the scan controls and ports as plain core-clock ports
-  # They change only while the core clock is stopped, so one core cycle from
-  # the mean register arrival is ample, and their hold checks make the flow
-  # buffer the enable tree and repair the shift paths.
+  # The controls change only while the core clock is stopped, so one core
+  # cycle from the mean register arrival is ample, and their hold checks make
+  # the flow buffer the enable tree and repair the shift paths. The scan
+  # ports take the functional mode's half cycle, the tighter of the two
+  # modes: with a whole cycle, the top's scan_in[1] wire to u_chan1 missed
+  # it by 31.7 ps at sign-off.
   set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -max 0 $core_scan_in
+  set_input_delay {*}$core -max 500 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
-  set_output_delay {*}$core -max 0 $core_scan_out
+  set_output_delay {*}$core -max 500 $core_scan_out
   set_output_delay {*}$core -min 0 $core_scan_out
-  set_input_delay {*}$ring -max 0 $ring_scan_in
+  set_input_delay {*}$ring -max 500 $ring_scan_in
   set_input_delay {*}$ring -min 0 $ring_scan_in
-  set_output_delay {*}$ring -max 0 $ring_scan_out
+  set_output_delay {*}$ring -max 500 $ring_scan_out
   set_output_delay {*}$ring -min 0 $ring_scan_out
 }
 

@@ -11,19 +11,37 @@ if {[info exists upper_route_adjustment]} {
   set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
 }
 
+set block [ord::get_db_block]
+
 # Time the routed wires
 # As at the final stage, the constraints are read on the extracted wires, so
-# that the port budgets' reference register is the routed tree's mean.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before_repair.spef
-read_spef -corner slow $build_dir/eco_before_repair.spef
-read_spef -corner fast $build_dir/eco_before_repair.spef
-read_timing_setup $level $platform_dir
-set_propagated_clock [all_clocks]
-report_stage_timing $build_dir eco_before_repair
+# that the port budgets' reference register is the routed tree's mean. The
+# stage goes on while a corner misses setup or hold or a net breaks a limit.
+proc time_routed_wires {build_dir level platform_dir stage} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  read_spef -corner slow $build_dir/$stage.spef
+  read_spef -corner fast $build_dir/$stage.spef
+  read_timing_setup $level $platform_dir
+  set_propagated_clock [all_clocks]
+  report_stage_timing $build_dir $stage
+  set misses 0
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      incr misses
+    }
+  }
+  set report $build_dir/${stage}_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  if {[regexp {VIOLATED} [read $handle]]} {
+    incr misses
+  }
+  close $handle
+  return $misses
+}
 
-# Note each net's pins and each cell's master and place
-set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -31,90 +49,6 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-array set pins_before {}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
-array set cell_before {}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair slew, setup and hold on the extracted wires
-# Legal cells stay where they are unless a new or resized cell needs their
-# sites.
-remove_fillers
-global_route -start_incremental
-
-# Repair slew and load on the nets that break a limit, and no others
-# repair_design on the whole routed top buffered some 3,000 nets over the
-# partitions against crosstalk, which no limit asks for, so every other net
-# is held while it runs.
-set limit_nets {}
-set report $build_dir/eco_limits.rpt
-report_check_types -max_slew -max_capacitance -violators > $report
-set handle [open $report]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "eco: limit report names $name, which is neither pin nor port"
-    }
-    foreach net [get_nets -quiet -of_objects $pin] {
-      dict set limit_nets [get_full_name $net] 1
-    }
-  }
-}
-close $handle
-puts "eco: [dict size $limit_nets] nets break a slew or load limit"
-set held {}
-foreach net [get_nets *] {
-  if {![dict exists $limit_nets [get_full_name $net]]} {
-    lappend held $net
-  }
-}
-set_dont_touch $held
-repair_design
-unset_dont_touch $held
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -warn_on_max_buffer_count
-detailed_placement
-check_placement
-
-# Take up the wires of every net whose pins changed
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-# Route the changed nets and fill the rows again
-# A second call goes on from the first one's wires, as in the routing stage.
 proc count_violations {report} {
   if {![file exists $report]} {
     error "eco: the router wrote no report"
@@ -124,35 +58,148 @@ proc count_violations {report} {
   close $handle
   return $count
 }
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer $max_routing_layer -verbose 1
-set violations [count_violations $build_dir/eco_drc.rpt]
-if {$violations > 0} {
-  puts "eco: $violations violations left after the first call, routing on"
+# Repair one round and route what it changed
+proc repair_round {block build_dir max_routing_layer fill_cells eco_setup_margin eco_hold_margin limits} {
+  # Note each net's pins and each cell's master and place
+  array set pins_before {}
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+  array set cell_before {}
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # Repair slew, setup and hold on the extracted wires
+  # Legal cells stay where they are unless a new or resized cell needs their
+  # sites.
+  remove_fillers
+  global_route -start_incremental
+
+  # Repair slew and load on the nets that break a limit, and no others
+  # repair_design on the whole routed top buffered some 3,000 nets over the
+  # partitions against crosstalk, which no limit asks for, so every other net
+  # is held while it runs.
+  set limit_nets {}
+  set handle [open $limits]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "eco: limit report names $name, which is neither pin nor port"
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set limit_nets [get_full_name $net] 1
+      }
+    }
+  }
+  close $handle
+  puts "eco: [dict size $limit_nets] nets break a slew or load limit"
+  set held {}
+  foreach net [get_nets *] {
+    if {![dict exists $limit_nets [get_full_name $net]]} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  repair_design
+  unset_dont_touch $held
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 0.2 -warn_on_max_buffer_count
+  detailed_placement
+  check_placement
+
+  # Take up the wires of every net whose pins changed
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets to route again"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+  # Route the changed nets and fill the rows again
+  # A second call goes on from the first one's wires, as in the routing stage.
   detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
     -top_routing_layer $max_routing_layer -verbose 1
   set violations [count_violations $build_dir/eco_drc.rpt]
+  if {$violations > 0} {
+    puts "eco: $violations violations left after the first call, routing on"
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+      -top_routing_layer $max_routing_layer -verbose 1
+    set violations [count_violations $build_dir/eco_drc.rpt]
+  }
+
+  # Route on while each call still clears violations
+  set calls 2
+  while {$violations > 0 && $calls < 5} {
+    set before $violations
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+      -top_routing_layer $max_routing_layer -verbose 1
+    set violations [count_violations $build_dir/eco_drc.rpt]
+    incr calls
+    puts "eco: call $calls, $violations violations left"
+    if {$violations >= $before} {
+      break
+    }
+  }
+  puts "eco: $violations violations left, in $build_dir/eco_drc.rpt"
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  return $violations
 }
 
-# Route on while each call still clears violations
-set calls 2
-while {$violations > 0 && $calls < 5} {
-  set before $violations
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
-    -top_routing_layer $max_routing_layer -verbose 1
-  set violations [count_violations $build_dir/eco_drc.rpt]
-  incr calls
-  puts "eco: call $calls, $violations violations left"
-  if {$violations >= $before} {
+# Repair in rounds until the routed top meets its checks
+# Each round that routes clean is saved. A later round that leaves routing
+# violations ends the stage with the last clean round's layout, and the
+# first round must route clean. Later rounds repair hold to a small margin,
+# which covers the last picoseconds between the repair's wires and the
+# extracted ones.
+set hold_margin $eco_hold_margin
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [time_routed_wires $build_dir $level $platform_dir eco_round$round]
+  if {$misses == 0} {
     break
   }
+  puts "eco: round $round repairs"
+  set violations [repair_round $block $build_dir $max_routing_layer $fill_cells $eco_setup_margin $hold_margin \
+    $build_dir/eco_round${round}_limits.rpt]
+  if {$violations > 0 && $round == 1} {
+    error "eco: $violations routing violations left after the first round"
+  }
+  if {$violations > 0} {
+    puts "eco: round $round left $violations routing violations, so the layout of round [expr {$round - 1}] stands"
+    exit
+  }
+  save_stage $build_dir eco
+  set hold_margin $eco_late_hold_margin
 }
-puts "eco: $violations violations left, in $build_dir/eco_drc.rpt"
-if {$violations > 0} {
-  error "eco: $violations routing violations left"
+if {$misses == 0} {
+  save_stage $build_dir eco
+} else {
+  puts "eco: the third round's repairs are timed at the final stage"
 }
-filler_placement $fill_cells
-global_connect
-check_placement
-
-save_stage $build_dir eco

@@ -156,6 +156,7 @@ set route_hold_margin 10
 # that the router could not wire clean.
 set eco_setup_margin 0
 set eco_hold_margin -0.001
+set eco_late_hold_margin 1
 
 # Routing
 set route_adjustment 0.25

@@ -176,6 +176,34 @@ def check_channels(layout, sizes, report):
     return widest
 
 
+def report_top_utilization(layout, sizes):
+    # Count cells over the rows of the spine and of each strip
+    # Rows are cut round the partitions and FEC buffers and their halos, so
+    # the rows are the placeable area. Fill, decap and taps are left out.
+    print("top utilization")
+    boxes = [box_of(c, sizes) for c in layout["components"] if c[0] in PARTITIONS]
+    south_top = min(box[3] for box in boxes)
+    north_bottom = max(box[1] for box in boxes)
+    regions = {"south strip": (layout["die"][1], min(box[1] for box in boxes)),
+               "spine": (south_top, north_bottom),
+               "north strip": (max(box[3] for box in boxes), layout["die"][3])}
+    shares = {}
+    for name, (low, high) in regions.items():
+        rows = sum(width * 0.27 for _x, y, width in layout["rows"] if low <= y < high)
+        cells = 0.0
+        for component in layout["components"]:
+            cell, master, _x, y, _orient = component
+            if FILL.match(master) or cell in PARTITIONS or "fakeram" in master or not low <= y < high:
+                continue
+            width, height = sizes[master]
+            cells += width * height
+        if rows <= 0:
+            raise CheckError(f"frl_cluster: no rows in the {name}")
+        shares[name] = 100.0 * cells / rows
+        print(f"  info  {name}: cells {cells:.0f} um2 over rows {rows:.0f} um2, {shares[name]:.1f}%")
+    return shares
+
+
 def check_vt(level, layout, report):
     cells = [master for _name, master, *_ in layout["components"]
              if STANDARD_CELL.match(master) and not PHYSICAL_ONLY.match(master)]
@@ -219,6 +247,7 @@ def main():
 
         utilization = check_partition(partition, sizes, report)
         widest = check_channels(top, sizes, report)
+        report_top_utilization(top, sizes)
         print("threshold voltage mix")
         shares = {level: check_vt(level, layout, report) for level, layout in (("frl_chan", partition), ("frl_cluster", top))}
         print("routing layers")
