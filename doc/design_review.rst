@@ -72,3 +72,40 @@ C4   A ring access just after reset was taken up in  medium    A frame is one un
 ===  ==============================================  ========  ==============================================  ============================================
 
 Rows C1 to C4 came from the second review.
+
+Power plan review
+-----------------
+
+The power plan was reviewed again against run 5's drop. Its rows are
+covered by the runs of ``runs/r06_power_grid.rst`` and by the release run
+of the README.
+
+===  ==============================================  ========  ==============================================  ============================================
+id   failing case                                    severity  fix                                             covered by
+===  ==============================================  ========  ==============================================  ============================================
+P1   The bus corridor was free of M7 straps over     high      The corridor is strap-free only over the        Flat drop at 1.25 times the power, run 5
+     the whole die height, so the bus registers in             partitions. Over the spine it holds five pairs  against run 6: 6.93% and 10.94% to 2.55% and
+     the strips and spine were fed sideways on M6              of 0.16 um M7 straps, over the strips the same  2.52%, maps in doc/images. The top's
+     over 15 to 21 um, the worst drop of run 5.                straps cut to stubs.                            sign-off drop: 3.80% and 5.98% to passing.
+P2   M8 and M9 of 1.6 um on a 12.5 um pitch spent    high      2 um straps, VSS and VDD alternating every      Worst node by segment (doc/plan.rst): pads
+     about 2.3% between the pads and M6, and left              3.125 um over the whole core, 32% of each       and M9 from 2.5% to 0.8%; both layers now
+     the core's west and south edges bare.                     layer for each rail; no signal uses them.       start 0.54 um from the core's edge.
+P3   The strips lay outside the outer bump rows      high      The M8 offset puts straps of both rails over    Run 6's flat drop in the strips: 2.55% (VDD)
+     with no M8 strap of VDD over the south strip              each strip's rows; M7 stubs join them to the    and 2.52% (VSS) at their worst; cutting the
+     and only VSS's on the north strip's edge.                 strips' M6 pairs; one more M6 pair along the    north strip's M8 straps gave 6.42% and 7.80%.
+                                                               north strip's outer rows.
+P4   VSS read 1.57 times VDD on a grid built alike.  high      Cut counts by rail and layer pair were equal;   flat_ir.py prints cuts by rail and layer pair
+                                                               the fault was the north strip's VSS M6 strap,   and feed nodes by pad; run 6's rails read
+                                                               which overlapped its M5 straps by 21 nm and     2.55% and 2.52%.
+                                                               got no via. The M6 offset now lands both
+                                                               rails on each strip's rows.
+P5   The plan counted 164 free M7 tracks in the      high      Stubs only where an M8 strap meets an M6 strap  Congested global-routing cells in the north
+     corridor, leaving out the router's adjustment             of its rail, 0.16 um wide; a wide M6 pair and   strip's corridor: 91 in run 5, 455 with the
+     and the strips' other nets; stock straps there            full-height stubs were taken out again after    wide pair (run 6c), 215 in run 6l; bus input
+     had cost 133.7 ps.                                        they crowded the strip.                         setup at SS from -151.5 ps (6c) to met.
+P6   The levels' powers add to 142.3 mW and the      medium    The derivation tabulates each region's current  doc/plan.rst, Currents: both sign-off figures
+     flat analysis used 141.3 mW.                              and says which figures hold the SRAMs.          hold the SRAMs at 3.04 and 3.11 mW, the flat
+                                                                                                               analysis at exactly 3 mW.
+P7   The split of 0.6% and 1.8% left the partition   low       Re-derived once: partition 0.5%, top 1.9%.      The limits; the partition's sign-off drop is
+     0.18% unused.                                                                                             0.44%, the top's passes 1.9%.
+===  ==============================================  ========  ==============================================  ============================================

@@ -426,11 +426,11 @@ Supply and bumps
 ----------------
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top
-grid's M9 straps, which run north to south over the whole core, and every
-partition takes its supply from the top through its own M5 straps. The
-grid's straps, widths and vias are given in the plan and are being
-reworked. The M9 straps can change with that rework, while the outline and
-the signal pins stay fixed. The bump map below is that of run 5.
+grid's M9 straps, which run north to south over the whole core, 2 um wide
+and alternating VSS and VDD every 3.125 um (55 of ``VDD`` and 56 of
+``VSS``), and every partition takes its supply from the top through its own
+M5 straps. The grid's straps, widths and vias are derived in the plan, and
+doc/power.rst gives the currents and drops that you integrate against.
 
 The supply enters through 42 bumps on a 50 um pitch over the whole block,
 7 columns by 6 rows centred on the die, ``VDD`` and ``VSS`` alternating in a
@@ -557,7 +557,7 @@ The LEF gives every signal pin, an obstruction over the whole outline on
 each layer that the level uses, and the supply pins ``VDD`` and ``VSS``.
 The supply pins are the straps of the grid's top layer, which the power grid
 script declares as the level's pins: the M5 straps in ``frl_chan``, and
-the M9 straps in ``frl_cluster`` (27 of ``VDD`` and 28 of ``VSS``, 1.6 um
+the M9 straps in ``frl_cluster`` (55 of ``VDD`` and 56 of ``VSS``, 2 um
 wide). The bumps are not drawn in the layout, and their places are listed
 in ``flow/frl_cluster.bumps.csv``. Note that the top's M9 obstruction covers
 its M9 supply pins, so the bumps must land on the pins directly, and no

@@ -236,17 +236,19 @@ width, since the technology LEF gives none. M8 and M9 take the extraction
 rules' values. A via's resistance is the platform's value for one cut over
 the cut count.
 
-=====  ==========  ==========  =======================================
-layer  ohm/sq      cut (ohm)   use
-=====  ==========  ==========  =======================================
+=====  ==========  ==========  ================================================
+layer  ohm/sq      cut (ohm)   straps of the top
+=====  ==========  ==========  ================================================
 M1     1.27        17.2 (V1)   rails, with M2 above them
 M2     0.83        17.2 (V2)   rails
-M5     0.46        11.8 (V5)   straps, 0.12 um on a 5.4 um pitch
-M6     0.38        8.2 (V6)    straps, 0.288 um on a 5.4 um pitch
-M7     0.40        8.2 (V7)    straps, 0.544 um on a 10.8 um pitch
-M8     0.34        6.3 (V8)    2 um straps every 3.125 um
-M9     0.36                    2 um straps every 3.125 um, pads above
-=====  ==========  ==========  =======================================
+M5     0.46        11.8 (V5)   0.216 um on a 5.4 um pitch
+M6     0.38        8.2 (V6)    0.288 um on a 5.4 um pitch, one more pair along
+                               the north strip's outer rows
+M7     0.40        8.2 (V7)    0.544 um on a 10.8 um pitch, 0.16 um in the
+                               corridor over the spine and the strips
+M8     0.34        6.3 (V8)    2 um, VSS and VDD alternating every 3.125 um
+M9     0.36                    2 um, VSS and VDD alternating every 3.125 um
+=====  ==========  ==========  ================================================
 
 Grid
 ~~~~
@@ -258,22 +260,43 @@ over the whole core, so that each rail has 32% of each layer and every
 feed 13.4 mA at 1.25 times the power. A bump's current spreads through the
 two layers, about 1.1 ohm/sq for one rail with both together, from the pad's
 8 um half width to the 35 um half diagonal of its share of the checkerboard,
-which gives I R / (2 pi) ln(35/8), about 3.5 mV or 0.55%. The 1.6 um straps
-on a 12.5 um pitch of the first pass held each rail to 13% of a layer and
-2.8 ohm/sq, 1.4% by the same estimate.
+which gives I R / (2 pi) ln(35/8), about 3.5 mV or 0.55%. The routed top
+measures 0.8% from the pads to M8 at its worst node. The 1.6 um straps on a
+12.5 um pitch of the first pass held each rail to 13% of a layer and
+2.8 ohm/sq, 1.4% by the same estimate, and measured 2.5%.
 
-The M8 offset places a strap of each rail over the rows of both strips:
-VSS and VDD over the south strip, VDD and VSS over the north one.
+The M8 offset places straps of both rails over the rows of each strip. M6
+and M7 keep the stock pitches. The M6 offset puts a pair of both rails over
+each strip's rows and keeps every pair 0.5 um off the partitions' pin
+edges, and one more pair runs along the north strip's outer rows, where the
+bus pins' buffers stand 3 um from the regular pair. The M5 straps are
+0.216 um, the next width the technology allows above 0.12 um, which halves
+the drop from M6 to the rails.
 
-M6 and M7 keep the stock pitches. The M6 offset puts a pair of both rails
-over each strip's rows and keeps every pair 0.5 um off the partitions' pin
-edges. M7 straps stand everywhere except in the neighbour bus corridor over
-the partitions. Over the spine the corridor holds five pairs of 0.16 um
-straps 6.5 um apart, and over the strips the same straps are cut to stubs
-where each joins an M8 strap of its rail to the nearest M6 strap: there the
-corridor's M7 takes the bus wires leaving their registers. Without the
-stubs the bus registers in the strips were fed only sideways along M6 over
-15 um, which gave the largest drop of run 5.
+M7 straps stand everywhere except in the neighbour bus corridor over the
+partitions. Over the spine the corridor holds five pairs of 0.16 um straps
+6.5 um apart. Over the strips the same straps are cut to stubs where each
+joins an M8 strap of its rail to the nearest M6 strap, since there the
+corridor's M7 takes the bus wires leaving their registers. Without them the
+bus registers in the strips were fed only sideways along M6 over 15 um,
+which gave the largest drop of run 5: on run 6's placement the flat drop
+read 3.5% and 4.8% without any M7 in the corridor over the strips, and
+3.2% and 3.9% with stubs at its two edges alone.
+
+The drop of the routed top, run 6, by segment at the worst node of the
+flat analysis at 1.25 times the power:
+
+=========================  ======  ======
+segment                    VDD     VSS
+=========================  ======  ======
+pads and M9                0.80%   0.83%
+M9 to M8                   0.00%   0.00%
+M8 to M7                   0.18%   0.07%
+M7 to M6                   0.45%   0.45%
+M6 to M5                   0.55%   0.81%
+M5 to M4, M3 and M2 rails  0.57%   0.35%
+whole                      2.55%   2.52%
+=========================  ======  ======
 
 The core clock's insertion delay into the partition is 214 ps at SS and
 127 ps at FF on its routed layout of run 5. The top's tree feeds each partition

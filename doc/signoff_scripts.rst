@@ -91,6 +91,29 @@ block, the same grid model gave 2.75 mV (VDD) and 2.87 mV (VSS) at the
 workload power and 0.7 V. The sign-off IR check of the earlier partition
 layout reported 2.54 mV and 3.02 mV.
 
+For each rail the script also prints the via cuts by layer pair, the feed
+nodes under each pad, and the worst node's drop layer by layer from the
+pads down to its rail, each step read at the node of that layer nearest
+the worst one. A pad without a feed node fails the run.
+
+The script was seen to fail on these inputs, on run 6l's layout, whose
+drop it passes at 2.55% (VDD) and 2.52% (VSS):
+
+=============================================  =========================================
+input                                          result
+=============================================  =========================================
+bump list without the pads at (274.42, 265.4)  FAIL, 3.27% and 3.83%
+and (324.42, 265.4)
+top DEF without the two M8 straps over the     FAIL, 6.42% and 7.80%
+north strip's rows
+no partition DEF                               FAIL, the DEF is missing
+top DEF without its SPECIALNETS section        FAIL, section SPECIALNETS is missing
+=============================================  =========================================
+
+``scripts/grid_currents.py`` sums the workload power of each instance by
+region of the routed layout (spine, FEC buffers, the bus register fences,
+the strips and one partition), for the grid derivation of the plan.
+
 Scan shift
 ----------
 
@@ -122,6 +145,16 @@ spine holds the FEC buffers and is not a channel. The SLVT share counts logic
 cells of each level's own netlist, without fill, decap and taps::
 
     python3 scripts/check_levels.py build
+
+The script also reports the top's utilization, with no limit, apart for
+the spine and each strip: the area of the top's own cells and taps (no
+fill, decap, SRAMs or partitions) whose origin lies in the region, over the
+area of the region's rows. Rows are cut round the partitions, the FEC
+buffers and their halos, so the rows are the placeable area. Run 6l gives
+42.0% of the spine and 12.0% and 13.5% of the south and north strips. The
+76% that run 5's record gave came from the router's design-area report,
+which counts the partitions and SRAMs with the top's cells (74,353 um2)
+over the whole core.
 
 Figures on the snapshot
 -----------------------

@@ -28,4 +28,20 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 5      frl_cluster  route       +44.6      0         +9.0       none      0      10,355 um2  ``r05_second_pass``
 5      frl_cluster  sign-off    +10.1      0         +8.8       none      2      10,355 um2  ``r05_second_pass``
 5      both, flat   route       +35.2      0         +2.8       none      0      28,915 um2  ``r05_second_pass``
+6a     frl_cluster  placement   n/a        n/a       n/a        n/a       n/a    n/a         ``r06_power_grid``
+6a     frl_cluster  groute      n/a        n/a       n/a        2,948     n/a    n/a         ``r06_power_grid``
+                                                                over
+                                                                2,542
+6b     frl_cluster  groute      -268.4     -6,755    +8.2       none      n/a    n/a         ``r06_power_grid``
+6c     frl_cluster  route       -151.5     -1,704    +7.0       none      1      10,053 um2  ``r06_power_grid``
+6d     frl_cluster  route       -60.8      -119      +7.7       none      0      10,044 um2  ``r06_power_grid``
+6e     frl_cluster  groute      -96.1      -666      +1.5       none      n/a    n/a         ``r06_power_grid``
+6f     frl_cluster  groute      n/a        n/a       n/a        750% at   n/a    n/a         ``r06_power_grid``
+                                                                corridor
+6g     frl_chan     route       +23.1      0         +12.9      none      0      4,597 um2   ``r06_crossings``
+6g     frl_cluster  route       -64.0      -74.7     +0.1       none      0      9,952 um2   ``r06_power_grid``
+6g     frl_cluster  sign-off    -48.4      -85.5     -0.6       none      n/a    9,952 um2   ``r06_power_grid``
+6i     frl_cluster  eco         n/a        n/a       n/a        none      23     n/a         ``r06_power_grid``
+6l     frl_cluster  route       +9.0       0         +3.9       none      0      10,044 um2  ``r06_power_grid``
+6l     frl_cluster  sign-off    -31.7      -31.7     met        none      n/a    10,044 um2  ``r06_power_grid``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

@@ -1,0 +1,143 @@
+Power integrity
+===============
+
+The cluster takes one supply, ``VDD`` and ``VSS``, through 42 bumps on
+its M9 straps. This page gives what chip integration needs to plan the
+package and the chip grid against it: the bumps, the currents, the grid
+inside the block and the static drop that it leaves. Each figure names
+the run that gave it. The README names the commit of the release run.
+
+Bumps
+-----
+
+The bumps stand on a 50 um pitch, 7 columns by 6 rows centred on the die,
+``VDD`` and ``VSS`` alternating in a checkerboard. Each bump lands on a
+16 um square pad, which covers at least two M9 straps of its own rail.
+``flow/frl_cluster.bumps.csv`` lists every pad, and ``make bumps`` writes
+it and the sign-off feed points from ``flow/frl_cluster.cfg.tcl``.
+
+=========  =======  =======  ========  ========  ========  ========  ========
+y \\ x     24.42    74.42    124.42    174.42    224.42    274.42    324.42
+=========  =======  =======  ========  ========  ========  ========  ========
+265.4      VSS      VDD      VSS       VDD       VSS       VDD       VSS
+215.4      VDD      VSS      VDD       VSS       VDD       VSS       VDD
+165.4      VSS      VDD      VSS       VDD       VSS       VDD       VSS
+115.4      VDD      VSS      VDD       VSS       VDD       VSS       VDD
+65.4       VSS      VDD      VSS       VDD       VSS       VDD       VSS
+15.4       VDD      VSS      VDD       VSS       VDD       VSS       VDD
+=========  =======  =======  ========  ========  ========  ========  ========
+
+Currents
+--------
+
+The power-virus workload is the bench's ``workload`` run: every link at
+12 Gbps in, every channel at 10 Gbps out, every SRAM accessed in every
+cycle that allows it and the neighbour bus toggling each cycle (see the
+verification guide). The sign-off power check annotates the routed
+netlists with that run's activity and reports:
+
+=============================  ==============  ===============  ============
+figure                         frl_chan        frl_cluster top  whole block
+=============================  ==============  ===============  ============
+workload power                 @CHANMW@ mW     @TOPMW@ mW       @ALLMW@ mW
+of which SRAMs                 @CHANSRAM@ mW   @TOPSRAM@ mW
+annotated pins                 @CHANANN@%      @TOPANN@%
+current a rail at 0.63 V                                        @AMP1@ mA
+current a rail at 1.25 times                                    @AMP125@ mA
+current a bump at 1.25 times                                    @BUMP125@ mA
+=============================  ==============  ===============  ============
+
+The whole block counts each partition four times. The SRAMs' Liberty views
+are typical only, and each SRAM counts its Liberty power at the run's
+clock plus the limits' 0.2 mW, so every power and drop figure here is an
+estimate. The current of each region, from which the grid was derived, is
+tabulated in the implementation plan (Power grid).
+
+Grid
+----
+
+=====  ==============================================================
+layer  straps
+=====  ==============================================================
+M1/M2  rails of every row, joined by via arrays along their length
+M5     partition: 0.12 um on a 5.4 um pitch, the partition's supply
+       pins; top: 0.216 um on a 5.4 um pitch in the spine and channels
+M6     0.288 um pairs on a 5.4 um pitch, one more pair along the north
+       strip's outer rows; they reach the partitions' M5 pins
+M7     0.544 um pairs on a 10.8 um pitch, none in the neighbour bus
+       corridor over the partitions; 0.16 um pairs in the corridor over
+       the spine, and stubs of them over the strips
+M8     2 um, VSS and VDD alternating every 3.125 um
+M9     2 um, VSS and VDD alternating every 3.125 um, the block's supply
+       pins (55 of ``VDD``, 56 of ``VSS``)
+=====  ==============================================================
+
+The implementation plan derives the widths and pitches from the region
+currents and the layers' resistances. No signal uses M8 or M9.
+
+Drop
+----
+
+The budget is 3% of 0.63 V at 1.25 times the workload's power, which is
+2.4% at the workload's power. The partition keeps 0.5% from its M5 pins to
+its cells and the top 1.9% from the bumps to the partition pins and its
+own cells. The sign-off command judges each level at the workload's power,
+the top fed at its M9 straps under the pads and the partition at its M5
+pins. The project's own flat analysis (``scripts/flat_ir.py``) solves one
+grid of partitions and top at 1.25 times the power, fed at the same points
+under the pads.
+
+=================================  ===========  ===========  =========
+analysis                           VDD          VSS          limit
+=================================  ===========  ===========  =========
+sign-off, frl_chan                 @CHANIRV@%   @CHANIRG@%   0.5%
+sign-off, frl_cluster top          @TOPIRV@%    @TOPIRG@%    1.9%
+flat, 1.25 times the power         @FLATV@%     @FLATG@%     3%
+=================================  ===========  ===========  =========
+
+The flat maps show the drop along every row, blue for none and red for 3%.
+``scripts/flat_ir.py --maps FOLDER`` draws them, and the two below come
+from the release run.
+
+.. image:: images/ir_VDD.png
+   :alt: flat VDD drop at 1.25 times the workload's power
+
+.. image:: images/ir_VSS.png
+   :alt: flat VSS drop at 1.25 times the workload's power
+
+The largest drop stands in the north strip's rows just beside the bus
+corridor, where the bus input ports' buffers and hold chains crowd the
+rows, and in the front ends' columns of the spine. Inside a partition the
+flat analysis finds at most 0.43% from the nearest landing of the top's
+M6 on its M5 straps to a rail, at 1.25 times the power and 0.63 V. The
+sign-off command's 0.44% for the partition alone is taken at the workload's
+power and 0.7 V and fed at every M5 pin node, so that the two differ in
+power (1.25), voltage (0.9) and feed: the flat figure corresponds to about
+0.31% on the sign-off command's terms, since the partition's worst point,
+a line bank's clock buffer, lies between two of the top's landings.
+
+Repairs and their side effects
+------------------------------
+
+Run 6 changed only straps, vias and the flow's placement rules. The
+outline, the pins and the macros stayed where the freeze put them.
+
+======================================  ===================================================
+repair                                  side effect measured
+======================================  ===================================================
+M8 and M9 at 2 um every 3.125 um        none on signals, which stay below M8
+M5 straps at 0.216 um                   4% of the top's M5 tracks
+M7 in the corridor over the spine       five 0.16 um pairs take about 40 of the corridor's
+                                        468 M7 tracks in the spine; the bus's spine paths
+                                        kept their slack
+M7 stubs over the strips                congested global-routing cells in the north
+                                        strip's corridor from 91 (run 5) to 215 (run 6l)
+extra M6 pair, north strip              0.672 um of M6 along the pins' rows; a 1.63 um
+                                        wide pair there first took the strip's routing
+                                        (455 congested cells, bus inputs -151.5 ps)
+no mirroring after placement            none measured on timing
+======================================  ===================================================
+
+Setup, hold and skew after the repairs are those of the release run in the
+README. The flat analysis was seen to fail on bad inputs, as the sign-off
+scripts' guide describes.
