@@ -348,6 +348,8 @@ signoff: signoff_layout
 	python3 scripts/check_levels.py $(BUILD) || status=1; \
 	python3 scripts/flat_timing.py $(BUILD) --work $(BUILD)/flat_timing || status=1; \
 	python3 scripts/flat_ir.py $(BUILD) --partition-power $(BUILD)/signoff/frl_chan/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster/power/instances.tsv --maps $(BUILD)/flat_ir || status=1; \
+	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_chan/ir --limit 0.5 --prefix $(BUILD)/ir_maps/frl_chan || status=1; \
+	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_cluster/ir --limit 1.9 --prefix $(BUILD)/ir_maps/frl_cluster || status=1; \
 	python3 scripts/scan_shift.py $(BUILD) --level frl_chan || status=1; \
 	python3 scripts/scan_shift.py $(BUILD) --level frl_cluster || status=1; \
 	bash tools/reset_xcheck.sh || status=1; \
