@@ -236,10 +236,14 @@ Power virus checks
 
 The workload run counts activity over a window of four whole lines of
 link 0, 11,870 cycles, which opens once the last link has sent five
-superblocks. Probes that the bench binds into the SRAM models count each
-macro's writes and reads at its pins, and the bench counts words and
-neighbour bus toggles at the ports, so nothing reaches into the design.
-The legal cycles of each macro are those of the SRAM duty table in the
+superblocks. The bench counts words and neighbour bus toggles at the
+ports, and probes that it binds into the SRAM models count each macro's
+writes and reads at its pins. The sign-off command counts such a bind as
+the bench reaching into the design, so the probes and the SRAM checks are
+built only where ``FRL_MACRO_PROBES`` is defined, which
+``tests/run_bench.sh`` does: under sign-off the workload run checks the
+port rates and the bus toggles, and prints that the SRAM duty was not
+checked. The legal cycles of each macro are those of the SRAM duty table in the
 specification. Each figure is printed as a ``FIGURE`` line, and the run
 fails when one is out of its range.
 
@@ -426,9 +430,8 @@ known. Both stay listed.
 Not checked
 -----------
 
-The bench does not check correction turned off, overflow of the line-end
-queue, the gap positions of the output, or the scan chains, which the scan
-shift simulation covers. Legal input never makes the corrector late, so the
+The bench does not check the gap positions of the output, or the scan
+chains, which the scan shift simulation covers. Legal input never makes the corrector late, so the
 corrector overrun event and the release of a block whose corrections are
 still being written are not reached either. March C- is shown to find one
 fault of each kind per macro size, not every fault of every macro, and a
@@ -446,6 +449,6 @@ script                         check
 =============================  ==================================================
 ``tools/reset_xcheck.sh``      no control output of the top is unknown after
                                reset, in the four-state simulator
-``tools/equivalence.sh``           a placed or stitched netlist equals the RTL
+``tools/equivalence.sh``       a placed or stitched netlist equals the RTL
 ``scripts/scan_shift.py``      a pattern shifts through every chain of a level
 =============================  ==================================================

@@ -28,8 +28,14 @@ module virus_monitor
   localparam real BANK_LOW_PCT = 85.0;
   localparam real BANK_HIGH_PCT = 100.0;
 
+  // Bind a probe into each SRAM model where the build allows it
+  // The sign-off command bars a bench from reaching into the design, so its
+  // bench leaves the probes and the SRAM checks out; tests/run_bench.sh
+  // defines FRL_MACRO_PROBES and runs them.
+`ifdef FRL_MACRO_PROBES
   bind fakeram_256x64 macro_probe u_activity (.clk(clk), .ce(ce_in), .we(we_in));
   bind fakeram_256x128 macro_probe u_activity (.clk(clk), .ce(ce_in), .we(we_in));
+`endif
 
   longint cycles = 0;
   longint rx_words [0:3];
@@ -142,6 +148,7 @@ module virus_monitor
       check_rate($sformatf("channel %0d sent", c), $sformatf("virus_chan%0d_sent_gbps", c), tx_words[c],
                  out_lanes, out_rate, period_ns);
 
+`ifdef FRL_MACRO_PROBES
     // FEC buffers: every word written once and read out once
     for (int k = 0; k < 4; k++)
       check_macro(FEC_FIRST + k, real'(cycles) * 2 * FEC_WORDS / SUPERBLOCK_CYCLES, FEC_LOW_PCT, FEC_HIGH_PCT);
@@ -151,6 +158,9 @@ module virus_monitor
     video_groups = output_groups * VIDEO_PACKET / (VIDEO_PACKET + 1);
     for (int m = 0; m < FEC_FIRST; m++)
       check_macro(m, real'(cycles) * 2 * video_groups / 4, BANK_LOW_PCT, BANK_HIGH_PCT);
+`else
+    $display("virus: SRAM probes left out of this build, SRAM duty not checked");
+`endif
 
     // neighbour bus bits at both ports
     least = 1 << 30;

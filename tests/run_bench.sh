@@ -46,7 +46,7 @@ done
 # build the bench once
 echo "building the bench in $build"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/models \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/models +define+FRL_MACRO_PROBES \
     --top-module frl_cluster_tb -Mdir "$build/obj" -j "$jobs" --threads 1 \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
