@@ -3,7 +3,9 @@
 
 import argparse
 import fnmatch
+import os
 import sys
+import tempfile
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
@@ -108,11 +110,28 @@ def main():
     # The DEF's macro cells are placeholders, which a read fills. A cell that
     # a later file defines again, such as a standard cell inside a partition's
     # GDS, keeps its first layout.
+    # A partition's GDS holds via cells that its own DEF named as the top's
+    # DEF names its own, and the same name can stand for other shapes (run 6's
+    # top drew VIA45_1_2_58_58 with a taller M4 than the partition). Such a
+    # cell is renamed after its partition before the read, so that neither
+    # layout takes the other's via.
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
-    for gds in args.gds:
-        print(f"gds_merge: reading {gds}")
-        layout.read(gds, gds_options)
+    with tempfile.TemporaryDirectory() as scratch:
+        for gds in args.gds:
+            print(f"gds_merge: reading {gds}")
+            part = db.Layout()
+            part.read(gds)
+            vias = [cell for cell in part.each_cell() if cell.name.startswith("VIA_")]
+            if vias:
+                owner = part.top_cells()[0].name
+                for cell in vias:
+                    cell.name = f"{owner}_{cell.name}"
+                renamed = os.path.join(scratch, f"{owner}.gds")
+                part.write(renamed)
+                print(f"gds_merge: {len(vias)} via cells of {owner} renamed after it")
+                gds = renamed
+            layout.read(gds, gds_options)
 
     # Drop library cells that the design does not use
     for cell in list(layout.top_cells()):
