@@ -127,6 +127,23 @@ def stage_netlist(path, work):
     return staged
 
 
+def stub_physical_cells(models, netlists, work):
+    # Write an empty module for each fill, decap or tap cell without a model
+    # The kit's empty models leave out some decap cells (DECAPx2b) that the
+    # filler of the routed top places.
+    known = set()
+    for path in models:
+        known.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+    used = set()
+    for path in netlists:
+        used.update(re.findall(r"^\s*((?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+)\s", path.read_text(), re.M))
+    missing = sorted(used - known)
+    stubs = work / "physical_stubs.v"
+    stubs.write_text("".join(f"module {name} ();\nendmodule\n" for name in missing))
+    print(f"  {len(missing)} physical cells without a model get an empty one: {', '.join(missing) or 'none'}")
+    return stubs
+
+
 def write_chain_table(chains, work):
     lengths = ", ".join(str(chains[i]["length"]) for i in sorted(chains))
     parities = ", ".join(f"1'b{chains[i]['parity']}" for i in sorted(chains))
@@ -184,6 +201,7 @@ def main():
         # Build and run the simulation
         netlists = [stage_netlist(netlist, work) for netlist in netlists]
         sources = models + [REPOSITORY / path for path in PROJECT_MODELS] + netlists
+        sources.append(stub_physical_cells(models, netlists, work))
         sources.append(REPOSITORY / "tests" / "scan_shift_tb.sv")
         # Compile the model without optimization, which builds several times
         # faster and still runs a few thousand shifts in minutes.
