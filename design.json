@@ -85,6 +85,7 @@
       "+test=route",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_events",
       "+test=slow",
       "+test=lock",
       "+test=bist",

@@ -1045,8 +1045,6 @@ module frl_cluster_tb;
     drain(20000);
     check_complete();
 
-    // cancel a status read at every node while the cores hold their events
-    ring_reset_keeps_events(32'h0000_00F0, 32'h0000_0008);
 
     for (int k = 0; k < 4; k++) begin
       read_top(FEC_COUNT + 8'(k), value);
@@ -1057,10 +1055,26 @@ module frl_cluster_tb;
     end
     expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "fec");
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
-
-    // configure the nodes again, which the ring resets above left at reset
-    configure_straight(0, 1, 2'd3);
     fec_off_phase();
+  endtask
+
+  // cancel a status read at every node while the cores hold their events
+  // A ring reset leaves the nodes' registers at their reset values, so this
+  // run ends with it rather than setting the channels up again.
+  task automatic run_ring_events();
+    blank_scale = 32;
+    prepare_straight("fec", 0);
+    configure_straight(0, 1, 2'd3);
+    fork
+      link_start(0, 0);
+      link_start(1, 1);
+      link_start(2, 2);
+      link_start(3, 3);
+    join_none
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    ring_reset_keeps_events(32'h0000_00F0, 32'h0000_0008);
   endtask
 
   // route changes between live links and away from an unplugged one
@@ -2477,6 +2491,7 @@ module frl_cluster_tb;
       "workload": run_workload();
       "rates": run_rates();
       "fec": run_fec();
+      "ring_events": run_ring_events();
       "route": run_route();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
