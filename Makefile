@@ -330,8 +330,9 @@ views_frl_cluster: $(TOP)/views.done
 views: views_frl_chan views_frl_cluster
 
 # Whole sign-off of both levels with the project's own scripts
-# The sign-off command runs on both levels side by side and records their
-# figures in runs/signoff.csv. Every own check runs even when an earlier one
+# The sign-off command runs on the partition and then on the top, whose
+# levels check needs the partition's run to have judged the same GDS, and
+# records their figures in runs/signoff.csv. Every own check runs even when an earlier one
 # fails, and the target fails if any did.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 SIGNOFF_CHAN_JOBS ?= 4
@@ -339,10 +340,8 @@ SIGNOFF_TOP_JOBS ?= 10
 signoff: signoff_layout
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/frl_chan.toml --record -j $(SIGNOFF_CHAN_JOBS) > $(SIGNOFF_LOGS)/frl_chan.log 2>&1 & chan=$$!; \
-	signoff run signoff/frl_cluster.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster.log 2>&1 & top=$$!; \
-	wait $$chan || status=1; \
-	wait $$top || status=1; \
+	signoff run signoff/frl_chan.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_chan.log 2>&1 || status=1; \
+	signoff run signoff/frl_cluster.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster.log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/frl_chan.log $(SIGNOFF_LOGS)/frl_cluster.log; \
 	$(MAKE) --no-print-directory -k check_scan check_corridor || status=1; \
 	python3 scripts/check_levels.py $(BUILD) || status=1; \

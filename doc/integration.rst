@@ -457,12 +457,13 @@ rail at those strap points.
 
 The drop inside the block is budgeted at 3% at 1.25 times the power of the
 power-virus workload. At the workload's own power the partitions keep 0.5%
-and the top 1.9%. Run 5's flat analysis took 141.3 mW for the workload at
-TT, SRAMs included at 3 mW each. At 1.25 times that power over 0.63 V, each
-rail carries about 280 mA, 13.4 mA a bump on average. Treat this as an
-estimate. The power of the two levels is not yet reconciled with the flat
-analysis's total, and the share of each bump follows the drop map, not the
-average.
+and the top 1.9%. The flat analysis of run 6 took 140.9 mW for the
+workload at TT, SRAMs included at 3 mW each, against 142.3 mW from the two
+levels' sign-off power, which counts each SRAM at its Liberty figure plus
+0.2 mW. At 1.25 times that power over 0.63 V each rail carries about
+280 mA, 13.4 mA a bump on average. The share of each bump follows the drop
+map, not the average, and all these figures rest on the SRAMs' typical-only
+views. doc/power.rst gives the currents and drops of the release run.
 
 What the chip provides
 ----------------------
@@ -497,22 +498,13 @@ block's own drop, must stay within the voltages of those corners.
 Open items at hand-off
 ----------------------
 
-The partition passes its sign-off on run 5. The top does not, and these of
-its open items concern integration:
-
-* The static drop at the top is 3.80% on ``VDD`` and 5.98% on ``VSS`` at
-  the workload's power against 1.9%, and 6.93% and 10.94% flat at 1.25
-  times that power against 3%, worst at the neighbour bus registers. The
-  grid rework that answers it can change the M9 straps.
-* In the synthesized top ``ring_rst_n`` reaches 76 ring-domain registers
-  around its reset synchroniser, and the cause is not yet known.
-* Six pins inside the top exceed the slew limit, and the spine has two DRC
-  markers.
-* 2,526 neighbour bus wire pieces over the partitions lie outside the
-  corridor.
-
-The README's status section and ``signoff/pending`` give the figures and
-their state.
+The README gives the state of the sign-off of both levels and
+``signoff/pending`` the items that stay open. The one open item that
+concerns integration is the neighbour bus: its wires cross the partitions
+in the corridor, but 4,041 wire pieces of its port, hold and repair
+buffers beside the corridor lie over the partitions outside it (run 6).
+The bus's timing at the ports is met; the strays only take tracks over
+the east partitions that the plan keeps for the top's supply.
 
 Hand-off views
 --------------

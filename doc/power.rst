@@ -39,12 +39,12 @@ netlists with that run's activity and reports:
 =============================  ==============  ===============  ============
 figure                         frl_chan        frl_cluster top  whole block
 =============================  ==============  ===============  ============
-workload power                 @CHANMW@ mW     @TOPMW@ mW       @ALLMW@ mW
-of which SRAMs                 @CHANSRAM@ mW   @TOPSRAM@ mW
-annotated pins                 @CHANANN@%      @TOPANN@%
-current a rail at 0.63 V                                        @AMP1@ mA
-current a rail at 1.25 times                                    @AMP125@ mA
-current a bump at 1.25 times                                    @BUMP125@ mA
+workload power                 21.32 mW        57.19 mW         142.47 mW
+of which SRAMs                 12.17 mW        12.50 mW         61.18 mW
+annotated pins                 100%            100%
+current a rail at 0.63 V                                        226 mA
+current a rail at 1.25 times                                    283 mA
+current a bump at 1.25 times                                    13.5 mA
 =============================  ==============  ===============  ============
 
 The whole block counts each partition four times. The SRAMs' Liberty views
@@ -90,9 +90,9 @@ under the pads.
 =================================  ===========  ===========  =========
 analysis                           VDD          VSS          limit
 =================================  ===========  ===========  =========
-sign-off, frl_chan                 @CHANIRV@%   @CHANIRG@%   0.5%
-sign-off, frl_cluster top          @TOPIRV@%    @TOPIRG@%    1.9%
-flat, 1.25 times the power         @FLATV@%     @FLATG@%     3%
+sign-off, frl_chan                 0.41%        0.44%        0.5%
+sign-off, frl_cluster top          1.47%        1.28%        1.9%
+flat, 1.25 times the power         2.50%        2.59%        3%
 =================================  ===========  ===========  =========
 
 The flat maps show the drop along every row, blue for none and red for 3%.
@@ -104,6 +104,22 @@ from the release run.
 
 .. image:: images/ir_VSS.png
    :alt: flat VSS drop at 1.25 times the workload's power
+
+``scripts/ir_maps.py`` draws each level's maps from the sign-off command's
+instance voltages, the worst instance of each pixel, blue for none and red
+for the level's limit (0.5% and 1.9% of 0.7 V):
+
+.. image:: images/ir_frl_cluster_VDD.png
+   :alt: top VDD drop at the workload's power
+
+.. image:: images/ir_frl_cluster_VSS.png
+   :alt: top VSS drop at the workload's power
+
+.. image:: images/ir_frl_chan_VDD.png
+   :alt: partition VDD drop at the workload's power
+
+.. image:: images/ir_frl_chan_VSS.png
+   :alt: partition VSS drop at the workload's power
 
 The largest drop stands in the north strip's rows just beside the bus
 corridor, where the bus input ports' buffers and hold chains crowd the

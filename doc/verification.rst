@@ -413,8 +413,10 @@ one ring cycle late. The node then still acts, at the reset's first edge, on
 a status read that the specification cancels, and the core's events go into
 a snapshot that the reset discards. The ``fec`` run fails at hop 2 with
 ``EVENTS 00000000 after ring resets that cancelled status reads, expected
-00000008``, and the other 18 runs pass. The sign-off mutant check itself has
-not been run again since.
+00000008``, and the other 18 runs pass. The check now ends a run of its own
+(``ring_events``), since setting the channels up again after it broke the
+gate-level fec run. The release run's mutant check drew its mutants before
+that move and caught 28 of 30 and 19 of 20 at the top.
 
 You can repeat this on a copy of the RTL outside the repository. In the
 copy, give ``reset_sync`` a twin whose ``hold`` is clocked without the

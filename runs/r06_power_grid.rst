@@ -105,6 +105,60 @@ changed 48 nets, which routed clean.
 
 Run 5's two V0.M1.AUX.3 markers were in mirrored cells (an OAI22x1 and an
 OR2x2 in orientation S): the router's pin-access patch on M1 beside the
-cell's pin widened the M1 under one of the cell's V0 cuts. The cells were
-mirrored by optimize_mirroring after placement, which the flow no longer
-runs.
+cell's pin widened the M1 under one of the cell's V0 cuts. The flow no
+longer mirrors cells after placement, but the release run found two more
+markers of the rule in cells that were not mirrored (see below).
+
+LVS of the merged top
+---------------------
+
+The release run's first sign-off found the top's ``frl_chan`` cell drawn
+unlike the partition's own GDS (``gds/cells: frl_chan is not drawn as in its
+library``). Both DEFs name their via cells alike, and the top's
+``VIA45_1_2_58_58`` now has a taller M4 than the partition's, since its M5
+straps are wider; the merge kept the top's cell, and 9,151 polygons of
+``frl_chan`` on M4 differed. The merge now renames a partition's via cells
+after it, and the merged ``frl_chan`` equals the partition's GDS with no
+polygon left over. The final stages were rebuilt with that merge, and the
+DEFs and netlists came out byte for byte the same.
+
+Release run
+-----------
+
+The release run built both levels from an empty build folder at commit
+``9552054`` (flow) and rebuilt their final stages with the new merge at
+``70d3870``; the two sign-off runs took the build side by side with
+``--record``.
+
+======================================  =================  =================
+figure                                  frl_chan           frl_cluster
+======================================  =================  =================
+verdict                                 SIGNOFF PASS       SIGNOFF FAIL
+setup, worst of modes, SS               +24.0 ps           +31.6 ps
+hold, worst of modes, FF                +12.6 ps           +6.6 ps
+static drop at workload power           0.41% / 0.44%      1.47% / 1.28%
+clock slew at TT                        24.0 ps            31.3 ps
+power at workload (SRAMs in it)         21.32 mW (12.17)   57.19 mW (12.50)
+coverage, lines and branches            98.7%, 97.1%       99.3%, 98.3%
+mutants                                 30/30, 20/20       28/30, 19/20
+DRC                                     pass               2 x V0.M1.AUX.3
+LVS                                     pass               pass
+gate-level runs                         pass               fec fails
+======================================  =================  =================
+
+The flat analysis at 1.25 times the power gives 2.50% on VDD and 2.59% on
+VSS (run 5: 6.93% and 10.94%), flat timing +43.8 ps setup at SS and +2.1 ps
+hold at FF with 84.2 ps of skew, and the bus corridor check 4,041 stray
+wire pieces. The scan shift passes 4 and 8 chains, the four-state check 23
+outputs, and both final netlists are proved equal to the RTL.
+
+Three top checks failed. The two V0.M1.AUX.3 markers stand at (6.56,
+166.73) and (303.35, 159.98) um, in cells that were not mirrored, so the
+turned-off mirroring was not their cause; the router's pin-access patch is,
+and it stays open. The gate-level fec run broke after the ring reset check
+of ``r06_crossings``'s companion bench change set the channels up again
+(each channel's first start word 1,104 cycles after its last); the check now
+ends a run of its own. The levels check of the top ran before the
+partition's run had judged its GDS, since ``make signoff`` ran the two side
+by side; it now runs them in turn. Neither fix has been run through the
+whole sign-off again.

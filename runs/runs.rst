@@ -4,7 +4,7 @@ Runs
 Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
 corner and hold at the fast one. Records of the runs that decided something
-are beside this table.
+are beside this table. Run 6r is the release run.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -44,4 +44,8 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 6i     frl_cluster  eco         n/a        n/a       n/a        none      23     n/a         ``r06_power_grid``
 6l     frl_cluster  route       +9.0       0         +3.9       none      0      10,044 um2  ``r06_power_grid``
 6l     frl_cluster  sign-off    -31.7      -31.7     met        none      n/a    10,044 um2  ``r06_power_grid``
+6r     frl_chan     sign-off    +24.0      0         +12.6      none      0      4,597 um2   ``r06_power_grid``
+6r     frl_cluster  route       +20.5      0         +6.7       none      0      10,065 um2  ``r06_power_grid``
+6r     frl_cluster  sign-off    +31.6      0         +6.6       none      2      10,065 um2  ``r06_power_grid``
+6r     both, flat   route       +43.8      0         +2.1       none      0      n/a         ``r06_power_grid``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

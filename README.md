@@ -10,80 +10,97 @@ SRAM macros.
 
 ![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of run 5 (`make picture`), with its
-macros and its signal wires on M6 (blue) and M7 (pink): the four partitions
-around the spine, the four FEC buffers in the spine, the spine's nets that
-cross the partitions on M7, and the neighbour bus over the east
-partitions.
+The picture shows the routed top level of the release run (`make picture`),
+with its macros and its signal wires on M6 (blue) and M7 (pink): the four
+partitions around the spine, the four FEC buffers in the spine, the spine's
+nets that detour over the partitions where the spine's horizontal tracks run
+out, and the neighbour bus over the east partitions.
 
 ## Targets and results
 
-The figures come from run 5 (see `runs/runs.rst`): both levels laid out
-from the tree at commit `c4041a3`, and signed off with the testbench of
-commit `657d4b9`. Timing is at 1.0 GHz at SS (0.63 V, 100 C) with 5%
-derates and 30 ps setup uncertainty, hold at FF.
+The figures come from the release run: both levels built from an empty
+build folder at commit `9552054` and rebuilt through their final stage at
+commit `70d3870` (only the GDS merge changed; the DEFs and netlists came out
+byte for byte the same), then signed off with `--record` and checked with
+every own script at commit `70d3870` (the top's scan shift with the
+script of commit `8f535c6`, which stubs a decap cell that the kit's models
+leave out). Timing is at 1.0 GHz at SS (0.63 V,
+100 C) with 5% derates and 30 ps setup uncertainty, hold at FF.
 
 | target | specification | frl_chan | frl_cluster | state |
 |---|---|---|---|---|
-| setup, core clock, both modes | slack >= 0 | +32.8 ps (sign-off) | +10.1 ps (sign-off) | met |
-| hold, both modes | slack >= 0 | +10.4 ps at FF (sign-off) | +8.8 ps at FF (sign-off) | met |
-| flat timing across the hierarchy | slack >= 0 | | func: +35.2 ps setup at SS, +2.8 ps hold at FF; shift: +61.1 ps, +4.8 ps | met |
-| core clock skew across the hierarchy | <= 100 ps | 25 ps inside | 82.4 ps at SS in flat timing | met |
-| clock slew at TT | <= 60 ps | 23.3 ps | 40.0 ps | met |
-| slew, capacitance | Liberty limits | met | 6 pins over 320 ps of slew, worst 380 ps | top open |
-| clock-domain crossings | every crossing listed and of its scheme | met | the ring reset reaches 76 ring registers around its synchroniser, through the reset bypass as synthesized | top open |
-| SLVT share | <= 28% | 1.2% | 3.8% | met |
-| partition utilization | <= 53% | 52.6% (routed) | | met |
+| setup, core clock, both modes | slack >= 0 | +24.0 ps (sign-off) | +31.6 ps (sign-off) | met |
+| hold, both modes | slack >= 0 | +12.6 ps at FF (sign-off) | +6.6 ps at FF (sign-off) | met |
+| flat timing across the hierarchy | slack >= 0 | | func: +43.8 ps setup at SS, +2.1 ps hold at FF; shift: +130.1 ps, +4.1 ps | met |
+| core clock skew across the hierarchy | <= 100 ps | | 84.2 ps at SS in flat timing | met |
+| clock slew at TT | <= 60 ps | 24.0 ps | 31.3 ps | met |
+| slew, capacitance | Liberty limits | met | met | met |
+| clock-domain crossings | every crossing listed and of its scheme | met | met | met |
+| SLVT share | <= 28% | 0.6% | 4.2% | met |
+| partition utilization | <= 53% | 52.3% (routed) | | met |
 | top channel width | <= 10 um | | 2.16 to 9.72 um | met |
-| routing layers | M5 / M7 | M1 to M5 | up to M7, but 2,526 neighbour bus wire pieces leave the 30 um corridor | top open |
-| static IR drop at workload power, each level | 0.6% / 1.8% | 0.42% (sign-off) | 3.80% on VDD, 5.98% on VSS (sign-off), worst in the north strip | top open |
-| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 6.93% on VDD and 10.94% on VSS, worst at the neighbour bus registers | open |
+| routing layers | M5 / M7 | M1 to M5 | up to M7, but 4,041 neighbour bus wire pieces leave the 30 um corridor | top open |
+| static IR drop at workload power, each level | 0.5% / 1.9% | 0.41% VDD, 0.44% VSS (sign-off) | 1.47% VDD, 1.28% VSS (sign-off) | met |
+| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 2.50% on VDD, 2.59% on VSS, worst in the north strip beside the corridor | met |
 | scan shift through every chain | every chain | 4 chains, 5,968 flops | 8 chains, 35,471 flops | met |
 | memory BIST on every macro | passes on the final netlist | passes (gate-level sign-off) | passes (gate-level sign-off) | met |
 | four-state outputs after reset | no control output unknown | | 23 outputs known | met |
 | sustained throughput | >= 666 groups per 1,000 cycles | | 666 | met |
-| coverage, lines and branches | >= 90% | 98.7%, 96.9% | 99.2%, 98.0% | met |
+| coverage, lines and branches | >= 90% | 98.7%, 97.1% | 99.3%, 98.3% | met |
 | mutants caught | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
-| DRC and LVS | no marker beyond a stock block's | met | LVS met; DRC finds 2 markers of rule V0.M1.AUX.3 in the spine | top open |
-| cells, planned 26,000 and 20,000 | size check 1.5 x cells | 23,186 synthesized, 31,459 placed | 69,117 placed, the partitions as macros | within the check |
+| DRC and LVS | no marker beyond a stock block's | met | LVS met; DRC finds 2 markers of rule V0.M1.AUX.3 | top open |
+| die area | 14,560 / 97,955 um2 | 14,559 um2 | 97,954 um2 | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, recorded | SIGNOFF FAIL: gatesim, drc, levels | top open |
 
 ## Status
 
 The design is not signed off. The partition `frl_chan` gives SIGNOFF PASS
-on its routed layout of run 5; the top `frl_cluster` does not yet.
+in the release run, with its figures recorded in `runs/signoff.csv`. The top
+`frl_cluster` gives SIGNOFF FAIL on three checks, all listed in
+`signoff/pending`: two DRC markers of rule V0.M1.AUX.3 from the router's pin
+access, a gate-level fec run that the bench's ring reset check broke (fixed
+in the bench, not yet run again at gate level), and the levels check, which
+ran before the partition's run had judged its GDS because both ran side by
+side (`make signoff` now runs them in turn). Timing, drop, electrical
+rules, crossings, LVS, coverage and mutants pass at the top.
 
-The RTL is frozen at commit `5e33582`. From there on an RTL change needs a
-reason from a report, a review or a failing test. The outline joins the
-limits at the freeze: the partition is 170.64 x 85.32 um (core 169.56 x
-84.24 um), which its routed cells, taps and macros fill to 52.6%, and the
-die is 348.84 x 280.8 um.
+The own checks all ran on the release build: flat timing, skew, utilization
+and channels, SLVT share, scan shift through every chain of both levels, the
+four-state reset check, the flat drop, the equivalence proofs of both final
+netlists and the hand-off views pass; the bus corridor check fails.
 
-Closed:
+The RTL is frozen at commit `5e33582`. Since then one RTL change was made,
+with a report as its reason: the reset synchroniser's test bypass is a kit
+cell (`runs/r06_crossings.rst`). The outline is 170.64 x 85.32 um for the
+partition and 348.84 x 280.8 um for the die.
 
-- specification, reference model, review table, RTL of every unit at full
-  size, and the self-checking testbench with the power-virus workload;
-- both levels synthesized, placed, scanned, clock-tree built, routed and
-  streamed to GDS, with timing met in both modes at both corners, alone and
-  flat across the hierarchy;
-- the partition's whole sign-off;
-- the project's own scripts on run 5: flat timing, skew, utilization and
-  channels, SLVT share, scan shift through every chain and the four-state
-  reset check.
+Closed in run 6 (`runs/r06_power_grid.rst`):
 
-Open, with figures in `signoff/pending`:
+- the top's static drop, from 3.80% and 5.98% to within its 1.9%, and the
+  flat drop at 1.25 times the workload's power from 6.93% and 10.94% to
+  2.50% and 2.59% against 3%, with a grid derived from the region currents
+  (doc/plan.rst, doc/power.rst);
+- the top's slew limits, by a repair behind the tree and a repair stage on
+  the routed layout;
+- the ring reset's crossings, by building the reset bypass from a kit cell;
+- spine logic in the strips, kept out by placement blockages;
+- the power virus checks, memory fault runs, bench gaps, the ring node's
+  reset timing (which catches the top's mutant 28), the hand-off views and
+  the integration notes.
 
-- the top's sign-off: its own drop of 3.80% and 5.98% against its 1.8%, six
-  pins over the slew limit, the ring reset reaching ring registers around
-  its synchroniser after synthesis merged its test bypass, two DRC markers
-  in the spine, and its first recorded run;
-- the flat static drop: 6.93% on VDD and 10.94% on VSS at 1.25 times the
-  workload's power, worst at the neighbour bus registers, where the
-  corridor has no M7 strap;
-- 2,526 neighbour bus wire pieces outside the corridor over the partitions.
+Open, with their figures in `signoff/pending`:
 
-`runs/r05_second_pass.rst` gives the causes and the next fixes.
+- the top's two DRC markers, its gate-level fec run and its levels check,
+  as above;
+- 4,041 neighbour bus wire pieces over the partitions lie outside the
+  corridor: the bus's port, hold and repair buffers do not fit the strip
+  rows under it, and routing obstructions beside it overflowed global
+  routing twice.
 
-## Building and testing
+Release 1.0 has not been named, since the top is not signed off and the
+sign-off command's `--release` bar admits no open item; doc/release.rst lists what the candidate holds, what
+was run and every known weakness.
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is:
@@ -94,8 +111,10 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the partition's flow
 through placement with its floorplan check and equivalence proof, and
 `signoff run --early` on both levels.
-`make signoff` rebuilds every level from the RTL to GDS and runs the whole
-sign-off with the project's own scripts.
+`make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
+command on both levels with `--record`, every own check, and writes the
+hand-off views (`make views`). `tests/run_bench.sh` runs every bench run,
+the power virus checks with each SRAM's duty and the memory fault runs.
 
 Each flow stage has its own target (`make place_frl_chan`,
 `make route_frl_cluster` and so on) and saves its database under
@@ -116,7 +135,7 @@ Each flow stage has its own target (`make place_frl_chan`,
 
 | folder | content |
 |---|---|
-| `doc/` | specification, plan, interface, verification, design review |
+| `doc/` | specification, plan, interface, verification, design review, power integrity, integration notes, release notes |
 | `rtl/` | SystemVerilog, one module a file: `common/`, `top/`, `chan/` |
 | `model/` | Python reference model |
 | `tb/`, `tests/` | top-level testbench, vector generator and vectors |
