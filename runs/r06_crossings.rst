@@ -123,7 +123,7 @@ slack
 The top's estimates moved much more than one cell would move them, and they
 say little about timing until the top is laid out again.
 
-The new netlists were proved equal to the new RTL with ``tools/eqcheck.sh``
+The new netlists were proved equal to the new RTL with ``tools/equivalence.sh``
 (29 s at the top, 15 s for the partition, ``test_mode`` and ``scan_en`` at
 0). The sign-off checks ``design`` and ``equiv`` pass at both levels, and
 the four-state reset check passes (23 of 23). The partition's configuration
