@@ -158,7 +158,9 @@ turned-off mirroring was not their cause; the router's pin-access patch is,
 and it stays open. The gate-level fec run broke after the ring reset check
 of ``r06_crossings``'s companion bench change set the channels up again
 (each channel's first start word 1,104 cycles after its last); the check now
-ends a run of its own. The levels check of the top ran before the
-partition's run had judged its GDS, since ``make signoff`` ran the two side
-by side; it now runs them in turn. Neither fix has been run through the
-whole sign-off again.
+ends a run of its own, and with it the top's gate-level runs pass, 24 of 24,
+on the release build (``signoff run --only design,bench,gatesim``, commit
+``4f2e03e``), as do the bench, coverage and mutants of a clean checkout's
+CI run (16 m 54 s). The levels check of the top ran before the partition's
+run had judged its GDS, since ``make signoff`` ran the two side by side; it
+now runs them in turn, which has not been run again.
