@@ -59,7 +59,7 @@ proc count_violations {report} {
   return $count
 }
 # Repair one round and route what it changed
-proc repair_round {block build_dir max_routing_layer fill_cells eco_setup_margin eco_hold_margin limits} {
+proc repair_round {block build_dir min_routing_layer max_routing_layer fill_cells eco_setup_margin eco_hold_margin limits} {
   # Note each net's pins and each cell's master and place
   array set pins_before {}
   foreach net [$block getNets] {
@@ -143,12 +143,12 @@ proc repair_round {block build_dir max_routing_layer fill_cells eco_setup_margin
 
   # Route the changed nets and fill the rows again
   # A second call goes on from the first one's wires, as in the routing stage.
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
   set violations [count_violations $build_dir/eco_drc.rpt]
   if {$violations > 0} {
     puts "eco: $violations violations left after the first call, routing on"
-    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer -verbose 1
     set violations [count_violations $build_dir/eco_drc.rpt]
   }
@@ -157,7 +157,7 @@ proc repair_round {block build_dir max_routing_layer fill_cells eco_setup_margin
   set calls 2
   while {$violations > 0 && $calls < 5} {
     set before $violations
-    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer -verbose 1
     set violations [count_violations $build_dir/eco_drc.rpt]
     incr calls
@@ -186,7 +186,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   puts "eco: round $round repairs"
-  set violations [repair_round $block $build_dir $max_routing_layer $fill_cells $eco_setup_margin $hold_margin \
+  set violations [repair_round $block $build_dir $min_routing_layer $max_routing_layer $fill_cells $eco_setup_margin $hold_margin \
     $build_dir/eco_round${round}_limits.rpt]
   if {$violations > 0 && $round == 1} {
     error "eco: $violations routing violations left after the first round"

@@ -25,7 +25,9 @@ global_route -congestion_iterations 100
 
 # Route in detail
 # A second call goes on from the first one's wires, which closed the last
-# few knots at the top when the first left some.
+# few knots at the top when the first left some. Wires start on the lowest
+# signal layer, M2: M1 wires that the router laid across a cell's pin finger
+# widened the M1 round one of the cell's V0 cuts, which V0.M1.AUX.3 bars.
 proc count_violations {report} {
   if {![file exists $report]} {
     error "route: the router wrote no report"
@@ -35,12 +37,12 @@ proc count_violations {report} {
   close $handle
   return $count
 }
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 set violations [count_violations $build_dir/route_drc.rpt]
 if {$violations > 0} {
   puts "route: $violations violations left after the first call, routing on"
-  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
   set violations [count_violations $build_dir/route_drc.rpt]
 }
