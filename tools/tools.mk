@@ -12,7 +12,8 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Place and route, fed OpenROAD scripts
 PNR_TOOL = laypnr
-PNR_RUN = $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS)
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS)
 
 # Layout pictures
 IMAGE_TOOL = openroad
