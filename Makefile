@@ -36,7 +36,7 @@ RTL_TOP ?= $(sort $(wildcard rtl/top/*.sv))
 CHAN_FILES = $(RTL_COMMON) $(RTL_CHAN)
 TOP_FILES = $(RTL_COMMON) $(RTL_CHAN) $(RTL_TOP)
 
-FLOW_SCRIPTS = flow/common.tcl
+FLOW_SCRIPTS = flow/common.tcl $(PNR_HOOKS)
 STAGE_SCRIPTS = flow/reports.tcl flow/image.tcl
 LEVELS = frl_chan frl_cluster
 

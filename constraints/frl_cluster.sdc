@@ -47,6 +47,15 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# Keep 10 ps more hold in hand at the FEC buffers' inputs in the flow
+# Their views are typical only. In run 7f sign-off read 0.3 ps of hold into
+# an FEC buffer, where the flow's own extracted timing of the same layout
+# read no end under 2.9 ps; the flow's repairs aim past that gap. Sign-off's
+# modes do not read this margin.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 18 [get_pins {u_fec_buf*.u_ram/clk}]
+}
+
 # Drive and load every port
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -5,6 +5,12 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source flow/$level.cfg.tcl
 
+# Read the router's hooks, which map a few jobs to its own commands
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "PNR_HOOKS names no file of router hooks"
+}
+source $::env(PNR_HOOKS)
+
 # Read technology, cells and macros
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -74,80 +80,161 @@ proc save_stage {build_dir stage} {
   puts "$stage: wrote $build_dir/$stage.odb and $build_dir/$stage.def"
 }
 
-# Fence the neighbour bus's buffers with its registers
-# Repairs put buffers on the bus's hops wherever there is room, and a buffer
-# beside the corridor pulls its hop over a partition outside it. Each buffer
-# on a hop joins the nearest bus fence with room before legalizing, a fence
-# being full at 60% of its area. Buffers that find no room stay free.
-proc fence_bus_buffers {block} {
-  set fences {}
-  foreach name {bus_entry bus_spine bus_exit} {
-    set region [$block findRegion $name]
-    set group [$block findGroup $name]
-    if {$region eq "NULL" || $group eq "NULL"} {
-      error "bus fence $name is missing"
-    }
-    set room 0.0
-    foreach area [$region getBoundaries] {
-      set room [expr {$room + 0.6 * [$area getDX] * double([$area getDY])}]
-    }
-    foreach member [$group getInsts] {
-      set room [expr {$room - [[$member getMaster] getWidth] * double([[$member getMaster] getHeight])}]
-    }
-    lappend fences [list $group [$region getBoundaries]]
-    dict set rooms $group $room
-  }
-  set pending {}
+# Let hold repair pad the scan branches of the bus hops
+# A hop's wire is kept from repair, but its register's output also feeds
+# the next register's scan input close by, which hold repair pads at that
+# pin. The hop wires are let go for hold repair alone and kept again after.
+proc release_bus_hops {block} {
+  set nets {}
   foreach inst [$block getInsts] {
-    if {[string match u_nbr_pass.entry* [$inst getName]] || [string match u_nbr_pass.spine* [$inst getName]]} {
-      lappend pending [[$inst findITerm QN] getNet]
-    }
-  }
-  set seen {}
-  set fenced 0
-  set left 0
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    if {![string match u_nbr_pass.entry* [$inst getName]] && ![string match u_nbr_pass.spine* [$inst getName]]} {
       continue
     }
-    dict set seen [$net getName] 1
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$load getIoType] eq "OUTPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      lappend pending [[$inst findITerm Y] getNet]
-      if {[$inst getGroup] ne "NULL"} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest ""
-      set size [expr {[[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-      foreach fence $fences {
-        lassign $fence group areas
-        if {[dict get $rooms $group] < $size} {
-          continue
-        }
-        foreach area $areas {
-          set dx [expr {max(0, max([$area xMin] - $x, $x - [$area xMax]))}]
-          set dy [expr {max(0, max([$area yMin] - $y, $y - [$area yMax]))}]
-          if {$nearest eq "" || $dx + $dy < [lindex $nearest 0]} {
-            set nearest [list [expr {$dx + $dy}] $group]
-          }
-        }
-      }
-      if {$nearest eq ""} {
-        incr left
-        continue
-      }
-      [lindex $nearest 1] addInst $inst
-      dict set rooms [lindex $nearest 1] [expr {[dict get $rooms [lindex $nearest 1]] - $size}]
-      incr fenced
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
     }
   }
-  puts "bus fence: $fenced buffers on the neighbour bus's hops joined its fences, $left found no room"
+  return $nets
+}
+proc hold_bus_hops {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
+# Keep each neighbour bus hop straight
+# A hop's pins all stand within the corridor's x range, but the routers
+# took some hops round the corridor's crowded ends and over the partitions
+# beside it. Each hop wire may be only a little longer than the span of its
+# pins, which leaves no room for a detour out of the corridor.
+proc keep_bus_hops_straight {block slack} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match u_nbr_pass.entry* [$inst getName]] && ![string match u_nbr_pass.spine* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    limit_net_length [$net getName] [format %.1f [expr {$span + $slack}]]
+    incr count
+  }
+  if {$count == 0} {
+    error "bus hops: no hop wire to keep straight"
+  }
+  puts "bus hops: $count hop wires held within $slack um of their pins' span"
+}
+
+# Drive each neighbour bus hop from its register alone
+# Repairs put up to six buffers on a hop of some 130 um, and a buffer that
+# joins a fence other than its hop's, or stands beside one, pulls the hop's
+# wire over a partition outside the corridor, and each extra crossing takes
+# another of the corridor's M7 tracks. Each hop is one wire instead: every
+# buffer on it is removed, its register takes the strongest scan flop, whose
+# output may load 184 fF against the 46 fF of the smallest, and the inverter
+# at its far end joins the fence of the register that it feeds. The hop's
+# wire is then kept from later repairs; the inverter's own short net is not.
+proc drive_bus_hops {block hop_master} {
+  set master [[ord::get_db] findMaster $hop_master]
+  if {$master eq "NULL"} {
+    error "bus hops: no cell $hop_master"
+  }
+  set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[string match u_nbr_pass.entry* [$inst getName]] || [string match u_nbr_pass.spine* [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+  if {[llength $roots] == 0} {
+    error "bus hops: no bus register found"
+  }
+
+  # Take every buffer off the hops, before and behind their inverters
+  set buffers {}
+  foreach root $roots {
+    set pending [list [[$root findITerm QN] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load getIoType] eq "OUTPUT"} {
+          continue
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend buffers [$inst getName]
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  set buffers [lsort -unique $buffers]
+  if {[llength $buffers] > 0} {
+    remove_buffers [get_cells $buffers]
+  }
+
+  # Size the registers and gather each hop's far end into its fence
+  # A hop ends at a register of another fence, or at an inverter that feeds
+  # one; such an inverter joins that fence, wherever placement put it.
+  set hops 0
+  set moved 0
+  foreach root $roots {
+    $root swapMaster $master
+    set net [[$root findITerm QN] getNet]
+    set home [$root getGroup]
+    set hop 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] eq "OUTPUT" || $inst eq $root} {
+        continue
+      }
+      set group [$inst getGroup]
+      if {![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {$group ne "NULL" && $group ne $home} {
+          set hop 1
+        }
+        continue
+      }
+      foreach next [[[$inst findITerm Y] getNet] getITerms] {
+        set far_group [[$next getInst] getGroup]
+        if {[$next getIoType] ne "OUTPUT" && $far_group ne "NULL" && $far_group ne $home} {
+          set hop 1
+          if {$group eq "NULL"} {
+            # Setup repair at placement made a few of these clock inverters
+            if {[string match CKINV* [[$inst getMaster] getName]]} {
+              $inst swapMaster $inverter
+            }
+            $far_group addInst $inst
+            incr moved
+          }
+          break
+        }
+      }
+    }
+    if {$hop} {
+      $net setDoNotTouch 1
+      incr hops
+    }
+  }
+  if {$hops == 0} {
+    error "bus hops: no hop reaches a far register"
+  }
+  puts "bus hops: [llength $buffers] buffers removed, [llength $roots] registers sized to $hop_master, $moved inverters fenced at their far end, $hops hop wires kept from repair"
 }

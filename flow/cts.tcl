@@ -336,7 +336,9 @@ if {$level eq "frl_cluster"} {
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 if {![info exists hold_on_routes_only]} {
+  set hops [release_bus_hops [ord::get_db_block]]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+  hold_bus_hops $hops
 }
 detailed_placement
 check_placement

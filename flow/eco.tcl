@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 if {[info exists upper_route_adjustment]} {
   set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
 }
+if {[info exists bus_hop_slack]} {
+  keep_bus_hops_straight [ord::get_db_block] $bus_hop_slack
+}
 
 set block [ord::get_db_block]
 
@@ -104,11 +107,41 @@ proc repair_round {block build_dir min_routing_layer max_routing_layer fill_cell
       lappend held $net
     }
   }
+  # Nets that the flow keeps from repair stay so
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept $net
+    }
+  }
   set_dont_touch $held
   repair_design
   unset_dont_touch $held
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  set hops [release_bus_hops [ord::get_db_block]]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 0.2 -warn_on_max_buffer_count
+
+  # Mend the hold ends that the repair left
+  # In run 7g the repair changed nothing at three bus registers' scan inputs
+  # (RSZ-0064), up to 0.7 ps short; a delay cell in front of each such pin
+  # mended them.
+  set mended 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 50 -slack_max $eco_hold_margin] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} {
+      error "eco: output port [get_full_name $pin] misses hold, which a delay cell at a pin cannot mend"
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $::hold_mend_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_mend -net_name hold_mend
+    incr mended
+  }
+  puts "eco: $mended hold ends mended with a delay cell"
+  hold_bus_hops $hops
   detailed_placement
   check_placement
 

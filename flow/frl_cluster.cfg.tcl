@@ -55,6 +55,13 @@ set strip_bus_margin 60.0
 # at 304.02 um. 30 um round it, on the M7 grid, is the corridor.
 set corridor_x {289.024 319.024}
 
+# Bus entry and spine registers drive their hop alone
+# A hop crosses one partition row, some 130 um of M7; the strongest scan
+# flop's output may load 184 fF, several times the hop's wire.
+set bus_hop_master SDFHx4_ASAP7_75t_L
+# Each hop's wire may be this much longer than the span of its pins
+set bus_hop_slack 5.0
+
 # Pins in microns along their edges
 set pin_layers_horizontal M4
 set pin_layers_vertical {M5 M7}
@@ -147,6 +154,8 @@ set hold_margin 10
 set hold_on_routes_only 1
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_hold_margin 10
+# Cell put in front of a pin whose hold miss the routed repair leaves
+set hold_mend_cell HB1xp67_ASAP7_75t_L
 
 # Repair on the routed layout
 # The last slew, setup and hold misses are repaired on the extracted wires

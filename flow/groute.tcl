@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 if {[info exists upper_route_adjustment]} {
   set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
 }
+if {[info exists bus_hop_slack]} {
+  keep_bus_hops_straight [ord::get_db_block] $bus_hop_slack
+}
 
 # Route globally
 # Overflow stops the stage here, since detailed routing of an overflowing
@@ -40,7 +43,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
+set hops [release_bus_hops [ord::get_db_block]]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 -warn_on_max_buffer_count
+hold_bus_hops $hops
 if {[info exists hold_delay_cells]} {
   set_dont_use [get_lib_cells $hold_delay_cells]
 }

@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 if {[info exists upper_route_adjustment]} {
   set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
 }
+if {[info exists bus_hop_slack]} {
+  keep_bus_hops_straight [ord::get_db_block] $bus_hop_slack
+}
 
 # Fill the rows before routing
 # Decap cells put in after routing can break spacing to the wires, so the

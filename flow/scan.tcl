@@ -509,7 +509,7 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 if {[info exists corridor_x]} {
-  fence_bus_buffers [ord::get_db_block]
+  drive_bus_hops [ord::get_db_block] $bus_hop_master
 }
 detailed_placement
 check_placement
