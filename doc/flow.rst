@@ -59,14 +59,14 @@ chains of that clock that the plan names, through the partitions' scan pins.
 The top's own flops fill the chains so that every chain of a clock ends up
 about as long as the others.
 
-======  ==========  ==========================================================
-port    clock       chain
-======  ==========  ==========================================================
-0 to 3  ``clk``     a few top flops, then partition 0 to 3's three core chains
-4, 5    ``clk``     top flops only, west and east halves of the die
+======  ============  ==========================================================
+port    clock         chain
+======  ============  ==========================================================
+0 to 3  ``clk``       a few top flops, then partition 0 to 3's three core chains
+4, 5    ``clk``       top flops only, west and east halves of the die
 6       ``ring_clk``  top ring flops, then the ring chains of partitions 0 and 1
 7       ``ring_clk``  top ring flops, then the ring chains of partitions 2 and 3
-======  ==========  ==========================================================
+======  ============  ==========================================================
 
 ASAP7's scan flop has only an inverted output, so every flop passes on the
 complement of what it holds. The scan stage writes the order of each level's
@@ -143,14 +143,31 @@ on its own wires and routed again. The partition's repair includes
 28,000 nets against crosstalk. The neighbour bus's three register stages
 are placed inside the corridor's x range, and its pins sit on every other
 M5 track across the corridor, so that the corridor's M7 is left to the hops
-over the partition rows. Repair buffers on those hops are not held to the
-corridor after the fences are released, and run 5 found 2,526 bus wire
-pieces outside it, which stays open. The spine's own nets also cross the
+over the partition rows. Each hop is one wire: the scan stage takes every
+repair buffer off the hops, sizes the entry and spine registers to SDFHx4,
+whose output may load 184 fF, and puts the inverter at each hop's far end
+into the fence of the register that it feeds. The hop wires are kept from
+repair, except that hold repair may pad the branch to the next register's
+scan input, and the global and detailed routers hold each hop to 5 um over
+the span of its pins, through the router hook ``limit_net_length``
+(``tools/pnr_hooks.tcl``). Some spine-to-exit hops still leave the corridor
+in the spine and come down beside it (run 7), which stays open. The
+spine's own nets also cross the
 partitions on M6 and M7 where the FEC buffers close the spine's lower
 layers, so M6 and M7 over the partitions are left open to them, with a
-routing cut of 0.1 in place of 0.25. The kit's LEF has no antenna rules,
+routing cut of 0.1 in place of 0.25. Detailed routing starts on M2, the
+lowest signal layer: M1 wires across cell pins broke V0.M1.AUX.3 (run 7).
+The kit's LEF has no antenna rules,
 and the stage checks that. Fillers and decap cells go in before detailed
-routing, so that the router sees them. The final stage checks placement and
+routing, so that the router sees them. On the top an eco stage
+(``flow/eco.tcl``) then repairs the last misses on the extracted wires, in
+up to three rounds: slew and load on the nets of the limit report alone,
+setup, and hold with a margin just under 0 (1 ps in later rounds). A delay
+cell goes in front of each pin whose hold miss the repair leaves. Each
+round that routes clean is saved, and a later round that does not route
+clean leaves the last clean one. The flow's constraints keep 10 ps more
+hold at the FEC buffers' inputs than sign-off's, since sign-off read
+2.6 ps less there in run 7f. The final stage checks placement and
 routing, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``,
 extracts ``final.spef``, and reports timing at both corners. In the top it
 also counts the wires of the neighbour bus over the partitions that leave

@@ -4,7 +4,8 @@ Runs
 Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
 corner and hold at the fast one. Records of the runs that decided something
-are beside this table. Run 6r is the release run.
+are beside this table. Run 6r was the release run of run 6; run 7r is
+the release run.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -48,4 +49,13 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 6r     frl_cluster  route       +20.5      0         +6.7       none      0      10,065 um2  ``r06_power_grid``
 6r     frl_cluster  sign-off    +31.6      0         +6.6       none      2      10,065 um2  ``r06_power_grid``
 6r     both, flat   route       +43.8      0         +2.1       none      0      n/a         ``r06_power_grid``
+7a     frl_cluster  route       +33.6      0         +3.4       none      0      10,055 um2  ``r07_release``
+7b     frl_cluster  route       +54.2      0         +2.3       none      0      9,642 um2   ``r07_release``
+7c     frl_cluster  route       +77.5      0         +2.9       none      0      9,654 um2   ``r07_release``
+7d     frl_cluster  route       +75.1      0         +4.8       none      0      9,629 um2   ``r07_release``
+7e     frl_cluster  route       n/a        n/a       n/a        none      203    n/a         ``r07_release``
+7f     frl_cluster  route       +4.9       0         +2.9       none      0      9,781 um2   ``r07_release``
+7f     frl_cluster  sign-off    +14.6      0         +0.3       none      n/a    9,781 um2   ``r07_release``
+7g     frl_cluster  route       +65.7      0         -0.7       none      0      9,696 um2   ``r07_release``
+7h     frl_cluster  route       +65.7      0         +1.9       none      0      9,683 um2   ``r07_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
