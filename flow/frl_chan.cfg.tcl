@@ -69,10 +69,6 @@ set clock_layers M4-M5
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin 20
-# Slew repair on global routes keeps 10% of each limit in hand: in run 7r an
-# INVx1 net of 24 um that met its limit on the global routes reached 328 ps
-# of 320 once routed from M2 up.
-set route_slew_margin 10
 
 # Routing
 set route_adjustment 0.25

@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing $build_dir groute_before_repair
 if {$level eq "frl_chan"} {
-  repair_design -slew_margin $route_slew_margin
+  repair_design
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 if {[info exists hold_delay_cells]} {
