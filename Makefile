@@ -45,7 +45,7 @@ export LIBS_SLOW = $(LIBS_SLOW_LVT) $(LIBS_SLOW_SLVT)
 export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
-.PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) final_$(level))
+.PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) eco_$(level) final_$(level))
 .PHONY: signoff_layout synth_frl_cluster_early ci picture signoff
 all: signoff_layout
 chan: final_frl_chan
@@ -98,8 +98,11 @@ $(CHAN)/groute.inputs: $(CHAN)/cts.done FORCE
 $(CHAN)/route.inputs: $(CHAN)/groute.done FORCE
 	$(call stamp,$(CHAN)/groute.odb flow/route.tcl flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS),route)
 
-$(CHAN)/final.inputs: $(CHAN)/route.done FORCE
-	$(call stamp,$(CHAN)/route.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,final)
+$(CHAN)/eco.inputs: $(CHAN)/route.done FORCE
+	$(call stamp,$(CHAN)/route.odb flow/eco.tcl $(STAGE_SCRIPTS) flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,eco)
+
+$(CHAN)/final.inputs: $(CHAN)/eco.done FORCE
+	$(call stamp,$(CHAN)/eco.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,final)
 
 $(CHAN)/abstract.inputs: $(CHAN)/final.done FORCE
 	$(call stamp,$(CHAN)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,abstract)
@@ -368,6 +371,7 @@ scan_frl_chan: $(CHAN)/scan.done
 cts_frl_chan: $(CHAN)/cts.done
 groute_frl_chan: $(CHAN)/groute.done
 route_frl_chan: $(CHAN)/route.done
+eco_frl_chan: $(CHAN)/eco.done
 final_frl_chan: $(CHAN)/final.done
 synth_frl_cluster: $(TOP)/synth.done
 floorplan_frl_cluster: $(TOP)/floorplan.done
@@ -377,6 +381,7 @@ scan_frl_cluster: $(TOP)/scan.done
 cts_frl_cluster: $(TOP)/cts.done
 groute_frl_cluster: $(TOP)/groute.done
 route_frl_cluster: $(TOP)/route.done
+eco_frl_cluster: $(TOP)/eco.done
 final_frl_cluster: $(TOP)/final.done
 
 # Build both levels to GDS, the partition and its views first

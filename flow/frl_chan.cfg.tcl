@@ -70,6 +70,16 @@ set setup_margin 10
 set hold_margin 10
 set route_hold_margin 20
 
+# Repair on the routed layout
+# As on the top, the last slew, setup and hold misses are repaired on the
+# extracted wires in a stage of their own: in run 7r an INVx1 net of 24 um
+# that met its slew limit on the global routes reached 328 ps of 320 once
+# routed from M2 up. Hold is padded only where it misses.
+set eco_setup_margin 0
+set eco_hold_margin -0.001
+set eco_late_hold_margin 1
+set hold_mend_cell HB1xp67_ASAP7_75t_L
+
 # Routing
 set route_adjustment 0.25
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
