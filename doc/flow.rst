@@ -159,15 +159,15 @@ routing cut of 0.1 in place of 0.25. Detailed routing starts on M2, the
 lowest signal layer: M1 wires across cell pins broke V0.M1.AUX.3 (run 7).
 The kit's LEF has no antenna rules,
 and the stage checks that. Fillers and decap cells go in before detailed
-routing, so that the router sees them. On the top an eco stage
+routing, so that the router sees them. At both levels an eco stage
 (``flow/eco.tcl``) then repairs the last misses on the extracted wires, in
 up to three rounds: slew and load on the nets of the limit report alone,
 setup, and hold with a margin just under 0 (1 ps in later rounds). A delay
 cell goes in front of each pin whose hold miss the repair leaves. Each
 round that routes clean is saved, and a later round that does not route
 clean leaves the last clean one. The flow's constraints keep 10 ps more
-hold at the FEC buffers' inputs than sign-off's, since sign-off read
-2.6 ps less there in run 7f. The final stage checks placement and
+hold at the FEC buffers' inputs than sign-off's: in run 7f sign-off read
+0.3 ps of hold into one of them where the flow read no end under 2.9 ps. The final stage checks placement and
 routing, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``,
 extracts ``final.spef``, and reports timing at both corners. In the top it
 also counts the wires of the neighbour bus over the partitions that leave

@@ -463,7 +463,9 @@ levels' sign-off power, which counts each SRAM at its Liberty figure plus
 0.2 mW. At 1.25 times that power over 0.63 V each rail carries about
 280 mA, 13.4 mA a bump on average. The share of each bump follows the drop
 map, not the average, and all these figures rest on the SRAMs' typical-only
-views. doc/power.rst gives the currents and drops of the release run.
+views. doc/power.rst gives the currents and drops of the release run 7s,
+whose two levels come to 138.0 mW at the workload's power, about 274 mA a
+rail and 13.0 mA a bump on average at 1.25 times that power.
 
 What the chip provides
 ----------------------
@@ -500,11 +502,12 @@ Open items at hand-off
 
 The README gives the state of the sign-off of both levels and
 ``signoff/pending`` the items that stay open. The one open item that
-concerns integration is the neighbour bus: its wires cross the partitions
-in the corridor, but 4,041 wire pieces of its port, hold and repair
-buffers beside the corridor lie over the partitions outside it (run 6).
-The bus's timing at the ports is met; the strays only take tracks over
-the east partitions that the plan keeps for the top's supply.
+concerns integration is the neighbour bus: each hop is one wire from a
+register to the next stage's fence, and most cross the partitions in the
+corridor, but 655 wire pieces of hops, most of them from the spine to the
+south strip, lie over the partitions beside it (run 7s). The bus's timing at the ports
+is met; the strays only take tracks over the east partitions that the plan
+keeps for the top's supply.
 
 Hand-off views
 --------------

@@ -39,15 +39,20 @@ netlists with that run's activity and reports:
 =============================  ==============  ===============  ============
 figure                         frl_chan        frl_cluster top  whole block
 =============================  ==============  ===============  ============
-workload power                 21.32 mW        57.19 mW         142.47 mW
-of which SRAMs                 12.17 mW        12.50 mW         61.18 mW
+workload power                 21.33 mW        52.7 mW          138.0 mW
+of which SRAMs                 12.17 mW        12.5 mW          61.2 mW
 annotated pins                 100%            100%
-current a rail at 0.63 V                                        226 mA
-current a rail at 1.25 times                                    283 mA
-current a bump at 1.25 times                                    13.5 mA
+current a rail at 0.63 V                                        219 mA
+current a rail at 1.25 times                                    274 mA
+current a bump at 1.25 times                                    13.0 mA
 =============================  ==============  ===============  ============
 
-The whole block counts each partition four times. The SRAMs' Liberty views
+These are the release run's (run 7s). The sign-off command's top run
+reports the whole block, 138.0 mW, since it counts each partition with the
+21.33 mW of the partition's own run; the top's own column is that less
+four partitions. Run 6, whose top counted only the partitions' Liberty
+views, gave 57.19 mW for the top's own logic and SRAMs; the hop registers
+of run 7 (doc/flow.rst) removed some 2,000 bus buffers. The SRAMs' Liberty views
 are typical only, and each SRAM counts its Liberty power at the run's
 clock plus the limits' 0.2 mW, so every power and drop figure here is an
 estimate. The current of each region, from which the grid was derived, is
@@ -91,13 +96,13 @@ under the pads.
 analysis                           VDD          VSS          limit
 =================================  ===========  ===========  =========
 sign-off, frl_chan                 0.41%        0.44%        0.5%
-sign-off, frl_cluster top          1.47%        1.28%        1.9%
-flat, 1.25 times the power         2.50%        2.59%        3%
+sign-off, frl_cluster top          1.68%        1.56%        1.9%
+flat, 1.25 times the power         2.55%        2.39%        3%
 =================================  ===========  ===========  =========
 
 The flat maps show the drop along every row, blue for none and red for 3%.
 ``scripts/flat_ir.py --maps FOLDER`` draws them, and the two below come
-from the release run.
+from the release run 7s.
 
 .. image:: images/ir_VDD.png
    :alt: flat VDD drop at 1.25 times the workload's power
@@ -121,15 +126,15 @@ for the level's limit (0.5% and 1.9% of 0.7 V):
 .. image:: images/ir_frl_chan_VSS.png
    :alt: partition VSS drop at the workload's power
 
-The largest drop stands in the north strip's rows just beside the bus
-corridor, where the bus input ports' buffers and hold chains crowd the
-rows, and in the front ends' columns of the spine. Inside a partition the
-flat analysis finds at most 0.43% from the nearest landing of the top's
+The largest drop stands in the north strip's bus entry rows, where the
+bus's entry registers and input ports' buffers switch every cycle, and next
+at the bus registers' fence in the spine. Inside a partition the
+flat analysis finds at most 0.44% from the nearest landing of the top's
 M6 on its M5 straps to a rail, at 1.25 times the power and 0.63 V. The
 sign-off command's 0.44% for the partition alone is taken at the workload's
 power and 0.7 V and fed at every M5 pin node, so that the two differ in
 power (1.25), voltage (0.9) and feed: the flat figure corresponds to about
-0.31% on the sign-off command's terms, since the partition's worst point,
+0.32% on the sign-off command's terms, since the partition's worst point,
 a line bank's clock buffer, lies between two of the top's landings.
 
 Repairs and their side effects

@@ -4,9 +4,10 @@ Release notes
 The cluster's hand-off candidate is the release run of the README: one
 ``make signoff`` from a clean checkout, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on both with ``--record``, ran every
-own check and wrote the hand-off views. Release 1.0 has not been named,
-because one item stays open (see below) and the sign-off command's
-``--release`` bar admits none.
+own check and wrote the hand-off views: run 7s, at commit ``3e235b0``,
+in which both levels give SIGNOFF PASS. Release 1.0 has not been named,
+because one of the project's own checks, the bus corridor, stays open
+(see below).
 
 Contents
 --------
@@ -44,11 +45,14 @@ that the bench binds into the SRAM models.
 Known weaknesses
 ----------------
 
-* The neighbour bus leaves its corridor: 4,041 wire pieces of its port,
-  hold and repair buffers beside the corridor lie over the partitions
-  outside it. The buffers need about 480 um2 of strip rows where the
-  corridor has 210 um2, and routing obstructions beside the corridor
-  overflowed global routing twice (``runs/r06_power_grid.rst``).
+* The neighbour bus leaves its corridor: 655 wire pieces over the
+  partitions lie outside it in the release run 7s, on 132 hops, 127 of
+  them with every pin inside the corridor. Some hops from the spine to the
+  south strip leave the corridor in the spine, whose M7 there also carries
+  the spine's own nets and supply pairs, and come down beside it. M7
+  obstructions beside the corridor overflowed routing in runs 6a and 6f
+  and left detailed routing some 200 violations in run 7e
+  (``runs/r07_release.rst``).
 * Spine nets detour over the partitions on M6 and M7 where the spine's
   horizontal tracks run out (2,948 nets across 2,542 tracks when they were
   barred there).
@@ -56,6 +60,10 @@ Known weaknesses
   late at FF and early at SS; their setup slack is the top's smallest.
 * Surviving mutants of the top: 6 and 107 need a late corrector, which no
   legal input makes.
+* The top's hold at FF is +4.1 ps at sign-off, with the flow keeping 10 ps
+  more at the FEC buffers' inputs than sign-off asks: in run 7f sign-off
+  read 0.3 ps of hold into one of them where the flow read no end under
+  2.9 ps, and their views are typical only.
 * The BIST writes only all-0 and all-1 words, so a coupling between two
   cells of one word whose forced value matches the written word escapes it.
 * Power, drop and the SRAMs' timing rest on the SRAMs' typical-only views,

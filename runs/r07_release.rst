@@ -6,7 +6,8 @@ markers of V0.M1.AUX.3, a gate-level run since fixed, and the levels check,
 which had judged the top before the partition. The bus corridor check
 found 4,041 bus wire pieces over the partitions outside the corridor. Runs
 7a to 7h are trials on run 6's release build, each from the stage that it
-changed; run 7r is the release run.
+changed. Run 7r was the first release run of these changes and run 7s
+the release run.
 
 V0.M1.AUX.3 at its cause (run 7a)
 ---------------------------------
@@ -114,3 +115,109 @@ M7 is shared with the spine's own nets and supply pairs, and taking other
 wires off the partitions' M7 beside the corridor overflowed it (7e, as 6a
 and 6f before). What is left would need the spine's own nets kept off the
 corridor's M7 or the exit hops brought out of the spine on M5.
+
+First release run (run 7r)
+--------------------------
+
+Run 7r built both levels from an empty build folder at commit ``fbcb43c``
+and signed them off in turn with ``--record``. The partition failed one
+item, ``slew``: ``load_slew1591/A`` at 328.3 ps against 320 ps at SS in both
+modes, behind an INVx1 driving 24 um of wire, which had met its limit on
+the global routes where the partition repairs slew. The top passed every
+check but ``levels``, which failed only because the partition's run had
+failed:
+
+=========================  =========================================
+check (top, run 7r)        result
+=========================  =========================================
+drc                        pass; no V0.M1.AUX.3 in the 203 windows
+                           (208,267 markers in 14 stock rules)
+setup, hold                +18.1 ps at SS, +6.3 ps at FF
+static drop                1.56% VDD, 1.56% VSS (limit 1.9%)
+power at workload          137.8 mW, each partition counted with
+                           the 21.33 mW of its own run
+everything else            pass, but levels
+=========================  =========================================
+
+With the levels judged in turn, the top's power and drop now count each
+partition with its own run's power (21.33 mW) at its pins, where run 6's
+top counted the partitions' Liberty views alone: the top's drop rose from
+1.47% and 1.28% to 1.56% and 1.56%, and its worst VSS node moved to
+``u_chan3``'s pins.
+
+Two repairs of the partition's slew were tried on run 7r's build. Keeping
+10% of each slew limit in hand in the repair on global routes (run 7i)
+changed the partition's layout, and the routed partition then broke the
+limit at four pins, up to 338 ps. The top's eco stage, run on the routed
+partition (run 7j), buffered the one net, routed 4 nets clean and left the
+partition's timing as it was (+22.5 ps setup, +12.0 ps hold in the flow's
+timing); the partition now has that stage.
+
+Release run (run 7s)
+--------------------
+
+Run 7s is one ``make signoff`` from a clean checkout of commit ``3e235b0``
+with an empty build folder. It rebuilt both levels, signed them off in
+turn with ``--record`` and ran every own check on that build. The flow's
+own timing of the routed top read +41.4 ps of setup and +3.2 ps of hold,
+so its eco stage found nothing to repair; the partition's eco stage
+buffered one net that broke its slew limit, as in run 7j. The verdicts and the
+judged items that bind most, from ``build/signoff_logs``::
+
+    SIGNOFF PASS frl_chan: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS frl_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    frl_cluster  setup/func/SS   0.054102 ns, nbr_xbar_in[168] to u_nbr_pass.entry[168]$_DFF_P_/D
+    frl_cluster  hold/func/FF    0.0041 ns
+    frl_cluster  drop/VDD        1.6823 % (at most 1.9), 11.8 mV at u_nbr_pass.entry[189]$_DFF_P_ (306.207, 279.45)
+    frl_cluster  drop/VSS        1.557 % (at most 1.9), 10.9 mV at u_chan3 (260.58, 52.383)
+    frl_cluster  drc             0 markers beyond stock; 208975 markers in 13 stock rules; 203 of 1015 windows
+    frl_cluster  levels          frl_chan: build/signoff/frl_chan/report.json says PASS
+    frl_chan     drop/VSS        0.43729 % (at most 0.5), 3.06 mV at u_line_buf.u_bank1.u_ram_clock_buffer_2
+    frl_chan     slew/func/SS    0 pins over; worst hold2005/A 0.2882 ns (at most 0.32)
+
+``lock`` reads not applicable in a checkout outside the project's folder
+tree, where the specification's limits are not beside it; in the project's
+own folder ``signoff run --only lock`` passes.
+
+=======================================  =================  ==========================
+figure                                   frl_chan           frl_cluster
+=======================================  =================  ==========================
+verdict                                  SIGNOFF PASS       SIGNOFF PASS
+setup, worst of modes, SS                +23.4 ps           +54.1 ps
+hold, worst of modes, FF                 +11.7 ps           +4.1 ps
+static drop at workload power            0.41% / 0.44%      1.68% / 1.56%
+clock slew at TT                         24.0 ps            33.5 ps
+power at workload (SRAMs in it)          21.33 mW (12.17)   138.0 mW (97.8, partitions
+                                                            and SRAMs)
+coverage, lines and branches             98.7%, 97.1%       99.3%, 98.3%
+mutants                                  30/30, 20/20       28/30, 19/20
+DRC, LVS, gate-level runs                pass               pass
+cells, cell area                         31,179, 4,597 um2  66,718, 10,034 um2
+=======================================  =================  ==========================
+
+The own checks on the same build:
+
+=====================================  ==========================================
+check                                  result
+=====================================  ==========================================
+flat timing, func                      +59.6 ps setup at SS, +3.2 ps hold at FF,
+                                       skew 75.5 ps
+flat timing, shift                     +24.2 ps, +5.4 ps
+flat drop at 1.25 times the power      2.55% VDD, 2.39% VSS (limit 3%)
+utilization, channels, SLVT, layers    52.3%, 9.72 um, 0.6% and 5.5%, M5 and M7
+scan shift                             4 chains (5,968 flops), 8 chains (35,471)
+four-state outputs after reset         23 known
+equivalence of both final netlists     proved
+hand-off views                         built
+bus corridor                           fails: 655 pieces on 132 nets, 127 of them
+                                       with every pin inside the corridor; 507
+                                       over ``u_chan3``, 148 over ``u_chan1``
+=====================================  ==========================================
+
+The flat worst nodes lie in the north strip's bus entry rows, (308.9,
+280.0) um on VDD and (303.2, 279.7) um on VSS; the top's sign-off puts
+its worst VDD node at a bus entry register there too. The top's power and
+drop now count each partition with its own run's power at its pins, so the
+top's drop (1.68% and 1.56%) covers the currents that the partitions draw
+through the top's grid.

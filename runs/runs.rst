@@ -4,7 +4,7 @@ Runs
 Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
 corner and hold at the fast one. Records of the runs that decided something
-are beside this table. Run 6r was the release run of run 6; run 7r is
+are beside this table. Run 6r was the release run of run 6; run 7s is
 the release run.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
@@ -58,4 +58,12 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 7f     frl_cluster  sign-off    +14.6      0         +0.3       none      n/a    9,781 um2   ``r07_release``
 7g     frl_cluster  route       +65.7      0         -0.7       none      0      9,696 um2   ``r07_release``
 7h     frl_cluster  route       +65.7      0         +1.9       none      0      9,683 um2   ``r07_release``
+7r     frl_chan     sign-off    +23.0      0         +11.7      none      0      4,597 um2   ``r07_release``
+7r     frl_cluster  sign-off    +18.1      0         +6.3       none      0      9,653 um2   ``r07_release``
+7i     frl_chan     route       +22.9      0         +12.1      none      0      4,591 um2   ``r07_release``
+7j     frl_chan     eco         +22.5      0         +12.0      none      0      4,597 um2   ``r07_release``
+7s     frl_chan     sign-off    +23.4      0         +11.7      none      0      4,597 um2   ``r07_release``
+7s     frl_cluster  route       +41.4      0         +3.2       none      0      10,034 um2  ``r07_release``
+7s     frl_cluster  sign-off    +54.1      0         +4.1       none      0      10,034 um2  ``r07_release``
+7s     both, flat   route       +59.6      0         +3.2       none      0      n/a         ``r07_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

@@ -18,14 +18,14 @@ frl_chan,core_area_um2,14283.7
 frl_chan,die_area_um2,14559
 frl_chan,excepted_endpoints,1244
 frl_chan,exceptions,10
-frl_chan,hold_slack_ns,0.012556
+frl_chan,hold_slack_ns,0.011685
 frl_chan,max_delays_ns,1
 frl_chan,period_ns,1
-frl_chan,power_mw,21.3154
-frl_chan,setup_slack_ns,0.023963
+frl_chan,power_mw,21.3315
+frl_chan,setup_slack_ns,0.023439
 frl_chan,synth_cells,23229
 frl_chan,timed_endpoints,24668
-frl_chan,wire_length_um,187047
+frl_chan,wire_length_um,187090
 frl_cluster,bench_cycles,25908
 frl_cluster,bench_sustained_groups_per_kcycle,666
 frl_cluster,bench_virus_chan0_sent_gbps,39.997
@@ -40,16 +40,16 @@ frl_cluster,bench_virus_link2_accepted_gbps,47.998
 frl_cluster,bench_virus_link3_accepted_gbps,47.998
 frl_cluster,bench_virus_nbr_toggle_pct,100
 frl_cluster,bench_virus_to_ns,19107
-frl_cluster,cell_area_um2,10065.2
+frl_cluster,cell_area_um2,10033.6
 frl_cluster,core_area_um2,97275.4
 frl_cluster,die_area_um2,97954.3
 frl_cluster,excepted_endpoints,2028
 frl_cluster,exceptions,10
-frl_cluster,hold_slack_ns,0.006579
+frl_cluster,hold_slack_ns,0.004085
 frl_cluster,max_delays_ns,1
 frl_cluster,period_ns,1
-frl_cluster,power_mw,57.1939
-frl_cluster,setup_slack_ns,0.03163
-frl_cluster,synth_cells,47635
+frl_cluster,power_mw,138.01
+frl_cluster,setup_slack_ns,0.054102
+frl_cluster,synth_cells,47627
 frl_cluster,timed_endpoints,49406
-frl_cluster,wire_length_um,977930
+frl_cluster,wire_length_um,936457

@@ -10,7 +10,7 @@ SRAM macros.
 
 ![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of the release run (`make picture`),
+The picture shows the routed top level of the release run 7s (`make picture`),
 with its macros and its signal wires on M6 (blue) and M7 (pink): the four
 partitions around the spine, the four FEC buffers in the spine, the spine's
 nets that detour over the partitions where the spine's horizontal tracks run
@@ -18,89 +18,87 @@ out, and the neighbour bus over the east partitions.
 
 ## Targets and results
 
-The figures come from the release run: both levels built from an empty
-build folder at commit `9552054` and rebuilt through their final stage at
-commit `70d3870` (only the GDS merge changed; the DEFs and netlists came out
-byte for byte the same), then signed off with `--record` and checked with
-every own script at commit `70d3870` (the top's scan shift with the
-script of commit `8f535c6`, which stubs a decap cell that the kit's models
-leave out). Timing is at 1.0 GHz at SS (0.63 V,
-100 C) with 5% derates and 30 ps setup uncertainty, hold at FF.
+The figures come from the release run 7s: one `make signoff` from a clean
+checkout of commit `3e235b0` with an empty build folder, which rebuilt both
+levels from the RTL to GDS, signed both off in turn with `--record`
+(`runs/signoff.csv`), ran every own check and wrote the hand-off views.
+Timing is at 1.0 GHz at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty, hold at FF.
 
 | target | specification | frl_chan | frl_cluster | state |
 |---|---|---|---|---|
-| setup, core clock, both modes | slack >= 0 | +24.0 ps (sign-off) | +31.6 ps (sign-off) | met |
-| hold, both modes | slack >= 0 | +12.6 ps at FF (sign-off) | +6.6 ps at FF (sign-off) | met |
-| flat timing across the hierarchy | slack >= 0 | | func: +43.8 ps setup at SS, +2.1 ps hold at FF; shift: +130.1 ps, +4.1 ps | met |
-| core clock skew across the hierarchy | <= 100 ps | | 84.2 ps at SS in flat timing | met |
-| clock slew at TT | <= 60 ps | 24.0 ps | 31.3 ps | met |
+| setup, core clock, both modes | slack >= 0 | +23.4 ps (sign-off) | +54.1 ps (sign-off) | met |
+| hold, both modes | slack >= 0 | +11.7 ps at FF (sign-off) | +4.1 ps at FF (sign-off) | met |
+| flat timing across the hierarchy | slack >= 0 | | func: +59.6 ps setup at SS, +3.2 ps hold at FF; shift: +24.2 ps, +5.4 ps | met |
+| core clock skew across the hierarchy | <= 100 ps | | 75.5 ps at SS in flat timing | met |
+| clock slew at TT | <= 60 ps | 24.0 ps | 33.5 ps | met |
 | slew, capacitance | Liberty limits | met | met | met |
 | clock-domain crossings | every crossing listed and of its scheme | met | met | met |
-| SLVT share | <= 28% | 0.6% | 4.2% | met |
+| SLVT share | <= 28% | 0.6% | 5.5% | met |
 | partition utilization | <= 53% | 52.3% (routed) | | met |
 | top channel width | <= 10 um | | 2.16 to 9.72 um | met |
-| routing layers | M5 / M7 | M1 to M5 | up to M7, but 4,041 neighbour bus wire pieces leave the 30 um corridor | top open |
-| static IR drop at workload power, each level | 0.5% / 1.9% | 0.41% VDD, 0.44% VSS (sign-off) | 1.47% VDD, 1.28% VSS (sign-off) | met |
-| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 2.50% on VDD, 2.59% on VSS, worst in the north strip beside the corridor | met |
+| routing layers | M5 / M7 | M2 to M5 | M2 to M7, but 655 neighbour bus wire pieces leave the 30 um corridor | top open |
+| static IR drop at workload power, each level | 0.5% / 1.9% | 0.41% VDD, 0.44% VSS (sign-off) | 1.68% VDD, 1.56% VSS (sign-off, partitions' currents at their pins) | met |
+| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 2.55% on VDD, 2.39% on VSS, worst in the north strip's bus rows | met |
 | scan shift through every chain | every chain | 4 chains, 5,968 flops | 8 chains, 35,471 flops | met |
 | memory BIST on every macro | passes on the final netlist | passes (gate-level sign-off) | passes (gate-level sign-off) | met |
 | four-state outputs after reset | no control output unknown | | 23 outputs known | met |
 | sustained throughput | >= 666 groups per 1,000 cycles | | 666 | met |
 | coverage, lines and branches | >= 90% | 98.7%, 97.1% | 99.3%, 98.3% | met |
 | mutants caught | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
-| DRC and LVS | no marker beyond a stock block's | met | LVS met; DRC finds 2 markers of rule V0.M1.AUX.3 | top open |
+| DRC and LVS | no marker beyond a stock block's | met | met | met |
 | die area | 14,560 / 97,955 um2 | 14,559 um2 | 97,954 um2 | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, recorded | SIGNOFF FAIL: gatesim, drc, levels | top open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, recorded | SIGNOFF PASS, recorded | met |
 
 ## Status
 
-The design is not signed off. The partition `frl_chan` gives SIGNOFF PASS
-in the release run, with its figures recorded in `runs/signoff.csv`. The top
-`frl_cluster` gives SIGNOFF FAIL on three checks, all listed in
-`signoff/pending`: two DRC markers of rule V0.M1.AUX.3 from the router's pin
-access, a gate-level fec run that the bench's ring reset check broke (fixed
-in the bench: the gate-level runs then passed, 24 of 24, on the same build
-at commit `4f2e03e`), and the levels check, which
-ran before the partition's run had judged its GDS because both ran side by
-side (`make signoff` now runs them in turn). Timing, drop, electrical
-rules, crossings, LVS, coverage and mutants pass at the top.
-
-The own checks all ran on the release build: flat timing, skew, utilization
-and channels, SLVT share, scan shift through every chain of both levels, the
-four-state reset check, the flat drop, the equivalence proofs of both final
-netlists and the hand-off views pass; the bus corridor check fails.
+Both levels give SIGNOFF PASS in the release run, on one build, with
+their figures recorded in `runs/signoff.csv`: the partition on 27 checks
+and the top on 28, the levels check included. Every own check passes on
+the same build (flat timing in both modes, skew, utilization and channels,
+SLVT share, scan shift through every chain of both levels, the four-state
+reset check, the flat drop, the equivalence proofs of both final netlists,
+the hand-off views) except one. The design is still not signed off for
+release: the neighbour bus corridor check fails, with 655 bus wire pieces
+over the partitions outside the 30 um corridor, and stays in
+`signoff/pending` with its cause.
 
 The RTL is frozen at commit `5e33582`. Since then one RTL change was made,
 with a report as its reason: the reset synchroniser's test bypass is a kit
 cell (`runs/r06_crossings.rst`). The outline is 170.64 x 85.32 um for the
 partition and 348.84 x 280.8 um for the die.
 
-Closed in run 6 (`runs/r06_power_grid.rst`):
+Closed in run 7 (`runs/r07_release.rst`):
 
-- the top's static drop, from 3.80% and 5.98% to within its 1.9%, and the
-  flat drop at 1.25 times the workload's power from 6.93% and 10.94% to
-  2.50% and 2.59% against 3%, with a grid derived from the region currents
-  (doc/plan.rst, doc/power.rst);
-- the top's slew limits, by a repair behind the tree and a repair stage on
-  the routed layout;
-- the ring reset's crossings, by building the reset bypass from a kit cell;
-- spine logic in the strips, kept out by placement blockages;
-- the power virus checks, memory fault runs, bench gaps, the ring node's
-  reset timing (which catches the top's mutant 28), the hand-off views and
-  the integration notes.
+- the top's V0.M1.AUX.3 markers: the router's M1 wires across cell pin
+  fingers made them, and both levels now route from M2 up; the top's DRC
+  passes with no judged marker;
+- the levels check, with the levels judged in turn;
+- the partition's last slew miss, by the eco stage that the top already
+  had, now run on the routed partition too;
+- the neighbour bus hops: each is one wire from an SDFHx4 register to the
+  next fence, which took the bus from 4,114 nets to 1,222 and its strays
+  from 4,041 to 655.
 
-Open, with their figures in `signoff/pending`:
+Closed in run 6 (`runs/r06_power_grid.rst`): the top's and the flat
+static drop, with a grid derived from the region currents (doc/plan.rst,
+doc/power.rst); the top's slew limits; the ring reset's crossings; spine
+logic in the strips; the power virus checks, memory fault runs, bench
+gaps, the ring node's reset timing, the hand-off views and the integration
+notes.
 
-- the top's two DRC markers and its levels check, as above, and a whole
-  sign-off of the top with the fixed bench;
-- 4,041 neighbour bus wire pieces over the partitions lie outside the
-  corridor: the bus's port, hold and repair buffers do not fit the strip
-  rows under it, and routing obstructions beside it overflowed global
-  routing twice.
+Open, with its figure in `signoff/pending`:
 
-Release 1.0 has not been named, since the top is not signed off and the
-sign-off command's `--release` bar admits no open item; doc/release.rst lists what the candidate holds, what
-was run and every known weakness.
+- 655 neighbour bus wire pieces over the partitions lie outside the
+  corridor: some hops from the spine to the south strip leave the corridor
+  in the spine, whose M7 there also carries the spine's own nets and
+  supply pairs, and come down beside it, mostly over `u_chan3` (507 of the 655). Routing
+  obstructions beside the corridor overflowed global routing twice (runs
+  6a and 6f) and left detailed routing some 200 violations once (run 7e).
+
+Release 1.0 has not been named, since the bus corridor item is open;
+doc/release.rst lists what the candidate holds, what was run and every
+known weakness.
 
 ## Building and testing
 
