@@ -136,6 +136,68 @@ proc keep_bus_hops_straight {block slack} {
   puts "bus hops: $count hop wires held within $slack um of their pins' span"
 }
 
+# Place the neighbour bus registers in bit order
+# Placement packed the spine registers against their fence's east edge, so
+# the hops to the exit registers filled the corridor's east third and ran
+# down beside it over the partition. Each bit's three registers stand in
+# bit order across the corridor instead, at the x of its pins, in as many
+# rows from the foot of their fence as keep a row's registers apart. The
+# rows above them hold the hops' far inverters (drive_bus_hops), each at
+# the x of the register that it feeds.
+proc order_bus_registers {block corridor_x inset hop_master} {
+  set units [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_orient {}
+  foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_nbr_pass\.(entry|spine|bus_out)\\\[([0-9]+)\\\]} [$inst getName] -> stage bit]} {
+      dict set registers $stage $bit $inst
+    }
+  }
+  set bits [dict size [dict get $registers entry]]
+  lassign $corridor_x x0 x1
+  set x0 [expr {$x0 + $inset}]
+  set x1 [expr {$x1 - $inset}]
+  set pitch [expr {($x1 - $x0) / $bits}]
+  set inverter_width [ord::dbu_to_microns [[[ord::get_db] findMaster INVx2_ASAP7_75t_L] getWidth]]
+  set inverter_rows [expr {int(ceil($inverter_width / $pitch)) + 1}]
+  set ::bus_inverter_slots {}
+  dict for {stage by_bit} $registers {
+    if {[dict size $by_bit] != $bits} {
+      error "bus order: $stage has [dict size $by_bit] registers, not $bits"
+    }
+    set master [[dict get $by_bit 0] getMaster]
+    if {$stage ne "bus_out"} {
+      set master [[ord::get_db] findMaster $hop_master]
+    }
+    set rows [expr {int(ceil([ord::dbu_to_microns [$master getWidth]] / $pitch)) + 1}]
+    set region [[[dict get $by_bit 0] getGroup] getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set fence_rows {}
+    foreach y [lsort -integer [dict keys $row_orient]] {
+      if {$y >= [$box yMin] && $y + $row_height <= [$box yMax]} {
+        lappend fence_rows $y
+      }
+    }
+    if {$rows + $inverter_rows > [llength $fence_rows]} {
+      error "bus order: [$region getName] has [llength $fence_rows] rows for $rows of registers and $inverter_rows of inverters"
+    }
+    dict for {bit inst} $by_bit {
+      set x [expr {$x0 + $pitch * ($bit + 0.5)}]
+      set y [lindex $fence_rows [expr {$bit % $rows}]]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation [expr {round($x * $units - [$master getWidth] / 2.0)}] $y
+      $inst setPlacementStatus PLACED
+      set y [lindex $fence_rows [expr {$rows + $bit % $inverter_rows}]]
+      dict set ::bus_inverter_slots [$inst getName] [list [expr {round($x * $units - [[[ord::get_db] findMaster INVx2_ASAP7_75t_L] getWidth] / 2.0)}] $y [dict get $row_orient $y]]
+    }
+    puts "bus order: $bits $stage registers in bit order on [llength $fence_rows] rows of [$region getName], $rows of them for registers"
+  }
+}
+
 # Drive each neighbour bus hop from its register alone
 # Repairs put up to six buffers on a hop of some 130 um, and a buffer that
 # joins a fence other than its hop's, or stands beside one, pulls the hop's
@@ -143,8 +205,9 @@ proc keep_bus_hops_straight {block slack} {
 # another of the corridor's M7 tracks. Each hop is one wire instead: every
 # buffer on it is removed, its register takes the strongest scan flop, whose
 # output may load 184 fF against the 46 fF of the smallest, and the inverter
-# at its far end joins the fence of the register that it feeds. The hop's
-# wire is then kept from later repairs; the inverter's own short net is not.
+# at its far end joins the fence of the register that it feeds, in the
+# slot that order_bus_registers left it. The hop's wire is then kept from
+# later repairs; the inverter's own short net is not.
 proc drive_bus_hops {block hop_master} {
   set master [[ord::get_db] findMaster $hop_master]
   if {$master eq "NULL"} {
@@ -223,6 +286,13 @@ proc drive_bus_hops {block hop_master} {
             }
             $far_group addInst $inst
             incr moved
+          }
+          set far_name [[$next getInst] getName]
+          if {[info exists ::bus_inverter_slots] && [dict exists $::bus_inverter_slots $far_name]} {
+            lassign [dict get $::bus_inverter_slots $far_name] x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
           }
           break
         }

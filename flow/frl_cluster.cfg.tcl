@@ -59,6 +59,8 @@ set corridor_x {289.024 319.024}
 # A hop crosses one partition row, some 130 um of M7; the strongest scan
 # flop's output may load 184 fF, several times the hop's wire.
 set bus_hop_master SDFHx4_ASAP7_75t_L
+# Bus registers in bit order, kept this far inside the corridor's edges
+set bus_order_inset 1.5
 # Each hop's wire may be this much longer than the span of its pins
 set bus_hop_slack 5.0
 

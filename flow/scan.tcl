@@ -314,6 +314,11 @@ foreach inst $flops {
   incr restored
 }
 
+# Order the neighbour bus registers before the chains follow their places
+if {[info exists corridor_x]} {
+  order_bus_registers $block $corridor_x $bus_order_inset $bus_hop_master
+}
+
 # Note each chain flop's place
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
 set by_domain {}
