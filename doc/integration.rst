@@ -60,6 +60,19 @@ which faces the spine (``u_chan2`` and ``u_chan3`` are mirrored about x).
 The pins stand at least ten M5 tracks apart. Its supply pins are its M5
 straps, which the top reaches from M6.
 
+The top routes over the partitions on M6 and M7: the neighbour bus crosses
+``u_chan1`` and ``u_chan3`` inside its corridor, and the spine's own nets
+detour over all four where the spine's east-west tracks run out. A
+partition must therefore keep every layer above M5 free of wiring, and a
+rebuilt partition must keep its LEF's obstructions to M1 to M5. Each level
+is extracted alone, so the coupling between a partition's M5 and the top's
+M6 is in neither level's parasitics and not in the flat timing. The flat
+timing bounds it in two more runs, which load every top net over a
+partition with twice the capacitance that the extraction rules give its
+length over a whole M5 plane for setup at SS, and take that capacitance
+away once for hold at FF. The README gives the slack that these runs leave,
+which is the margin that covers the coupling.
+
 ==========================================  ============================
 pins                                        place from the west end
 ==========================================  ============================

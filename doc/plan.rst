@@ -176,7 +176,9 @@ spine columns               from the west: a 32 um front end column before
                             third, under the east partitions' input pins
 neighbour bus corridor      30 um from x = 289.0 um, above the east halves
                             of ``u_chan1`` and ``u_chan3``: 304 bits need
-                            19.5 um of fully used M7
+                            19.5 um of fully used M7. Each bit's three
+                            registers stand at the x of its pins, 1.5 um
+                            inside the corridor's edges
 line banks                  16.72 x 42 um each, in pairs mirrored about a
                             9.63 um pin channel under the partition's north
                             edge, with a soft placement blockage in each
@@ -184,6 +186,36 @@ line banks                  16.72 x 42 um each, in pairs mirrored about a
 bumps                       50 um pitch, 42 pads of 16 um, VDD and VSS in a
                             checkerboard over the whole block
 ==========================  ==============================================
+
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition routes its signals on M2 to M5 and keeps every layer above M5
+free, since its LEF obstructs M1 to M5 only. The top therefore routes over
+the partitions on M6 and M7, the layers that the specification gives the
+top's signals. Two kinds of top nets do so. The neighbour bus crosses
+``u_chan1`` and ``u_chan3`` on M7 inside its corridor. The spine's own nets
+run out of east-west tracks in the spine and detour over the partitions on
+M6 and M7, most of them over ``u_chan0`` and ``u_chan1``. The final stage
+counts these nets and their length by partition and layer
+(``final_over_partitions.txt``), and each release's run record gives the
+figures.
+
+Each level is extracted alone, so the coupling between a partition's M5
+and the top's M6 above it is in neither level's parasitics, and the flat
+timing does not see it. M5 runs north to south and M6 east to west, so a
+top wire meets the partition's wires only where it crosses them. The flat
+timing bounds the effect in two more runs of the functional mode
+(crosstalk delay, as the reference on timing, signal integrity, power
+integrity and variation treats it in section 5). The bound is the largest
+capacitance that the platform's extraction rules give an M6 or M7 wire over
+a whole M5 plane, 0.073 and 0.047 fF/um, as if all of it coupled to the
+partition's wires. For setup at SS each top net over a partition takes
+twice that over the length that it runs there, on top of its extracted
+capacitance, for wires below that switch the other way. For hold at FF the
+same nets lose it once, for wires below that switch with them. Both runs
+must meet timing, so the slack that they leave is the margin that covers
+the coupling.
 
 Power grid
 ----------

@@ -15,7 +15,8 @@ script                          checks                                         l
 ==============================  =============================================  ==========================
 ``scripts/flat_timing.py``      setup and hold in ``func`` and ``shift``,      slack >= 0, skew 100 ps
                                 flat, and core clock skew across the
-                                hierarchy
+                                hierarchy; ``func`` again with the bound on
+                                the coupling to the partitions' M5
 ``scripts/flat_ir.py``          static drop of VDD and VSS, partitions and     3% of 0.63 V at 1.25 times
                                 top in one grid                                the virus power
 ``scripts/scan_shift.py``       every chain shifts with its listed length and  exact
@@ -36,12 +37,24 @@ tree marked as built. The derates come from the SDC. Setup is judged at the
 slow corner and hold at the fast one. Skew is the spread of ``clk`` arrival
 over the rising-edge registers of both levels, SRAMs left out, with each
 arrival taken midway between early and late so that the derate does not count
-as skew. ``scripts/flat_timing.py`` runs the four sessions, two at a time,
+as skew. ``scripts/flat_timing.py`` runs the sessions, two at a time,
 and prints the table and the worst paths that pass a partition pin::
 
     python3 scripts/flat_timing.py build --work /tmp/flat_timing --parallel 2
 
-One session needs about 10 to 15 minutes and 2 GB. In the shift mode
+Two more sessions bound the coupling between the top's wires over the
+partitions and the partitions' M5, which neither level's extraction holds.
+The final stage lists each top net's length over the partitions on M6 and
+M7 (``final_over_partition_nets.txt``). The script takes the largest
+capacitance that the platform's extraction rules give an M6 or M7 wire over
+a whole M5 plane (``Metal 6 OVER 5`` and ``Metal 7 OVER 5``) and writes two
+copies of the top's SPEF, in which each listed net's ground capacitance
+grows by twice that over its length for the ``func_slow_coupled`` session,
+and falls by it once for ``func_fast_coupled``. Both are judged like the
+other sessions. ``--coupling-scale`` multiplies the loads, and with 10 the
+setup run fails; ``--no-coupling`` leaves these sessions out.
+
+One session needs about 2 to 5 minutes and 2 GB. In the shift mode
 OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
 so the registers behind such gates are untimed there. The script counts them
 (``unclocked``) and prints the count in its last line. Skew is judged in the

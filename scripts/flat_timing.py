@@ -17,10 +17,125 @@ RESULT = re.compile(r"^RESULT (\w+) (-?\d+(?:\.\d+)?)(?: (\S+))?$")
 CROSSING = re.compile(r"^CROSSING (setup|hold) (\d+) (-?\d+\.\d+) (\S+) (\S+)$")
 
 
-def run_session(build, work, platform, mode, corner, timeout):
-    name = f"{mode}_{corner}"
+# Coupling bound of the top's wires over the partitions
+# Each level is extracted alone, so a top wire over a partition is charged
+# no coupling to the partition's M5 below it. The bound takes, for each
+# layer, the largest capacitance that the platform's extraction rules give a
+# wire of it over a whole M5 plane, as if all of it coupled to the
+# partition's wires. For setup at SS each such net takes twice that over its
+# length there, for wires below that switch the other way; for hold at FF it
+# loses it once, for wires that switch with it.
+COUPLED_RUNS = [("func", "slow", 2.0), ("func", "fast", -1.0)]
+NAME_ENTRY = re.compile(r"^\*\d+\s+\S+\s*$")
+OVER_M5 = re.compile(r"^Metal (\d+) OVER 5$")
+
+
+def layer_capacitance(platform):
+    """Return the largest capacitance per micron, in fF, of an M6 or M7 wire over an M5 plane."""
+    rules = Path(platform) / "rcx_patterns.rules"
+    values = {}
+    layer = None
+    for line in rules.read_text().splitlines():
+        match = OVER_M5.match(line.strip())
+        if match:
+            layer = f"M{match.group(1)}"
+            continue
+        if layer is None:
+            continue
+        if line.startswith("END DIST"):
+            layer = None
+            continue
+        fields = line.split()
+        if len(fields) == 4 and layer in ("M6", "M7"):
+            values[layer] = max(values.get(layer, 0.0), float(fields[2]) * 1000.0)
+    missing = [name for name in ("M6", "M7") if not values.get(name)]
+    if missing:
+        raise RuntimeError(f"{rules} gives no capacitance over M5 for {', '.join(missing)}")
+    return values
+
+
+def over_partition_loads(build, capacitance):
+    """Return each top net's capacitance over the partitions on M6 and M7, in fF."""
+    path = build / "frl_cluster" / "final_over_partition_nets.txt"
+    if not path.exists():
+        raise RuntimeError(f"{path} is missing")
+    loads = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise RuntimeError(f"{path}: cannot read '{line}'")
+        net, layer, length = fields[0].replace("\\", ""), fields[1], float(fields[2])
+        if layer in ("M6", "M7"):
+            loads[net] = loads.get(net, 0.0) + capacitance[layer] * length
+    if not loads:
+        raise RuntimeError(f"{path} lists no net on M6 or M7")
+    return loads
+
+
+def write_coupled_spef(source, target, loads, factor):
+    """Copy the top's SPEF with each listed net's ground capacitance changed by factor times its load."""
+    names = {}
+    changed = 0
+    with open(source) as spef, open(target, "w") as out:
+        lines = iter(spef)
+        in_name_map = False
+        for line in lines:
+            if line.startswith("*NAME_MAP"):
+                in_name_map = True
+            elif in_name_map and NAME_ENTRY.match(line):
+                index, name = line.split(None, 1)
+                names[index] = name.strip().replace("\\", "")
+            elif in_name_map and line.strip():
+                in_name_map = False
+            if not line.startswith("*D_NET"):
+                out.write(line)
+                continue
+            # Gather one net
+            block = [line]
+            for follow in lines:
+                block.append(follow)
+                if follow.startswith("*END"):
+                    break
+            index = line.split()[1]
+            load = loads.get(names.get(index, index.replace("\\", "")))
+            if load is None:
+                out.writelines(block)
+                continue
+            ground = []
+            section = None
+            for number, text in enumerate(block):
+                if text.startswith("*CAP"):
+                    section = "cap"
+                elif text.startswith("*RES") or text.startswith("*END"):
+                    section = None
+                elif section == "cap" and len(text.split()) == 3:
+                    ground.append(number)
+            total = sum(float(block[n].split()[2]) for n in ground)
+            change = factor * load / 1000.0
+            if total <= 0.0:
+                raise RuntimeError(f"net {names.get(index, index)} has no ground capacitance in {source}")
+            scale = max(0.0, (total + change) / total)
+            for number in ground:
+                item, node, value = block[number].split()
+                block[number] = f"{item} {node} {float(value) * scale:.6g}\n"
+            header = block[0].split()
+            block[0] = f"{header[0]} {header[1]} {max(0.0, float(header[2]) + (scale - 1.0) * total):.6g}\n"
+            out.writelines(block)
+            changed += 1
+    if changed != len(loads):
+        missed = sorted(set(loads) - set(names.values()))[:5]
+        raise RuntimeError(f"{changed} of {len(loads)} nets over the partitions found in {source}; missing {missed}")
+    return changed
+
+
+def run_session(build, work, platform, mode, corner, timeout, top_spef=None, label=""):
+    name = f"{mode}_{corner}{label}"
     environment = dict(os.environ, FLAT_DIR=str(build), FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_REPORT=str(work / f"{name}.rpt"), PLATFORM_DIR=str(platform))
+    if top_spef is not None:
+        environment["FLAT_TOP_SPEF"] = str(top_spef)
     log = work / f"{name}.log"
     print(f"starting {name}, log {log}", flush=True)
     with open(log, "w") as output:
@@ -60,16 +175,37 @@ def main():
     parser.add_argument("--parallel", type=int, default=2, help="sessions at once, one core each")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--coupling-scale", type=float, default=1.0,
+                        help="multiplies the coupling bound's loads (a check of the check)")
+    parser.add_argument("--no-coupling", action="store_true", help="leave out the coupling bound's runs")
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
-        runs = [run for run in RUNS if run[0] in arguments.modes]
-        outcomes = list(pool.map(lambda run: run_session(build, work, arguments.platform, *run, arguments.timeout), runs))
-
+    # Write the top's parasitics for the coupling bound
     failures = []
+    sessions = [(run[0], run[1], None, "") for run in RUNS if run[0] in arguments.modes]
+    if not arguments.no_coupling:
+        try:
+            capacitance = layer_capacitance(arguments.platform)
+            loads = over_partition_loads(build, capacitance)
+            print(f"coupling bound: M6 {capacitance['M6']:.4f} and M7 {capacitance['M7']:.4f} fF/um over M5, "
+                  f"{len(loads)} top nets over the partitions, {sum(loads.values()):.0f} fF there", flush=True)
+            for mode, corner, factor in COUPLED_RUNS:
+                target = work / f"frl_cluster_coupled_{corner}.spef"
+                count = write_coupled_spef(build / "frl_cluster" / "final.spef", target, loads,
+                                           factor * arguments.coupling_scale)
+                print(f"coupling bound: {target} has {count} nets changed by {factor * arguments.coupling_scale:+.1f} "
+                      f"times their capacitance over the partitions", flush=True)
+                sessions.append((mode, corner, target, "_coupled"))
+        except (OSError, RuntimeError) as error:
+            failures.append(f"coupling bound: {error}")
+
+    with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
+        outcomes = list(pool.map(lambda run: run_session(build, work, arguments.platform, run[0], run[1],
+                                                         arguments.timeout, run[2], run[3]), sessions))
+
     table = []
     for name, results, reason in outcomes:
         if results is None:
@@ -80,7 +216,7 @@ def main():
         if missing:
             failures.append(f"{name}: no {', '.join(missing)} in the log")
             continue
-        mode, corner = name.split("_")
+        mode, corner = name.split("_")[:2]
         check = JUDGED[corner]
         table.append((name, results))
         if results[f"{check}_wns_ps"] < 0:
@@ -90,9 +226,9 @@ def main():
 
     # Print the summary
     print()
-    print(f"{'run':12} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} {'skew':>7} {'unclocked':>10}")
+    print(f"{'run':20} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} {'skew':>7} {'unclocked':>10}")
     for name, results in table:
-        print(f"{name:12} {results['setup_wns_ps']:10.1f} {results['setup_tns_ps']:10.1f} "
+        print(f"{name:20} {results['setup_wns_ps']:10.1f} {results['setup_tns_ps']:10.1f} "
               f"{results['hold_wns_ps']:9.1f} {results['hold_tns_ps']:9.1f} {results['clock_skew_ps']:7.1f} "
               f"{int(results['unclocked_registers']):10d}")
     print("times in ps; skew is judged in func only, and unclocked registers sit behind held clock gates")
@@ -107,9 +243,14 @@ def main():
         print(f"  FAIL  {failure}")
     worst_setup = min((r["setup_wns_ps"] for n, r in table if n.endswith("slow")), default=float("nan"))
     worst_hold = min((r["hold_wns_ps"] for n, r in table if n.endswith("fast")), default=float("nan"))
-    skew = max((r["clock_skew_ps"] for n, r in table if n.startswith("func")), default=float("nan"))
+    skew = max((r["clock_skew_ps"] for n, r in table if n.startswith("func") and "coupled" not in n),
+               default=float("nan"))
     unclocked = max((int(r["unclocked_registers"]) for n, r in table), default=0)
     summary = f"setup WNS {worst_setup:.1f} ps (slow), hold WNS {worst_hold:.1f} ps (fast), skew {skew:.1f} ps"
+    coupled = {n: r for n, r in table if n.endswith("_coupled")}
+    if coupled:
+        summary += (f"; with the coupling bound {coupled.get('func_slow_coupled', {}).get('setup_wns_ps', float('nan')):.1f}"
+                    f" ps setup, {coupled.get('func_fast_coupled', {}).get('hold_wns_ps', float('nan')):.1f} ps hold")
     if unclocked:
         summary += f", {unclocked} shift-mode registers untimed"
     if failures:

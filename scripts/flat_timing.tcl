@@ -69,8 +69,14 @@ foreach partition $partitions {
     fail "parasitics of $partition were not read"
   }
 }
-puts "reading top parasitics"
-if {![read_spef [need_file $build_dir/frl_cluster/final.spef]]} {
+# The coupling bound's runs read a copy of the top's parasitics with the
+# nets over the partitions loaded
+set top_spef $build_dir/frl_cluster/final.spef
+if {[info exists ::env(FLAT_TOP_SPEF)]} {
+  set top_spef $::env(FLAT_TOP_SPEF)
+}
+puts "reading top parasitics from $top_spef"
+if {![read_spef [need_file $top_spef]]} {
   fail "top parasitics were not read"
 }
 
