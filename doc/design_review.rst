@@ -53,9 +53,9 @@ R10  The size check allows 1.5 times ``cells``, so   low       Kept on purpose a
      synthesized cells.                                        half.                                           against 26,000 and 20,000.
 R11  The neighbour bus corridor had no width, and    low       A corridor about 30 um wide above the east      ``scripts/check_floorplan.py`` holds the bus
      304 bits need 19.5 um of fully used M7.                   halves of ``u_chan1`` and ``u_chan3``; each     pins and corridor at placement. The routed
-                                                               hop one wire between register fences (run 7).   check finds 655 bus wire pieces outside it
-                                                                                                               in run 7s (2,526 in run 5, 4,041 in run
-                                                                                                               6r): open.
+                                                               hop one wire between register fences (run 7),   check finds no bus wire piece outside it in
+                                                               each bit's registers at the x of its pins       run 8r (655 in run 7s, 4,041 in run 6r,
+                                                               (run 8).                                        2,526 in run 5).
 C1   4K120 at 3 x 6 Gbps passed the one-line rule,   high      A second rule: video, islands and headers of a  ``slow``: 4K120 at 3 x 6 refused, 4K120 at 4
      but a line period drains only 910 groups, so              line period must fit the output's capacity      x 8 over six lines with no overflow.
      every later line overflowed.                              over that period.

@@ -140,18 +140,22 @@ Routing and final views
 Global routing stops the flow when it overflows. It is repaired once more
 on its own wires and routed again. The partition's repair includes
 ``repair_design``; the top's leaves it out, since there it buffered some
-28,000 nets against crosstalk. The neighbour bus's three register stages
-are placed inside the corridor's x range, and its pins sit on every other
+28,000 nets against crosstalk. The neighbour bus's pins sit on every other
 M5 track across the corridor, so that the corridor's M7 is left to the hops
-over the partition rows. Each hop is one wire: the scan stage takes every
+over the partition rows. Before the chains are stitched, the scan stage
+places each bit's entry, spine and exit registers at the x of its pins,
+1.5 um inside the corridor's edges, in as many rows from the foot of their
+fence as keep a row's registers apart, and each hop's far inverter in the
+rows above, at the x of the register that it feeds; placement alone had
+packed the spine registers against the corridor's east edge, and their
+hops ran down beside it (run 8). Each hop is one wire: the scan stage takes every
 repair buffer off the hops, sizes the entry and spine registers to SDFHx4,
 whose output may load 184 fF, and puts the inverter at each hop's far end
 into the fence of the register that it feeds. The hop wires are kept from
 repair, except that hold repair may pad the branch to the next register's
 scan input, and the global and detailed routers hold each hop to 5 um over
 the span of its pins, through the router hook ``limit_net_length``
-(``tools/pnr_hooks.tcl``). Some spine-to-exit hops still leave the corridor
-in the spine and come down beside it (run 7), which stays open. The
+(``tools/pnr_hooks.tcl``). The
 spine's own nets also cross the
 partitions on M6 and M7 where the FEC buffers close the spine's lower
 layers, so M6 and M7 over the partitions are left open to them, with a
@@ -172,7 +176,9 @@ routing, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``,
 extracts ``final.spef``, and reports timing at both corners. In the top it
 also counts the wires of the neighbour bus over the partitions that leave
 the corridor, into ``final_corridor.txt``, and ``make check_corridor`` fails
-on any. ``make check_scan`` holds each final netlist to its chain file:
+on any. It counts the top's wires over each partition by layer into
+``final_over_partitions.txt``, and lists each net's length there in
+``final_over_partition_nets.txt`` for the flat timing's coupling bound. ``make check_scan`` holds each final netlist to its chain file:
 every chain link, the scan ports and the partition pins that it passes, and
 every scan flop in exactly one chain. ``scripts/gds_merge.py`` merges the
 DEF with the cells' layouts into ``final.gds``, with the platform's layer

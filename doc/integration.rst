@@ -476,8 +476,8 @@ levels' sign-off power, which counts each SRAM at its Liberty figure plus
 0.2 mW. At 1.25 times that power over 0.63 V each rail carries about
 280 mA, 13.4 mA a bump on average. The share of each bump follows the drop
 map, not the average, and all these figures rest on the SRAMs' typical-only
-views. doc/power.rst gives the currents and drops of the release run 7s,
-whose two levels come to 138.0 mW at the workload's power, about 274 mA a
+views. doc/power.rst gives the currents and drops of release 1.0 (run 8r),
+whose two levels come to 137.2 mW at the workload's power, about 272 mA a
 rail and 13.0 mA a bump on average at 1.25 times that power.
 
 What the chip provides
@@ -513,14 +513,13 @@ block's own drop, must stay within the voltages of those corners.
 Open items at hand-off
 ----------------------
 
-The README gives the state of the sign-off of both levels and
-``signoff/pending`` the items that stay open. The one open item that
-concerns integration is the neighbour bus: each hop is one wire from a
-register to the next stage's fence, and most cross the partitions in the
-corridor, but 655 wire pieces of hops, most of them from the spine to the
-south strip, lie over the partitions beside it (run 7s). The bus's timing at the ports
-is met; the strays only take tracks over the east partitions that the plan
-keeps for the top's supply.
+Release 1.0 has no open item: both levels give SIGNOFF PASS and every own
+check passes on the release build (README). Each bit of the neighbour bus
+crosses the east partitions in the corridor on one M7 wire for each hop,
+and no bus wire over a partition leaves the corridor. The weaknesses that
+concern integration are listed in the release note (doc/release.rst):
+the coupling bound of the top's wires over the partitions, and the spine
+nets that detour over them.
 
 Hand-off views
 --------------

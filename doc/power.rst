@@ -39,20 +39,21 @@ netlists with that run's activity and reports:
 =============================  ==============  ===============  ============
 figure                         frl_chan        frl_cluster top  whole block
 =============================  ==============  ===============  ============
-workload power                 21.33 mW        52.7 mW          138.0 mW
+workload power                 21.33 mW        51.9 mW          137.2 mW
 of which SRAMs                 12.17 mW        12.5 mW          61.2 mW
 annotated pins                 100%            100%
-current a rail at 0.63 V                                        219 mA
-current a rail at 1.25 times                                    274 mA
+current a rail at 0.63 V                                        218 mA
+current a rail at 1.25 times                                    272 mA
 current a bump at 1.25 times                                    13.0 mA
 =============================  ==============  ===============  ============
 
-These are the release run's (run 7s). The sign-off command's top run
-reports the whole block, 138.0 mW, since it counts each partition with the
+These are the figures of release 1.0 (run 8r). The sign-off command's top
+run reports the whole block, 137.2 mW, since it counts each partition with the
 21.33 mW of the partition's own run; the top's own column is that less
 four partitions. Run 6, whose top counted only the partitions' Liberty
 views, gave 57.19 mW for the top's own logic and SRAMs; the hop registers
-of run 7 (doc/flow.rst) removed some 2,000 bus buffers. The SRAMs' Liberty views
+of run 7 (doc/flow.rst) removed some 2,000 bus buffers, and the bus
+registers in bit order of run 8 some 4,000 more. The SRAMs' Liberty views
 are typical only, and each SRAM counts its Liberty power at the run's
 clock plus the limits' 0.2 mW, so every power and drop figure here is an
 estimate. The current of each region, from which the grid was derived, is
@@ -96,13 +97,13 @@ under the pads.
 analysis                           VDD          VSS          limit
 =================================  ===========  ===========  =========
 sign-off, frl_chan                 0.41%        0.44%        0.5%
-sign-off, frl_cluster top          1.68%        1.56%        1.9%
-flat, 1.25 times the power         2.55%        2.39%        3%
+sign-off, frl_cluster top          1.62%        1.56%        1.9%
+flat, 1.25 times the power         2.42%        2.56%        3%
 =================================  ===========  ===========  =========
 
 The flat maps show the drop along every row, blue for none and red for 3%.
 ``scripts/flat_ir.py --maps FOLDER`` draws them, and the two below come
-from the release run 7s.
+from the release run 8r.
 
 .. image:: images/ir_VDD.png
    :alt: flat VDD drop at 1.25 times the workload's power

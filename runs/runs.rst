@@ -4,8 +4,8 @@ Runs
 Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
 corner and hold at the fast one. Records of the runs that decided something
-are beside this table. Run 6r was the release run of run 6; run 7s is
-the release run.
+are beside this table. Runs 6r and 7s were the release runs of runs 6 and
+7; run 8r is the release run of release 1.0.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -66,4 +66,12 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 7s     frl_cluster  route       +41.4      0         +3.2       none      0      10,034 um2  ``r07_release``
 7s     frl_cluster  sign-off    +54.1      0         +4.1       none      0      10,034 um2  ``r07_release``
 7s     both, flat   route       +59.6      0         +3.2       none      0      n/a         ``r07_release``
+8a     frl_cluster  groute      +6.0       0         +2.4       none      n/a    n/a         ``r08_release``
+8a     frl_cluster  route       +13.7      0         +1.7       none      0      n/a         ``r08_release``
+8b     frl_cluster  groute      +50.1      0         -5.7       none      n/a    n/a         ``r08_release``
+8b     frl_cluster  route       +69.0      0         +4.2       none      0      9,710 um2   ``r08_release``
+8r     frl_chan     sign-off    +23.4      0         +11.7      none      0      4,597 um2   ``r08_release``
+8r     frl_cluster  route       +69.0      0         +4.2       none      0      9,710 um2   ``r08_release``
+8r     frl_cluster  sign-off    +80.0      0         +4.1       none      0      9,710 um2   ``r08_release``
+8r     both, flat   route       +69.2      0         +4.4       none      0      n/a         ``r08_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

@@ -40,16 +40,16 @@ frl_cluster,bench_virus_link2_accepted_gbps,47.998
 frl_cluster,bench_virus_link3_accepted_gbps,47.998
 frl_cluster,bench_virus_nbr_toggle_pct,100
 frl_cluster,bench_virus_to_ns,19107
-frl_cluster,cell_area_um2,10033.6
+frl_cluster,cell_area_um2,9710.27
 frl_cluster,core_area_um2,97275.4
 frl_cluster,die_area_um2,97954.3
 frl_cluster,excepted_endpoints,2028
 frl_cluster,exceptions,10
-frl_cluster,hold_slack_ns,0.004085
+frl_cluster,hold_slack_ns,0.00407
 frl_cluster,max_delays_ns,1
 frl_cluster,period_ns,1
-frl_cluster,power_mw,138.01
-frl_cluster,setup_slack_ns,0.054102
+frl_cluster,power_mw,137.237
+frl_cluster,setup_slack_ns,0.080004
 frl_cluster,synth_cells,47627
 frl_cluster,timed_endpoints,49406
-frl_cluster,wire_length_um,936457
+frl_cluster,wire_length_um,909064

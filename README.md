@@ -10,36 +10,38 @@ SRAM macros.
 
 ![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of the release run 7s (`make picture`),
-with its macros and its signal wires on M6 (blue) and M7 (pink): the four
-partitions around the spine, the four FEC buffers in the spine, the spine's
-nets that detour over the partitions where the spine's horizontal tracks run
-out, and the neighbour bus over the east partitions.
+The picture shows the routed top level of release 1.0 (run 8r, `make
+picture`), with its macros and its signal wires on M6 (blue) and M7 (pink):
+the four partitions around the spine, the four FEC buffers in the spine,
+the spine's nets that detour over the partitions where the spine's
+horizontal tracks run out, and the neighbour bus, which crosses the east
+partitions in its corridor.
 
 ## Targets and results
 
-The figures come from the release run 7s: one `make signoff` from a clean
-checkout of commit `3e235b0` with an empty build folder, which rebuilt both
-levels from the RTL to GDS, signed both off in turn with `--record`
-(`runs/signoff.csv`), ran every own check and wrote the hand-off views.
-Timing is at 1.0 GHz at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty, hold at FF.
+Release 1.0 is commit `c2aebab`. Its figures come from the release run 8r:
+one `make signoff` from a clean checkout of that commit with an empty build
+folder, which rebuilt both levels from the RTL to GDS, signed both off in
+turn with `--record` (`runs/signoff.csv`), ran every own check and wrote
+the hand-off views. Timing is at 1.0 GHz at SS (0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty, hold at FF.
 
 | target | specification | frl_chan | frl_cluster | state |
 |---|---|---|---|---|
-| setup, core clock, both modes | slack >= 0 | +23.4 ps (sign-off) | +54.1 ps (sign-off) | met |
+| setup, core clock, both modes | slack >= 0 | +23.4 ps (sign-off) | +80.0 ps (sign-off) | met |
 | hold, both modes | slack >= 0 | +11.7 ps at FF (sign-off) | +4.1 ps at FF (sign-off) | met |
-| flat timing across the hierarchy | slack >= 0 | | func: +59.6 ps setup at SS, +3.2 ps hold at FF; shift: +24.2 ps, +5.4 ps | met |
-| core clock skew across the hierarchy | <= 100 ps | | 75.5 ps at SS in flat timing | met |
-| clock slew at TT | <= 60 ps | 24.0 ps | 33.5 ps | met |
+| flat timing across the hierarchy | slack >= 0 | | func: +69.2 ps setup at SS, +4.4 ps hold at FF; shift: +42.1 ps, +4.7 ps; with the bound on coupling to the partitions' M5: +37.0 ps, +4.7 ps | met |
+| core clock skew across the hierarchy | <= 100 ps | | 73.4 ps at SS in flat timing | met |
+| clock slew at TT | <= 60 ps | 24.0 ps | 31.5 ps | met |
 | slew, capacitance | Liberty limits | met | met | met |
 | clock-domain crossings | every crossing listed and of its scheme | met | met | met |
-| SLVT share | <= 28% | 0.6% | 5.5% | met |
+| SLVT share | <= 28% | 0.6% | 3.8% | met |
 | partition utilization | <= 53% | 52.3% (routed) | | met |
 | top channel width | <= 10 um | | 2.16 to 9.72 um | met |
-| routing layers | M5 / M7 | M2 to M5 | M2 to M7, but 655 neighbour bus wire pieces leave the 30 um corridor | top open |
-| static IR drop at workload power, each level | 0.5% / 1.9% | 0.41% VDD, 0.44% VSS (sign-off) | 1.68% VDD, 1.56% VSS (sign-off, partitions' currents at their pins) | met |
-| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 2.55% on VDD, 2.39% on VSS, worst in the north strip's bus rows | met |
+| routing layers | partitions M1 to M5, top signals up to M7, M8 and M9 for supply | signals on M2 to M5 | signals on M2 to M7, over the partitions on M6 and M7 only; M8 and M9 supply only | met |
+| neighbour bus corridor (plan) | every bus wire over a partition inside the 30 um corridor | | 0 pieces outside; 608 hops cross on M7 | met |
+| static IR drop at workload power, each level | 0.5% / 1.9% | 0.41% VDD, 0.44% VSS (sign-off) | 1.62% VDD, 1.56% VSS (sign-off, partitions' currents at their pins) | met |
+| static IR drop, flat, at 1.25x workload | <= 3% per rail | | 2.42% on VDD, 2.56% on VSS, worst in the north strip's bus rows | met |
 | scan shift through every chain | every chain | 4 chains, 5,968 flops | 8 chains, 35,471 flops | met |
 | memory BIST on every macro | passes on the final netlist | passes (gate-level sign-off) | passes (gate-level sign-off) | met |
 | four-state outputs after reset | no control output unknown | | 23 outputs known | met |
@@ -52,33 +54,35 @@ uncertainty, hold at FF.
 
 ## Status
 
-Both levels give SIGNOFF PASS in the release run, on one build, with
-their figures recorded in `runs/signoff.csv`: the partition on 27 checks
-and the top on 28, the levels check included. Every own check passes on
-the same build (flat timing in both modes, skew, utilization and channels,
-SLVT share, scan shift through every chain of both levels, the four-state
-reset check, the flat drop, the equivalence proofs of both final netlists,
-the hand-off views) except one. The design is still not signed off for
-release: the neighbour bus corridor check fails, with 655 bus wire pieces
-over the partitions outside the 30 um corridor, and stays in
-`signoff/pending` with its cause.
+Every target of the specification is met, and both levels give SIGNOFF
+PASS in the release run, on one build, with their figures recorded in
+`runs/signoff.csv`: the partition on 27 checks and the top on 28, the
+levels check included. Every own check passes on the same build: flat
+timing in both modes with the coupling bound, skew, utilization and
+channels, SLVT share, routing layers, the bus corridor, scan shift through
+every chain of both levels, the four-state reset check, the flat drop, the
+equivalence proofs of both final netlists and the hand-off views.
+`signoff run --release` passes at both levels on the release build, from
+the project's folder with the specification's limits beside it, so the
+design is signed off for release as release 1.0.
 
 The RTL is frozen at commit `5e33582`. Since then one RTL change was made,
 with a report as its reason: the reset synchroniser's test bypass is a kit
 cell (`runs/r06_crossings.rst`). The outline is 170.64 x 85.32 um for the
 partition and 348.84 x 280.8 um for the die.
 
-Closed in run 7 (`runs/r07_release.rst`):
+Closed in run 8 (`runs/r08_release.rst`): the neighbour bus corridor. The
+scan stage places each bit's three bus registers at the x of its pins
+across the corridor, so that every hop runs straight down its own part of
+it; the strays fell from 655 to none, and the top's setup rose from +54.1
+to +80.0 ps. The flat timing now also bounds the coupling between the
+top's wires over the partitions and the partitions' M5, which neither
+level's extraction holds (doc/plan.rst, Routing over the partitions).
 
-- the top's V0.M1.AUX.3 markers: the router's M1 wires across cell pin
-  fingers made them, and both levels now route from M2 up; the top's DRC
-  passes with no judged marker;
-- the levels check, with the levels judged in turn;
-- the partition's last slew miss, by the eco stage that the top already
-  had, now run on the routed partition too;
-- the neighbour bus hops: each is one wire from an SDFHx4 register to the
-  next fence, which took the bus from 4,114 nets to 1,222 and its strays
-  from 4,041 to 655.
+Closed in run 7 (`runs/r07_release.rst`): the top's V0.M1.AUX.3 markers,
+by routing both levels from M2 up; the levels check, with the levels
+judged in turn; the partition's last slew miss, by its eco stage; and the
+bus hops, each now one wire from an SDFHx4 register to the next fence.
 
 Closed in run 6 (`runs/r06_power_grid.rst`): the top's and the flat
 static drop, with a grid derived from the region currents (doc/plan.rst,
@@ -87,18 +91,9 @@ logic in the strips; the power virus checks, memory fault runs, bench
 gaps, the ring node's reset timing, the hand-off views and the integration
 notes.
 
-Open, with its figure in `signoff/pending`:
-
-- 655 neighbour bus wire pieces over the partitions lie outside the
-  corridor: some hops from the spine to the south strip leave the corridor
-  in the spine, whose M7 there also carries the spine's own nets and
-  supply pairs, and come down beside it, mostly over `u_chan3` (507 of the 655). Routing
-  obstructions beside the corridor overflowed global routing twice (runs
-  6a and 6f) and left detailed routing some 200 violations once (run 7e).
-
-Release 1.0 has not been named, since the bus corridor item is open;
-doc/release.rst lists what the candidate holds, what was run and every
-known weakness.
+Nothing is open in `signoff/pending`. doc/release.rst is the release note:
+what release 1.0 contains, what was run and what was not, and every known
+weakness with its figure.
 
 ## Building and testing
 
