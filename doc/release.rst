@@ -91,7 +91,9 @@ Known weaknesses
   late at FF and early at SS in run 7s; the release layout moved the entry
   registers under their pins, and this was not rechecked.
 * Surviving mutants of the top: 6 and 107 need a late corrector, which no
-  legal input makes.
+  legal input makes, and 27 changes the ring reset's test-mode path, which
+  the bench, run in the functional mode only, does not exercise (28 of 30
+  and 19 of 20 caught, within the limits).
 * The BIST writes only all-0 and all-1 words, so a coupling between two
   cells of one word whose forced value matches the written word escapes it
   (the memory test background change addresses this after release 1.0).

@@ -424,10 +424,18 @@ reset, give ``frl_chan`` a twin that uses it for ``u_ring_reset``, and
 instantiate that twin as ``u_chan1`` in ``frl_cluster``. Both simulators
 fail the ``fec`` run on the copy and pass it on the RTL.
 
-The other two survivors of the top need a late corrector, which no legal
+Two other survivors of the top need a late corrector, which no legal
 input makes. Mutant 6 loses the corrector overrun event of link 2, and
 mutant 107 applies corrections to a block released before its outcome is
 known. Both stay listed.
+
+Mutant 27 of the release runs 7s and 8r survives too. It holds the pin
+term of the ring reset synchroniser's test-mode choice (``pin_reset`` in
+``reset_sync``) at 0, so that in test mode the ring reset pin no longer
+resets the partition's ring registers. The bench runs in the functional
+mode only, with ``test_mode`` at 0, where that term is not selected. A run
+that sets ``test_mode`` and checks the ring reset through the pin would
+catch it; it has not been written, and the mutant stays listed.
 
 Not checked
 -----------
