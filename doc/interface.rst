@@ -104,6 +104,31 @@ addr  name             kind    fields
 The legal-pair check of ``CHAN_MODE`` reads bit ``{fmt[1:0], four_lanes,
 rate[1:0]}`` of ``32'hECC8EEFF``; a format above 3 is refused.
 
+Memory test of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test background change of release 1.1 runs March C- once for
+each data background (see Memory test backgrounds in the plan). It is not
+part of release 1.0. ``BIST_CTRL`` and ``BIST_STATUS`` keep their addresses,
+fields and reset values at both levels, and a write of 0 to ``BIST_CTRL``
+still re-arms the controller. Only the following changes are seen at the
+ring.
+
+==========================  ===================  ===============================
+item                        release 1.0          release 1.1
+==========================  ===================  ===============================
+words written               all-zero, all-one    each background and its inverse
+``done`` set after the      2,565 cycles         17,925 cycles at a channel
+core's run bit rises                             node, 20,485 at the top node
+``fail`` and the bit of a   a read that differs  a read that differs from its
+macro                       from its expected    expected word in any bit, in
+                            word in any bit      any of the passes
+macro contents after done   zeros                zeros
+==========================  ===================  ===============================
+
+``BIST_STATUS`` does not say which background failed, and its bits
+``[3:2]`` and ``[31:8]`` still read 0.
+
 Order and conflicts
 -------------------
 

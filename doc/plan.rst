@@ -149,6 +149,153 @@ only the synchroniser's own two flops, in the netlist as in the RTL. Left to
 synthesis, the choice can be built with a redundant term that carries the pin
 past the held select to every register of the domain.
 
+Memory test backgrounds
+-----------------------
+
+The memory test background change belongs to release 1.1 and is not part of
+release 1.0, whose RTL stays frozen. It is kept as the patch
+``eco/mbist_backgrounds.patch``, which you apply with ``patch -p1`` to a copy
+of the repository. It changes ``rtl/common/mbist.sv`` alone, and the
+controller's ports stay as they are.
+
+With all-zero and all-one words, March C- misses a coupling between two cells
+of one word where the value forced on the victim is the one that the word
+write gives it anyway. The controller of release 1.1 therefore runs the whole
+of March C- once for each data background, as Advances in Electronic Testing:
+Challenges and Methodologies describes in section 8.4.3. A pass writes its
+background where release 1.0 writes zeros and the inverse where it writes
+ones, and compares each read with the one or the other.
+
+Every March C- write inverts the whole word, and the next element reads the
+word back before it is written again. A pass with background B therefore
+writes each pair of bits (a, v) as (B[a], B[v]) and as its inverse, and the
+aggressor a makes both transitions. When a rises, the victim is written 1
+where B[a] equals B[v] and 0 where they differ. The couplings within a word
+are found as follows:
+
+* An idempotent coupling that forces the victim to the aggressor's new value
+  needs a background in which a and v differ, and one that forces the other
+  value needs a background in which they are equal.
+* A state coupling that forces the victim to f while the aggressor holds s
+  needs the pair written as (s, not f). A background in which a and v are
+  equal writes 00 and 11, and one in which they differ writes 01 and 10.
+* An inversion coupling leaves the victim opposite to the value written, so
+  every background finds it.
+
+Every pair of bit positions must thus see 00, 01, 10 and 11 over the
+backgrounds and their inverses, which holds when one background sets the two
+bits equal and another sets them different. The solid background sets every
+pair equal. Stripe k, for k from 1 to log2(W), sets bit i to bit k - 1 of i,
+so it alternates in runs of 1, 2, 4 and so on up to W/2 bits. Two positions
+differ in some bit of their index, so some stripe sets them different. The
+stripes alone are not enough, because positions i and W - 1 - i have
+complementary indices and every stripe sets them different. No other set of
+log2(W) backgrounds is enough either. The values of one position over the
+backgrounds form a code of log2(W) bits, the W positions need W different
+codes, and these then include complementary pairs, which are never equal. A
+256x64 line bank therefore needs 7 backgrounds and a 256x128 FEC buffer 8,
+run in this order:
+
+====  ===============  ===============================  ==========
+pass  background       bit i of the word                macros
+====  ===============  ===============================  ==========
+1     runs of 1 bit    bit 0 of i (hex ``aaaa`` a 16)   both
+2     runs of 2 bits   bit 1 of i (``cccc``)            both
+3     runs of 4 bits   bit 2 of i (``f0f0``)            both
+4     runs of 8 bits   bit 3 of i (``ff00``)            both
+5     runs of 16 bits  bit 4 of i                       both
+6     runs of 32 bits  bit 5 of i                       both
+7     runs of 64 bits  bit 6 of i                       FEC buffer
+last  solid            0                                both
+====  ===============  ===============================  ==========
+
+The solid pass is release 1.0's test, so every fault that release 1.0 finds
+is still found, and since it runs last the macros hold zeros afterwards. The
+claim holds where the coupling prevails over the value written into the
+victim, as in the SRAM model of the testbench. A coupling that the victim's
+own write overrides cannot be seen by a test that writes whole words, and
+linked faults are not covered.
+
+A pass is 2,560 access cycles: 256 writes, four elements of 256 read and
+write pairs, and 256 reads. The passes run back to back, because the first
+element of a pass only writes while the last reads of the pass before are
+compared. One cycle takes the rising run bit and four cycles after the last
+pass compare the last reads, so ``done`` is set 2,560 x B + 5 cycles after
+the core's run bit rises, for B backgrounds. Simulation of the controller on
+the SRAM models gives exactly these counts.
+
+===================  ===========  ======  ========
+macros               backgrounds  cycles  at 1 GHz
+===================  ===========  ======  ========
+256x64 line banks    7            17,925  17.9 us
+256x128 FEC buffers  8            20,485  20.5 us
+release 1.0, both    1            2,565   2.6 us
+===================  ===========  ======  ========
+
+Every background is one 16-bit pattern in each compare slice, inverted in
+whole slices. The stripes in runs of up to 8 bits are patterns, the wider
+ones invert slices, and slice 0 is never inverted. The controller keeps the
+pattern in ``background`` and the inverted slices in ``background_slice``,
+and writes their XOR with the data bit, so the write data comes from
+registers. Both registers step in the cycle that issues the last read of a
+pass, when each stripe takes bit i from bit i / 2 of the one before. The
+pattern moves by that rule, and the slice bits follow it with one addition:
+after runs of 8 bits (``ff00``) the odd slices are inverted. The same step
+turns the widest stripe into the solid background, so no pass count is
+kept. Bit W - 1 of the word is 1 in every stripe and 0 in the solid
+background, and it marks the last pass.
+
+The compare takes the background of each read from the write data register
+in the cycle after the read, because the background registers have already
+stepped when the last read of a pass is compared. That word is the read's
+background, inverted where ``read_expect`` is set. One set of registers for
+the four macros keeps it: ``compare_background`` holds the pattern of slice
+0 with ``read_expect`` taken back out, and ``compare_slice`` the inverted
+slices. ``read_expect`` and ``compare_expect`` stay the 1-bit registers of
+release 1.0 and say whether a read expects the inverse of its background.
+The expected word of a slice is ``compare_background``, inverted where
+``compare_slice`` and ``compare_expect`` differ. It is formed from registers
+alone and feeds the compare of the same bits in the four macros, so the
+first compare step keeps its depth after the macro, one XOR and a 16-bit OR
+for each slice. ``BIST_STATUS`` keeps its fields (see the interface
+document).
+
+Every register of release 1.0 keeps its name, its width and its meaning, so
+you can bring the change into the routed release 1.0 layouts as a functional
+ECO. Four registers are added, and five registers of release 1.0 get a new
+next-state function:
+
+======================  ====  =====  =============================================================
+register                W=64  W=128  change
+======================  ====  =====  =============================================================
+``background``          16    16     added
+``background_slice``    3     7      added
+``compare_background``  16    16     added
+``compare_slice``       3     7      added
+``active``              1     1      stays set until the solid pass ends
+``element``             3     3      goes back to the first element after every pass but the last
+``draining``            1     1      set only at the end of the solid pass
+``bist_wdata``          64    128    background, inverted by the data bit
+``chunk_fail``          16    32     compared with the expected word of its slice
+======================  ====  =====  =============================================================
+
+The compare now takes one XOR for each bit of each macro, 256 in a partition
+and 512 at the top. Synthesis of the controller alone at SS gives the
+following figures, with the slack as synthesis estimates it with wires. In
+the partition the added area, with the growth from synthesis to routing,
+raises the routed utilization from 52.3% to about 52.9%, against the limit
+of 53%. That figure is an estimate until the partition is routed with the
+change.
+
+=====  =======  =====  =====  ========  =============
+width  release  cells  flops  area um2  slack at 1 ns
+=====  =======  =====  =====  ========  =============
+64     1.0      493    121    66.9      350 ps
+64     1.1      910    159    131.7     369 ps
+128    1.0      819    201    111.3     394 ps
+128    1.1      1,569  247    228.5     321 ps
+=====  =======  =====  =====  ========  =============
+
 Floorplan and sizes
 -------------------
 
