@@ -326,18 +326,23 @@ prints the fault it holds at time 0.
 ========================  ============================================================  =========
 plusarg                   meaning                                                       default
 ========================  ============================================================  =========
-``+sram_fault=KIND``      ``stuck``, ``transition``, ``coupling`` or ``decoder``
-``+fault_macro=PATH``     the faulty instance
+``+sram_fault=KIND``      ``stuck``, ``transition``, ``coupling`` or ``decoder``, and
+                          in the bench of release 1.1 ``sweep``
+``+fault_macro=PATH``     the faulty instance, not needed for a sweep
 ``+fault_addr=HEX``       word of the faulty cell, of the coupling's aggressor, or the  ``5a``
                           address that selects the wrong word
 ``+fault_bit=N``          bit of the faulty cell or of the aggressor                    37
 ``+fault_value=V``        stuck: the value read; transition: the value the cell cannot  1
-                          change to; coupling: the aggressor's new value that couples
+                          change to; coupling: the aggressor's new value that couples,
+                          or for a state coupling the value it holds
 ``+fault_pair_addr=HEX``  word of the coupling's victim, or the word that the faulty    ``a5``
                           address selects
 ``+fault_pair_bit=N``     bit of the victim                                             21
-``+fault_coupling=TYPE``  ``idempotent`` (the victim is forced to ``+fault_forced``)    idempotent
-                          or ``inversion`` (the victim is inverted)
+``+fault_coupling=TYPE``  ``idempotent`` (the victim is forced to ``+fault_forced``),   idempotent
+                          ``inversion`` (the victim is inverted), and in the bench of
+                          release 1.1 ``state`` (the victim is forced to
+                          ``+fault_forced`` at every write of either word that leaves
+                          the aggressor holding ``+fault_value``)
 ``+fault_forced=V``       value forced on the victim                                    0
 ========================  ============================================================  =========
 
@@ -401,6 +406,82 @@ intra-word coupling that escapes makes the run fail, as it should:
 With ``+fault_forced=0`` in the same command the fault is detected and the
 run passes.
 
+Memory fault runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is kept as the patch ``eco/bench_backgrounds.patch``,
+which you apply with ``patch -p1`` to a copy of the repository together with
+``eco/mbist_backgrounds.patch`` (see Memory test backgrounds in the
+specification). It adds the state coupling and a sweep to the SRAM models, a
+check of the run length, and the seven runs below to ``tests/run_bench.sh``.
+The eight runs above keep their faults and the status they must report.
+
+Every March C- of this bench reads ``BIST_STATUS`` of each node 200 cycles
+after the run bits are written, and fails if a node already reports done, so
+a status left from an earlier run cannot pass. Where the build defines
+``FRL_MACRO_PROBES``, as ``tests/run_bench.sh`` does, a probe bound into
+each controller counts the cycles from the edge that takes the rising run bit
+to the first edge that sees done. The run fails unless every channel node
+takes 17,925 cycles and the top node 20,485, the figures of the
+specification. The sign-off bench and the four-state simulator leave the
+probe out and print that the length was not checked.
+
+A sweep (``+sram_fault=sweep``) places an intra-word coupling in word
+``+fault_addr`` of all 20 macros and moves each one on after every burst of
+accesses, that is after every March C- run. The runs take turns at
+complementary positions (bit i and W - 1 - i), adjacent ones, and positions
+one index bit apart. Each macro starts at its own positions, taken from the
+digits of its path, and the couplings cycle through idempotent and state
+couplings that need the pair written unequal and those that need it equal.
+The models print each coupling as they take it. ``bist_word_sweep`` runs
+March C- 12 times and needs done, fail and all four macro bits at every node
+after each run. Over the 12 runs the line banks see all 32 complementary
+pairs in both orders and all 63 adjacent pairs, and the FEC buffers see 47
+pairs, 16 of them complementary and 16 adjacent.
+
+============================  ==============================  ===================================  =============  ======  ============
+run                           macro                           fault                                status         time    release 1.0
+============================  ==============================  ===================================  =============  ======  ============
+bist_word_idempotent_256x64   ``u_chan2.u_line_buf.u_bank1``  bit 3 of word 20 rising forces bit   hop 3: 0x23    1.4 s   missed, 0x01
+                                                              9 of word 20 to 1
+bist_word_idempotent_256x128  ``u_fec_buf2``                  bit 100 of word 9c falling forces    hop 0: 0x43    1.7 s   missed, 0x01
+                                                              bit 36 of word 9c to 0
+bist_word_inversion_256x64    ``u_chan3.u_line_buf.u_bank2``  bit 40 of word 77 rising inverts     hop 4: 0x43    1.5 s   found, 0x43
+                                                              bit 41 of word 77
+bist_word_inversion_256x128   ``u_fec_buf1``                  bit 127 of word e1 falling inverts   hop 0: 0x23    1.3 s   found, 0x23
+                                                              bit 0 of word e1
+bist_word_state_256x64        ``u_chan0.u_line_buf.u_bank0``  bit 17 of word 4b holding 1 forces   hop 1: 0x13    1.1 s   missed, 0x01
+                                                              bit 49 of word 4b to 1
+bist_word_state_256x128       ``u_fec_buf3``                  bit 8 of word 02 holding 0 forces    hop 0: 0x83    1.8 s   missed, 0x01
+                                                              bit 7 of word 02 to 0
+bist_word_sweep               all 20                          12 runs of 20 couplings              0xf3 at every  17.2 s  missed
+                                                                                                   node
+============================  ==============================  ===================================  =============  ======  ============
+
+The first run is the escape shown above. Bits 100 and 36 differ only in
+index bit 6, so only the FEC buffers' background in runs of 64 bits writes
+them unequal, and bits 17 and 49 of a line bank likewise need the background
+in runs of 32. An inversion coupling is found by every background, so
+release 1.0 finds the two inversion runs too.
+
+With both patches, all 27 runs of ``tests/run_bench.sh`` passed in one
+Verilator build, every node taking 17,925 or 20,485 cycles, and the times
+above are from that run. The eight runs of release 1.0 now take 10.3 s
+together, since each March C- is seven or eight times longer. The fifteen
+memory fault runs and ``bist`` also passed in the four-state simulator with
+seed 1, without the length check.
+
+With the bench patch alone, on the RTL of release 1.0, every March C-
+measured 2,565 cycles at every node and failed on the length. Apart from
+that, the eight runs of release 1.0 and ``bist`` read the expected status,
+and the new runs read what the last column gives. The sweep stopped after
+two runs with 20 errors. Its first run read 0xf3 at hops 2 and 4, whose
+macros held couplings that need the pair written equal, and 0x01 at the
+other three. The check for a status left from an earlier run was seen to
+fail on a copy of the bench that did not re-arm the controllers between the
+runs of a sweep. From the second run on, every node read 0xf3 just after
+the run bit, which the sweep's own status check would have passed.
+
 Mutants
 -------
 
@@ -446,10 +527,16 @@ corrector overrun event and the release of a block whose corrections are
 still being written are not reached either. March C- is shown to find one
 fault of each kind per macro size, not every fault of every macro, and a
 coupling between two cells of one word whose forced value matches the
-written word escapes it. The state kind of coupling has no fault model in
-``tb/models`` and was not run. The ring reset check holds every node to the
-edge where it enters the reset and to the first ring cycle after it, with
-the ring idle. It does not cover a reset that meets a frame being forwarded.
+written word escapes it in release 1.0. The state kind of coupling has no
+fault model in the models of release 1.0 and was not run with them. With the
+patches of release 1.1, the sweep tries one word of each macro, and only
+idempotent and state couplings. The models still have no coupling that the
+victim's own write overrides, no linked faults, and no coupling set off by a
+read. The bench does not read the macros' contents after done, and the run
+length is checked only in the Verilator build of ``tests/run_bench.sh``.
+The ring reset check holds every node to the edge where it enters the reset
+and to the first ring cycle after it, with the ring idle. It does not cover
+a reset that meets a frame being forwarded.
 
 Other checks
 ------------
