@@ -190,3 +190,64 @@ The partition's LEF and its Liberty views for the slow, typical and fast
 corners are written from its final layout, each in a session with only that
 corner loaded and with ``SDC_NO_DRIVERS`` set, because the timing model
 would otherwise count the driving cell's delay into every arc.
+
+Memory test change
+------------------
+
+The memory test background change of release 1.1 (see Memory test
+backgrounds in the plan) is made as an ECO on the routed layouts of
+release 1.0, whose RTL, bench and scripts stay as they are, so that ``make``
+still rebuilds release 1.0 unchanged. ``make eco_bist`` copies ``rtl/``,
+``tb/`` and ``tests/`` to ``build/eco/src``, applies every patch in ``eco/``
+with ``patch -p1`` and synthesizes each level's patched RTL with the same
+script and settings as release 1.0, into ``build/eco/LEVEL/synth.v``. The
+top is synthesized against the changed partition's slow view.
+
+=============  ===========================  =================================
+target         reads                        writes in ``build/eco/``
+=============  ===========================  =================================
+``eco_src``    ``eco/*.patch``              ``src/``, ``designs/``
+synth          patched RTL                  ``LEVEL/synth.v``
+layout         ``build/LEVEL/final.odb``    ``LEVEL/final.*``, ``final.gds``
+abstract       partition's ECO layout       ``frl_chan/frl_chan*.lef, .lib``
+views          partition's ECO layout       ``views/frl_chan/``
+=============  ===========================  =================================
+
+The layout stage, ``flow/eco_bist.tcl``, starts from the level's final
+database of release 1.0. ``scripts/eco_cones.py`` compares the synthesized
+netlists of both releases end by end, and writes the plan of the change
+into ``eco_bist_plan.tsv``: the controller's registers whose next state
+changes, the added registers, and the gates of their new cones. Register,
+macro and port names match between the netlist and the layout, and gate
+and net names do not, so each cone is taken from the new netlist and its
+inputs are joined to the layout's nets by those names. Logic outside
+``u_mbist`` that synthesis built another way is left as it is when it
+reads no added register and agrees in random simulation. The stage then
+frees the changed registers' data pins, sweeps the gates of the old cones
+that nothing reads any more, and adds the new cells and nets under
+``u_mbist.``.
+
+The added registers are plain flops outside the scan chains, so the
+chains, ``build/LEVEL/scan_chains.tsv`` and the tester's patterns of
+release 1.0 hold as they are. They are controller registers that each test
+start loads, and the memory test exercises them. Each is clocked from the
+leaf of the controller's clock tree whose buffer stands nearest.
+
+New cells are placed among the cells that they connect and legalized with
+every other cell locked, then repaired for slew, setup and hold with every
+other cell and net held, so the repair cannot reach release 1.0's logic.
+The stage stops if any cell of release 1.0 has moved. The wires of every
+net whose pins changed are taken up and routed again incrementally, on the
+layers of the routing stage. When a router call clears less than half of
+the violations left, the wires of the nets named in them are taken up too.
+The stage reports how many nets were rerouted, including those that the
+router moved for a neighbour, and writes the final stage's outputs into
+``build/eco/LEVEL/``, and ``frozen_except.toml``, which the sign-off
+configurations ``signoff/LEVEL_bist.toml`` include as the except list of
+their frozen check.
+
+The partition's LEF written from its ECO layout must equal that of
+release 1.0, since its pins and outline stay as they are. ``make
+signoff_bist`` signs off both levels of the change, the partition first.
+``make signoff`` does not run it yet, since the top's change does not route
+clean (README, Status).

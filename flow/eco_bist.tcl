@@ -1,0 +1,568 @@
+# Memory test change on the routed layout
+
+source flow/common.tcl
+source flow/reports.tcl
+set release_dir $::env(RELEASE_DIR)
+read_db $release_dir/final.odb
+set ::clock_tree_built 1
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+if {[info exists upper_route_adjustment]} {
+  set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+}
+if {[info exists bus_hop_slack]} {
+  keep_bus_hops_straight [ord::get_db_block] $bus_hop_slack
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scope u_mbist.
+
+# Plan the change from both synthesized netlists
+set plan $build_dir/eco_bist_plan.tsv
+exec python3 scripts/eco_cones.py --old $release_dir/synth.v --new $build_dir/synth.v --top $level --scope $scope \
+  --lef {*}$::env(SC_LEF) {*}$macro_lefs --lib {*}$::env(LIBS_SLOW) --plan $plan >@ stdout 2>@ stderr
+set changed {}
+set added {}
+set gates {}
+set handle [open $plan]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    changed { lappend changed [lrange $fields 1 end] }
+    added { lappend added [lrange $fields 1 end] }
+    gate { lappend gates [lrange $fields 1 end] }
+    default { error "eco bist: unknown line in $plan: $line" }
+  }
+}
+close $handle
+puts "eco bist: [llength $changed] registers to change, [llength $added] to add, [llength $gates] gates to add"
+
+# Note each cell's master and place, and each net's wire
+# A net whose wire differs after routing counts as rerouted, whether its
+# pins changed or the router moved it for a neighbour.
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  if {$box eq "NULL"} {
+    return [$wire getLength]
+  }
+  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+array set wire_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire_before([$net getName]) [wire_print $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Find the registers by their names without the synthesized kind
+# The database escapes the brackets of the netlist's names.
+proc db_name {name} {
+  return [string map [list \[ \\\[ \] \\\]] $name]
+}
+proc register_name {inst} {
+  return [regsub {\$_\w+_$} [string map [list \\ {}] [$inst getName]] {}]
+}
+array set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    set registers([register_name $inst]) $inst
+  }
+}
+
+# Find or make the net of a plan's net key
+set touched {}
+array set inner_nets {}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco bist: [$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+proc key_net {key} {
+  global block registers inner_nets scope
+  set parts [split $key |]
+  switch [lindex $parts 0] {
+    port {
+      set bterm [$block findBTerm [lindex $parts 1]]
+      if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [db_name [lindex $parts 1]]]
+      }
+      if {$bterm eq "NULL"} {
+        error "eco bist: no port [lindex $parts 1]"
+      }
+      return [$bterm getNet]
+    }
+    register {
+      if {![info exists registers([lindex $parts 1])]} {
+        error "eco bist: no register [lindex $parts 1]"
+      }
+      return [pin_net $registers([lindex $parts 1]) [lindex $parts 2]]
+    }
+    cell {
+      set inst [$block findInst [db_name [lindex $parts 1]]]
+      if {$inst eq "NULL"} {
+        error "eco bist: no cell [lindex $parts 1]"
+      }
+      return [pin_net $inst [lindex $parts 2]]
+    }
+    inner {
+      set name [lindex $parts 1]
+      if {![info exists inner_nets($name)]} {
+        set inner_nets($name) [odb::dbNet_create $block "${scope}eco_net[string trim $name _]"]
+      }
+      return $inner_nets($name)
+    }
+  }
+  error "eco bist: unknown net key $key"
+}
+
+# Free the changed registers' data pins
+set old_cones {}
+foreach entry $changed {
+  lassign $entry name key
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco bist: no register $name in the layout"
+  }
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend old_cones [$net getName]
+    dict set touched [$net getName] 1
+  }
+  $iterm disconnect
+}
+
+# Add the new registers as plain flops
+# They stay out of the scan chains, so that every chain, the chain files and
+# the tester's patterns of release 1.0 hold as they are. Each is a controller
+# register that the start of a test loads, and the memory test itself checks
+# them.
+set new_cells {}
+foreach entry $added {
+  lassign $entry name master_name key siblings
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco bist: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  set registers([register_name $inst]) $inst
+  lappend new_cells $inst
+}
+
+# Add the cones' gates and wire them
+foreach entry $gates {
+  set name [lindex $entry 0]
+  set master [$db findMaster [lindex $entry 1]]
+  if {$master eq "NULL"} {
+    error "eco bist: no cell [lindex $entry 1]"
+  }
+  set inst [odb::dbInst_create $block $master "${scope}eco_cell[string trim $name _]"]
+  lappend new_cells $inst
+}
+foreach entry $gates inst [lrange $new_cells [llength $added] end] {
+  foreach {pin key} [lrange $entry 2 end] {
+    set net [key_net $key]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+}
+foreach entry [concat $changed $added] {
+  set key [lindex $entry [expr {[llength $entry] == 2 ? 1 : 2}]]
+  set inst $registers([regsub {\$_\w+_$} [lindex $entry 0] {}])
+  set net [key_net $key]
+  [$inst findITerm D] connect $net
+  dict set touched [$net getName] 1
+}
+
+# Sweep the dead gates of the old cones
+# A gate goes when no pin or port reads any of its outputs, and its inputs
+# are then looked at in turn. Registers, macros and kept cells stay.
+set removed 0
+set removed_names {}
+set pending $old_cones
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || [$driver isDoNotTouch] || [$driver isBlock]
+      || [regexp {^(DFF|SDF|ICG|TAPCELL)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm getIoType] eq "INPUT" && ![$input isSpecial]} {
+      lappend pending [$input getName]
+      dict set touched [$input getName] 1
+    }
+  }
+  lappend removed_names [$driver getName]
+  odb::dbInst_destroy $driver
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "eco bist: $removed dead gates of the old cones removed"
+
+# Place each new cell among the cells that it connects
+# A cell sits at the mean of its inputs' drivers and its outputs' loads. One
+# that only meets other new cells takes their mean place, in a few passes
+# from the placed side inwards. Gates put at the mean of their loads alone
+# left 225 ps of setup misses in the partition, on the inputs that then
+# ran to every slice.
+proc neighbour_places {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      if {$output || [$other getIoType] eq "OUTPUT"} {
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+set unplaced $new_cells
+for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
+  set later {}
+  foreach inst $unplaced {
+    lassign [neighbour_places $inst] xs ys
+    if {[llength $xs] == 0} {
+      lappend later $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $later
+}
+if {[llength $unplaced] > 0} {
+  error "eco bist: [llength $unplaced] new cells meet no placed cell, such as [[lindex $unplaced 0] getName]"
+}
+
+# Legalize the new cells alone
+# Every other cell is locked while the placer runs, and placed again after.
+proc lock_release_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::cell_before([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock_release_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc place_new_cells {block} {
+  set locked [lock_release_cells $block]
+  detailed_placement
+  unlock_release_cells $locked
+  check_placement
+}
+place_new_cells $block
+
+# Clock each new register from the nearest leaf of its clock
+# The candidates are the clock nets of the controller's registers of that
+# clock, and the one whose buffer stands nearest wins, which keeps the new
+# clock wire short.
+foreach entry $added inst [lrange $new_cells 0 [expr {[llength $added] - 1}]] {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach sibling [split [lindex $entry 3] " "] {
+    set other [$block findInst [db_name $sibling]]
+    if {$other eq "NULL"} {
+      error "eco bist: no register $sibling to take the clock from"
+    }
+    set clock [[$other findITerm CLK] getNet]
+    set driver [$clock getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $clock
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco bist: no clock buffer found for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best
+  dict set touched [$best getName] 1
+}
+global_connect
+
+# Keep margins in the repair of the new cells
+# New cells are repaired on placement estimates before they are routed, so
+# hold is padded to 5 ps and a fifth of each slew and load limit is kept in
+# hand: with none, 16 inputs of the partition's new cells reached 338 ps of
+# 320 once routed. Only the new cells' nets are repaired, so the margin
+# leaves release 1.0's layout as it is.
+set eco_bist_hold_margin 5
+set eco_bist_slew_margin 20
+
+# Repair slew, setup and hold on the new cells alone
+# Every other cell and every net that meets no new cell is held, so that the
+# repair cannot reach into release 1.0's logic, and the other cells stay
+# locked, since the repair's own legalizing moved one of them a site.
+read_timing_setup $level $platform_dir
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set free_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+report_stage_timing $build_dir eco_bist_placed
+set locked [lock_release_cells $block]
+repair_design -slew_margin $eco_bist_slew_margin -cap_margin $eco_bist_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_bist_hold_margin -max_buffer_percent 0.2 -warn_on_max_buffer_count
+foreach object $held {
+  $object setDoNotTouch 0
+}
+detailed_placement
+unlock_release_cells $locked
+check_placement
+
+# Count the cells that the change added, removed and resized
+set resized 0
+set moved 0
+set cells_added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)]} {
+    incr cells_added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+    continue
+  }
+  lassign $cell_before($name) master x y orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+  if {[lrange [$inst getLocation] 0 1] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    incr moved
+    puts "eco bist: $name moved from $x $y $orient to [$inst getLocation] [$inst getOrient], [$inst getPlacementStatus]"
+  }
+  if {[[$inst getMaster] getName] ne $master || [lrange [$inst getLocation] 0 1] ne [list $x $y]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+puts "eco bist: $cells_added cells added, $removed removed, $resized resized, $moved of release 1.0's cells moved"
+if {$moved > 0} {
+  error "eco bist: placement moved $moved of release 1.0's cells"
+}
+
+# Take up the wires of every net whose pins changed, and route them
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco bist: [dict size $touched] nets to route"
+global_route -end_incremental -congestion_report_file $build_dir/eco_bist_congestion.rpt
+
+# Route the changed nets
+# When a call clears less than half of the violations left, the wires of
+# the nets named in them are taken up too and routed again: in the first
+# trial 14 shorts beside a line bank's pins stayed through two calls.
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "eco bist: the router wrote no report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+proc violation_nets {report} {
+  set handle [open $report]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    dict set names $name 1
+  }
+  close $handle
+  return [dict keys $names]
+}
+set report $build_dir/eco_bist_drc.rpt
+set violations -1
+for {set call 1} {$call <= 5} {incr call} {
+  detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  set before $violations
+  set violations [count_violations $report]
+  puts "eco bist: routing call $call, $violations violations left"
+  if {$violations == 0} {
+    break
+  }
+  if {$call < 5 && $before >= 0 && 2 * $violations > $before} {
+    set names [violation_nets $report]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched $name 1
+      }
+    }
+    puts "eco bist: wires of [llength $names] nets in violations taken up"
+  }
+}
+if {$violations > 0} {
+  puts "eco bist: $violations routing violations left, in $report; the layout is written for diagnosis and the stage fails"
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Count the rerouted nets
+set rerouted 0
+set others 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![info exists wire_before($name)] || $wire_before($name) ne [wire_print $net]} {
+    incr rerouted
+    if {![dict exists $touched $name]} {
+      incr others
+      if {$others <= 10} {
+        puts "eco bist: the router also moved $name"
+      }
+    }
+  }
+}
+puts "eco bist: $rerouted nets rerouted, $others of them untouched by the change"
+
+# List what the frozen check may find changed
+# The sign-off configuration includes this list. The removed gates have the
+# synthesized names of release 1.0, which no pattern tells from the rest.
+set handle [open $build_dir/frozen_except.toml w]
+puts $handle "# Generated by flow/eco_bist.tcl: cells and nets that the memory test change touches"
+puts $handle "\[frozen\]"
+puts $handle "except = \["
+puts $handle "  # the controller's changed and added registers, the gates of their new cones and their nets"
+puts $handle "  \"$scope*\","
+puts $handle "  # the gates of the changed registers' old cones, which nothing reads any more"
+foreach name [lsort $removed_names] {
+  puts $handle "  \"[string map [list \\ \\\\ \" \\\"] $name]\","
+}
+puts $handle "\]"
+close $handle
+puts "eco bist: [expr {[llength $removed_names] + 1}] entries for the frozen check in $build_dir/frozen_except.toml"
+
+# Write the layout, netlist, parasitics and timing
+save_stage $build_dir final
+write_verilog $build_dir/final.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_timing_setup $level $platform_dir
+set_propagated_clock [all_clocks]
+write_sdc $build_dir/final.sdc
+report_stage_timing $build_dir final
+report_clock_arrival $build_dir final clk
+report_clock_arrival $build_dir final ring_clk
+if {[info exists chan_master]} {
+  report_hierarchy_skew $build_dir final $::env(CHAN_DIR) $chan_master
+}
+if {$violations > 0} {
+  error "eco bist: $violations routing violations left, in $report"
+}
