@@ -91,6 +91,16 @@ logic in the strips; the power virus checks, memory fault runs, bench
 gaps, the ring node's reset timing, the hand-off views and the integration
 notes.
 
+Release 1.1, the memory test background change, is in progress and is
+not part of release 1.0. Its specification is in doc/plan.rst (Memory test
+backgrounds), its RTL and bench changes are patches in `eco/`, and `make
+eco_bist` and `make signoff_bist` build it as an ECO on release 1.0's
+routed layouts (doc/flow.rst, Memory test change). On a copy of the 1.0
+build the partition's change routes clean and passes sign-off's frozen,
+equivalence, setup and hold checks, but 5 pins of its new nets break their
+slew limit; the top's change leaves 739 router violations. `make signoff`
+does not run it yet, and no release 1.1 figure is signed off.
+
 Nothing is open in `signoff/pending`. doc/release.rst is the release note:
 what release 1.0 contains, what was run and what was not, and every known
 weakness with its figure.
