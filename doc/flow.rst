@@ -240,6 +240,12 @@ The stage stops if any cell of release 1.0 has moved. The wires of every
 net whose pins changed are taken up and routed again incrementally, on the
 layers of the routing stage. When a router call clears less than half of
 the violations left, the wires of the nets named in them are taken up too.
+Once the change routes clean, one more round works on its extracted wires:
+the new nets that break a slew or load limit are repaired with the same
+margin, setup is repaired on the new cells alone, and only the nets whose
+pins or cells changed are routed again. Hold is not repaired there, since
+its padding reached a release 1.0 scan input in a trial, and the routed
+partition met hold without it.
 The stage reports how many nets were rerouted, including those that the
 router moved for a neighbour, and writes the final stage's outputs into
 ``build/eco/LEVEL/``, and ``frozen_except.toml``, which the sign-off
@@ -250,4 +256,8 @@ The partition's LEF written from its ECO layout must equal that of
 release 1.0, since its pins and outline stay as they are. ``make
 signoff_bist`` signs off both levels of the change, the partition first.
 ``make signoff`` does not run it yet, since the top's change does not route
-clean (README, Status).
+clean: its new gates, placed among the cells that they connect, crowd the
+spine's middle, whose M6 is full, and placing them beside their end
+registers in a trial left 582 violations there and cost setup, because the
+wires from the controller to the ``bist_wdata`` registers cross the spine's
+M6 wherever the gates stand.

@@ -7,10 +7,10 @@ Release 1.1, in progress
 Release 1.1 adds data backgrounds to the memory test (doc/plan.rst, Memory
 test backgrounds), as an ECO on release 1.0's routed layouts. It is not
 named: on a copy of the 1.0 build the partition's change routes clean and
-passes sign-off's frozen, equivalence, setup (+19.9 ps) and hold (+10.7
-ps) checks, but 5 pins of its new nets break their 320 ps slew limit (worst
-493 ps), and the top's change leaves 739 router violations where its new
-gates crowd the spine's middle. Neither level's configuration has run
+passes sign-off's frozen, equivalence, electrical and timing groups
+(setup +23.4 ps, hold +10.7 ps; 677 cells added, 232 removed, no release
+1.0 cell moved), whose other checks have not run; the top's change leaves 582 router violations where the wires of
+its new cones cross the spine's full M6. Neither level's configuration has run
 whole, and the patched bench's runs have not run under the sign-off
 command.
 

@@ -481,31 +481,213 @@ proc violation_nets {report} {
   close $handle
   return [dict keys $names]
 }
-set report $build_dir/eco_bist_drc.rpt
-set violations -1
-for {set call 1} {$call <= 5} {incr call} {
-  detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-  set before $violations
-  set violations [count_violations $report]
-  puts "eco bist: routing call $call, $violations violations left"
-  if {$violations == 0} {
-    break
-  }
-  if {$call < 5 && $before >= 0 && 2 * $violations > $before} {
-    set names [violation_nets $report]
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched $name 1
-      }
+proc route_changed_nets {report} {
+  global block touched min_routing_layer max_routing_layer
+  set violations -1
+  for {set call 1} {$call <= 5} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+    set before $violations
+    set violations [count_violations $report]
+    puts "eco bist: routing call $call, $violations violations left"
+    if {$violations == 0} {
+      break
     }
-    puts "eco bist: wires of [llength $names] nets in violations taken up"
+    if {$call < 5 && $before >= 0 && 2 * $violations > $before} {
+      set names [violation_nets $report]
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched $name 1
+        }
+      }
+      puts "eco bist: wires of [llength $names] nets in violations taken up"
+    }
   }
+  return $violations
 }
+set report $build_dir/eco_bist_drc.rpt
+set violations [route_changed_nets $report]
 if {$violations > 0} {
   puts "eco bist: $violations routing violations left, in $report; the layout is written for diagnosis and the stage fails"
+}
+
+# Repair the new cells' nets on the routed wires
+# Routed wires detour round full tracks that the placement estimate did not
+# see: bist_wdata[8]'s new net reached 525 ps of slew, and three bist_wdata
+# ends missed setup by up to 20 ps. Release 1.0's cells and nets are held as
+# in the placement repair, and only nets whose pins or cells changed are
+# routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+if {$violations == 0} {
+  # Time the routed wires
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_bist_routed.spef
+  read_spef -corner slow $build_dir/eco_bist_routed.spef
+  read_spef -corner fast $build_dir/eco_bist_routed.spef
+  read_timing_setup $level $platform_dir
+  set_propagated_clock [all_clocks]
+  report_stage_timing $build_dir eco_bist_routed
+
+  # Note each net's pins and each cell's master and place
+  array set pins_before {}
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+  array set place_before {}
+  foreach inst [$block getInsts] {
+    set place_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Hold every cell and net of release 1.0
+  set free_nets {}
+  set new_names {}
+  foreach inst [$block getInsts] {
+    if {[info exists cell_before([$inst getName])]} {
+      continue
+    }
+    dict set new_names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set free_nets [$net getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco bist: [dict size $new_names] new cells and [dict size $free_nets] nets free for the routed repair"
+
+  # Find the new nets that break a slew or load limit
+  # Only these are repaired for slew and load. With the margin on every new
+  # net, 44 cells were resized, the router then took up 590 nets, release
+  # 1.0's too, and one of those reached 417 ps.
+  set limits $build_dir/eco_bist_routed_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $limits
+  set limit_nets {}
+  set handle [open $limits]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      set bterm [$block findBTerm [db_name $name]]
+      if {$bterm eq "NULL"} {
+        error "eco bist: limit report names $name, which is neither pin nor port"
+      }
+      set net [$bterm getNet]
+    } else {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "eco bist: limit report names $name, which is no pin"
+      }
+      set net [$iterm getNet]
+    }
+    if {![dict exists $free_nets [$net getName]]} {
+      puts "eco bist: [$net getName] of release 1.0 breaks a limit at $name and is held"
+      continue
+    }
+    dict set limit_nets [$net getName] 1
+  }
+  close $handle
+  puts "eco bist: [dict size $limit_nets] new nets break a slew or load limit"
+  set other_new_nets {}
+  foreach name [dict keys $free_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $limit_nets $name]} {
+      $net setDoNotTouch 1
+      lappend other_new_nets $net
+    }
+  }
+
+  # Repair slew, load and setup
+  # Hold is left as the placement repair made it: here its padding put a
+  # buffer into a scan input of release 1.0, and routed hold met with 10 ps.
+  global_route -start_incremental
+  set locked [lock_release_cells $block]
+  repair_design -slew_margin $eco_bist_slew_margin -cap_margin $eco_bist_slew_margin
+  foreach net $other_new_nets {
+    $net setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  # Legalize the new cells alone
+  detailed_placement
+  unlock_release_cells $locked
+  check_placement
+
+  # Stop if a cell of release 1.0 changed
+  set changed_nets {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[info exists cell_before($name)] && $cell_before($name) ne $now} {
+      incr moved
+      puts "eco bist: $name changed from $cell_before($name) to $now in the routed repair"
+    }
+    if {![info exists place_before($name)] || $place_before($name) ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed_nets [$net getName] 1
+        }
+      }
+    }
+  }
+  if {$moved > 0} {
+    error "eco bist: the routed repair changed $moved of release 1.0's cells"
+  }
+
+  # Take up the wires of every net whose pins changed, and route them
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+      dict set changed_nets $name 1
+    }
+  }
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name 1
+  }
+  puts "eco bist: [dict size $changed_nets] nets to route again after the routed repair"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_bist_repair_congestion.rpt
+  set report $build_dir/eco_bist_repair_drc.rpt
+  set violations [route_changed_nets $report]
+  if {$violations > 0} {
+    puts "eco bist: $violations routing violations left after the routed repair, in $report; the stage fails"
+  }
+} else {
+  puts "eco bist: the routed repair is skipped, since routing left violations"
 }
 filler_placement $fill_cells
 global_connect

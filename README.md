@@ -97,8 +97,9 @@ backgrounds), its RTL and bench changes are patches in `eco/`, and `make
 eco_bist` and `make signoff_bist` build it as an ECO on release 1.0's
 routed layouts (doc/flow.rst, Memory test change). On a copy of the 1.0
 build the partition's change routes clean and passes sign-off's frozen,
-equivalence, setup and hold checks, but 5 pins of its new nets break their
-slew limit; the top's change leaves 739 router violations. `make signoff`
+equivalence, electrical and timing groups (setup +23.4 ps, hold +10.7 ps);
+its other checks have not run, and the top's change
+does not route clean (582 router violations in the spine's middle). `make signoff`
 does not run it yet, and no release 1.1 figure is signed off.
 
 Nothing is open in `signoff/pending`. doc/release.rst is the release note:
