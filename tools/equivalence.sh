@@ -30,7 +30,7 @@ if [[ ! -s $netlist ]]; then
   exit 1
 fi
 netlist=$(realpath "$netlist")
-stages=$(realpath "build/$level/stages")
+stages=$(realpath "${EQ_STAGES:-build/$level/stages}")
 if [[ ! -f $stages/hints.lec ]]; then
   echo "equivalence: synthesis stages $stages missing"
   exit 1
@@ -39,9 +39,11 @@ fi
 # Gather sources, libraries and boxes
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lib_dir=$platform/lib/NLDM
-sources=(rtl/common/frl_pkg.sv)
-for file in rtl/common/*.sv rtl/chan/*.sv; do
-  [[ $file == rtl/common/frl_pkg.sv ]] || sources+=("$file")
+# A changed copy of the RTL can stand in for the committed one (EQ_SOURCES).
+root=$(realpath "${EQ_SOURCES:-.}")
+sources=("$root/rtl/common/frl_pkg.sv")
+for file in "$root"/rtl/common/*.sv "$root"/rtl/chan/*.sv; do
+  [[ $file == "$root/rtl/common/frl_pkg.sv" ]] || sources+=("$file")
 done
 libs=()
 for group in AO INVBUF OA SIMPLE SEQ; do
@@ -53,7 +55,7 @@ ref_options=()
 if [[ $level == frl_chan ]]; then
   libs+=("$lib_dir/fakeram_256x64.lib")
 else
-  sources+=(rtl/top/*.sv)
+  sources+=("$root"/rtl/top/*.sv)
   libs+=("$lib_dir/fakeram_256x128.lib")
   ref_options+=(--blackbox frl_chan)
 fi
@@ -67,7 +69,7 @@ done
 # Prepare the work folder
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-work=$(realpath -m "build/eqcheck/$level")
+work=$(realpath -m "${EQ_WORK:-build/eqcheck/$level}")
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "eqcheck: $level, netlist $netlist"

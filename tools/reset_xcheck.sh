@@ -17,9 +17,11 @@ fi
 # List the sources, packages first
 mkdir -p "$build"
 files=$build/files.f
-echo rtl/common/frl_pkg.sv > "$files"
-for file in rtl/common/*.sv rtl/top/*.sv rtl/chan/*.sv tb/models/*.sv tests/xcheck_tb.sv; do
-  [[ $file == rtl/common/frl_pkg.sv ]] || echo "$file" >> "$files"
+# A changed copy of the RTL can stand in for the committed one (XCHECK_SOURCES).
+root=$(realpath "${XCHECK_SOURCES:-.}")
+echo "$root/rtl/common/frl_pkg.sv" > "$files"
+for file in "$root"/rtl/common/*.sv "$root"/rtl/top/*.sv "$root"/rtl/chan/*.sv "$root"/tb/models/*.sv "$root"/tests/xcheck_tb.sv; do
+  [[ $file == "$root/rtl/common/frl_pkg.sv" ]] || echo "$file" >> "$files"
 done
 echo "xcheck: $(wc -l < "$files") files, seed $seed ${plusargs[*]}"
 
