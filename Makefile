@@ -350,9 +350,9 @@ ECO_CHAN_FILES = $(addprefix $(ECO_SRC)/,$(CHAN_FILES))
 ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(TOP_FILES))
 ECO_CHAN_LEF = $(ECO_CHAN)/frl_chan.lef
 ECO_CHAN_LIB = $(ECO_CHAN)/frl_chan_slow.lib
-ECO_SCRIPTS = flow/eco_bist.tcl scripts/eco_cones.py $(STAGE_SCRIPTS) scripts/gds_merge.py
+ECO_SCRIPTS = flow/eco_bist.tcl flow/over_partitions.tcl scripts/eco_cones.py scripts/eco_place.py $(STAGE_SCRIPTS) scripts/gds_merge.py
 
-.PHONY: eco_src synth_eco_frl_chan synth_eco_frl_cluster eco_frl_chan_bist eco_frl_cluster_bist abstract_eco_frl_chan views_eco_frl_chan eco_bist check_scan_bist signoff_bist
+.PHONY: signoff_release eco_src synth_eco_frl_chan synth_eco_frl_cluster eco_frl_chan_bist eco_frl_cluster_bist abstract_eco_frl_chan views_eco_frl_chan eco_bist check_scan_bist signoff_bist
 
 # Copy the sources and apply every patch
 # The designs of the change name the patched copy under build/, which their
@@ -479,9 +479,11 @@ check_scan_bist: eco_bist
 	python3 scripts/check_scan.py --build $(ECO) --chains $(abspath $(CHAN))/scan_chains.tsv frl_chan
 	python3 scripts/check_scan.py --build $(ECO) --chains $(abspath $(TOP))/scan_chains.tsv frl_cluster
 
-# Sign off both levels of the change, the partition first
-# Both runs go ahead even when the first fails, and the target fails if
-# either did.
+# Sign off both levels of the change and run the own checks on it
+# The sign-off command runs on the partition and then on the top, as for
+# release 1.0, and the own checks follow on the changed layouts, with release
+# 1.0's chain files and the patched RTL. Every run goes ahead even when an
+# earlier one fails, and the target fails if any did.
 signoff_bist: eco_bist
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -490,9 +492,25 @@ signoff_bist: eco_bist
 	signoff run signoff/frl_cluster_bist.toml --record -D build=$(BUILD) -D chan_report=$(BUILD)/signoff/frl_chan_bist/report.json \
 	  --out $(BUILD)/signoff/frl_cluster_bist -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster_bist.log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/frl_chan_bist.log $(SIGNOFF_LOGS)/frl_cluster_bist.log; \
+	$(MAKE) --no-print-directory check_scan_bist || status=1; \
+	python3 scripts/check_levels.py $(ECO) || status=1; \
+	python3 scripts/flat_timing.py $(ECO) --work $(ECO)/flat_timing || status=1; \
+	python3 scripts/flat_ir.py $(ECO) --partition-power $(BUILD)/signoff/frl_chan_bist/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster_bist/power/instances.tsv --maps $(ECO)/flat_ir || status=1; \
+	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_chan_bist/ir --limit 0.5 --prefix $(ECO)/ir_maps/frl_chan || status=1; \
+	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_cluster_bist/ir --limit 1.9 --prefix $(ECO)/ir_maps/frl_cluster || status=1; \
+	python3 scripts/scan_shift.py $(ECO) --level frl_chan --chains $(CHAN)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_chan || status=1; \
+	python3 scripts/scan_shift.py $(ECO) --level frl_cluster --chains $(TOP)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_cluster || status=1; \
+	XCHECK_SOURCES=$(ECO_SRC) XCHECK_BUILD=$(ECO)/xcheck bash tools/reset_xcheck.sh || status=1; \
+	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_CHAN)/stages EQ_WORK=$(ECO)/eqcheck/frl_chan bash tools/equivalence.sh frl_chan $(ECO_CHAN)/final.v || status=1; \
+	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_TOP)/stages EQ_WORK=$(ECO)/eqcheck/frl_cluster bash tools/equivalence.sh frl_cluster $(ECO_TOP)/final.v || status=1; \
 	exit $$status
 
-# Whole sign-off of both levels with the project's own scripts
+# Whole sign-off of release 1.0 and of the change
+# With make -j 2 the two go side by side once release 1.0's layouts are
+# built; give each SIGNOFF_TOP_JOBS=7 then.
+signoff: signoff_release signoff_bist
+
+# Whole sign-off of both levels of release 1.0 with the project's own scripts
 # The sign-off command runs on the partition and then on the top, whose
 # levels check needs the partition's run to have judged the same GDS, and
 # records their figures in runs/signoff.csv. Every own check runs even when an earlier one
@@ -500,7 +518,7 @@ signoff_bist: eco_bist
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 SIGNOFF_CHAN_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10
-signoff: signoff_layout
+signoff_release: signoff_layout
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/frl_chan.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_chan.log 2>&1 || status=1; \

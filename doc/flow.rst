@@ -233,9 +233,31 @@ release 1.0 hold as they are. They are controller registers that each test
 start loads, and the memory test exercises them. Each is clocked from the
 leaf of the controller's clock tree whose buffer stands nearest.
 
-New cells are placed among the cells that they connect and legalized with
-every other cell locked, then repaired for slew, setup and hold with every
-other cell and net held, so the repair cannot reach release 1.0's logic.
+New cells are placed by ``scripts/eco_place.py`` from a list of the new
+cells, the nets that meet them and the free room of each 5 um bin, which the
+stage writes into ``eco_bist_place_netlist.tsv``. The two levels place them
+differently:
+
+- In the partition, each new cell goes once to the mean place of the cells
+  that drive its inputs and that its outputs drive, from the placed side
+  inwards. This routed clean in the first trial, while the placement below
+  piled 135 new cells beside a line bank's corner and still left 146
+  router violations there after two calls.
+- At the top, each new cell is drawn to the nearest point of the box round
+  each of its nets' other pins, so that a gate between broadcast inputs and
+  one load sits by that load. A gate whose loads lie in groups more than
+  30 um apart then gets a copy for each group, and cells that would take
+  more than half of a bin's free room move to the nearest bins with room.
+  Placed at their neighbours' mean, the top's new gates put each FEC
+  buffer's compare gates by the registers that they feed and one shared
+  expected-data net across all four buffers, so 330 more nets crossed the
+  spine, whose M6 over the FEC buffers was already full, and 582 router
+  violations stayed. With the copies the change routes clean in one call.
+
+The new cells are then legalized with every other cell locked, and
+repaired for slew, setup and hold with every other cell and net held, so
+the repair cannot reach release 1.0's logic. Setup keeps 20 ps and hold
+5 ps of margin, and a fifth of each slew and load limit is kept in hand.
 The stage stops if any cell of release 1.0 has moved. The wires of every
 net whose pins changed are taken up and routed again incrementally, on the
 layers of the routing stage. When a router call clears less than half of
@@ -246,18 +268,26 @@ margin, setup is repaired on the new cells alone, and only the nets whose
 pins or cells changed are routed again. Hold is not repaired there, since
 its padding reached a release 1.0 scan input in a trial, and the routed
 partition met hold without it.
-The stage reports how many nets were rerouted, including those that the
-router moved for a neighbour, and writes the final stage's outputs into
-``build/eco/LEVEL/``, and ``frozen_except.toml``, which the sign-off
-configurations ``signoff/LEVEL_bist.toml`` include as the except list of
-their frozen check.
+
+The router also moves nets of release 1.0 for their neighbours, and at the
+top a two-pin net of release 1.0 came back on a detour from 43 to 132 um
+and broke the slew limit. After the routed repair, each net that breaks a
+slew or load limit has its wire taken up and routed again, in up to three
+rounds, and the stage fails if one is left. The stage reports how many nets
+were rerouted, including those that the router moved for a neighbour. It
+writes the final stage's outputs into ``build/eco/LEVEL/``, the top's wires
+over the partitions as release 1.0's final stage does, and
+``frozen_except.toml``, which the sign-off configurations
+``signoff/LEVEL_bist.toml`` include as the except list of their frozen
+check. ``ECO_BIST_STOP=groute`` stops the stage after global routing, to
+judge a placement.
 
 The partition's LEF written from its ECO layout must equal that of
 release 1.0, since its pins and outline stay as they are. ``make
-signoff_bist`` signs off both levels of the change, the partition first.
-``make signoff`` does not run it yet, since the top's change does not route
-clean: its new gates, placed among the cells that they connect, crowd the
-spine's middle, whose M6 is full, and placing them beside their end
-registers in a trial left 582 violations there and cost setup, because the
-wires from the controller to the ``bist_wdata`` registers cross the spine's
-M6 wherever the gates stand.
+signoff_bist`` signs off both levels of the change, the partition first,
+and runs the own checks on the changed layouts: scan chains against
+release 1.0's chain files, levels, flat timing with the coupling bound,
+the flat drop, the drop maps, scan shift, the four-state reset check and
+the equivalence proofs against the patched RTL. ``make signoff`` runs
+release 1.0's sign-off and then this one; with ``make -j 2`` the two go
+side by side once release 1.0's layouts are built.

@@ -175,12 +175,13 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--chains", default=None, help="chain file, by default LEVEL/scan_chains.tsv in the build folder")
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
     work = Path(arguments.work or f"/tmp/scan_shift_{arguments.level}").resolve()
 
     try:
-        chain_file = build / arguments.level / "scan_chains.tsv"
+        chain_file = Path(arguments.chains) if arguments.chains else build / arguments.level / "scan_chains.tsv"
         print(f"reading {chain_file}")
         chains = read_chains(chain_file)
         for index, chain in sorted(chains.items()):
