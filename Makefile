@@ -46,7 +46,7 @@ export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
 .PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) eco_$(level) final_$(level))
-.PHONY: signoff_layout synth_frl_cluster_early ci picture signoff
+.PHONY: signoff_layout synth_frl_cluster_early ci picture picture_bist signoff
 all: signoff_layout
 chan: final_frl_chan
 cluster: final_frl_cluster
@@ -541,6 +541,13 @@ signoff_release: signoff_layout
 # README picture of the routed top
 picture: $(TOP)/final.done
 	FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) IMAGE_STAGE=final IMAGE_WIDTH=540 IMAGE_OUT=doc/images/frl_cluster.png $(IMAGE_RUN) flow/image.tcl
+
+# README pictures of the memory test change, cells added and removed
+picture_bist: $(ECO_CHAN)/final.done $(ECO_TOP)/final.done
+	python3 scripts/eco_picture.py --before $(CHAN)/final.def --after $(ECO_CHAN)/final.def \
+	  --lef $(MACRO_LEFS_frl_chan) --width 540 --out doc/images/frl_chan_bist.png
+	python3 scripts/eco_picture.py --before $(TOP)/final.def --after $(ECO_TOP)/final.def \
+	  --lef $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_CHAN_LEF) --width 540 --out doc/images/frl_cluster_bist.png
 
 # Continuous integration
 ci:
