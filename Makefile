@@ -482,8 +482,9 @@ check_scan_bist: eco_bist
 # Sign off both levels of the change and run the own checks on it
 # The sign-off command runs on the partition and then on the top, as for
 # release 1.0, and the own checks follow on the changed layouts, with release
-# 1.0's chain files and the patched RTL. Every run goes ahead even when an
-# earlier one fails, and the target fails if any did.
+# 1.0's chain files and the patched RTL. The patched bench's own script runs
+# every bench run with the controllers' run length measured. Every run goes
+# ahead even when an earlier one fails, and the target fails if any did.
 signoff_bist: eco_bist
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -500,6 +501,7 @@ signoff_bist: eco_bist
 	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_cluster_bist/ir --limit 1.9 --prefix $(ECO)/ir_maps/frl_cluster || status=1; \
 	python3 scripts/scan_shift.py $(ECO) --level frl_chan --chains $(CHAN)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_chan || status=1; \
 	python3 scripts/scan_shift.py $(ECO) --level frl_cluster --chains $(TOP)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_cluster || status=1; \
+	bash $(ECO_SRC)/tests/run_bench.sh $(abspath $(ECO))/bench || status=1; \
 	XCHECK_SOURCES=$(ECO_SRC) XCHECK_BUILD=$(ECO)/xcheck bash tools/reset_xcheck.sh || status=1; \
 	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_CHAN)/stages EQ_WORK=$(ECO)/eqcheck/frl_chan bash tools/equivalence.sh frl_chan $(ECO_CHAN)/final.v || status=1; \
 	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_TOP)/stages EQ_WORK=$(ECO)/eqcheck/frl_cluster bash tools/equivalence.sh frl_cluster $(ECO_TOP)/final.v || status=1; \

@@ -142,7 +142,8 @@ reason = "in test mode each reset synchroniser passes its pin to the registers, 
 
 # Memory fault runs
 # March C- with one faulty SRAM model, which alone must be reported failing.
-# The last six are couplings within one word, which only the backgrounds find.
+# Six are couplings within one word, which only the backgrounds find, and the
+# sweep puts such a coupling into every slice of all 20 macros.
 # design.json holds at most twelve bench runs, so these run as an extra bench,
 # which counts for coverage and mutants.
 [[extra_bench]]
@@ -163,4 +164,5 @@ plusargs = [
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf1.u_ram +fault_addr=e1 +fault_bit=127 +fault_value=0 +fault_pair_addr=e1 +fault_pair_bit=0 +fault_coupling=inversion",
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=02 +fault_bit=8 +fault_value=0 +fault_pair_addr=02 +fault_pair_bit=7 +fault_coupling=state +fault_forced=0",
+  "+test=bist_fault +sram_fault=sweep",
 ]
