@@ -233,6 +233,15 @@ release 1.0 hold as they are. They are controller registers that each test
 start loads, and the memory test exercises them. Each is clocked from the
 leaf of the controller's clock tree whose buffer stands nearest.
 
+A net of release 1.0 that the new cones read and that still has loads of
+release 1.0 gives its new loads one buffer of their own, which stands at the
+net's driver, so that the released paths see one more input pin and a short
+wire. Without these buffers the partition's new registers hung on its core
+reset net, and a scan-mode reset path of release 1.0 lost 55 ps in flat
+timing, to -12.4 ps. With them it lost 31 ps, to +11.0 ps, from the buffer's
+pin and from the new wires beside the reset tree (34 buffers in the
+partition, 19 at the top).
+
 New cells are placed by ``scripts/eco_place.py`` from a list of the new
 cells, the nets that meet them and the free room of each 5 um bin, which the
 stage writes into ``eco_bist_place_netlist.tsv``. The two levels place them

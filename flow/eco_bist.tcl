@@ -247,6 +247,58 @@ while {[llength $pending] > 0} {
 }
 puts "eco bist: $removed dead gates of the old cones removed"
 
+# Give each released net that the new cones read one buffer
+# The new loads of a net that still has loads of release 1.0 hang on one
+# buffer, which stands at the net's driver, so that the released paths see
+# one more input pin. Without it, the partition's new registers loaded its
+# core reset net, and a scan-mode reset path of release 1.0 lost 55 ps in
+# flat timing, to -12.4 ps.
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_L]
+set isolation_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || ![info exists wire_before([$net getName])]} {
+    continue
+  }
+  set new_loads {}
+  set old_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      continue
+    }
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      incr old_loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr old_loads
+    }
+  }
+  if {[llength $new_loads] < 2 || $old_loads == 0} {
+    continue
+  }
+  set name "${scope}eco_isolate[llength $isolation_cells]"
+  set buffer [odb::dbInst_create $block $isolation_master $name]
+  set buffer_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  dict set touched [$net getName] 1
+  dict set touched [$buffer_net getName] 1
+  lappend isolation_cells $buffer
+  lappend new_cells $buffer
+}
+puts "eco bist: [llength $isolation_cells] released nets read through a buffer"
+
 # Place the new cells between the pins they join, copying far-reaching gates
 # Each cell is drawn to the nearest point of the box round each net's other
 # pins, so that a gate between broadcast inputs and one load sits by the load,
@@ -263,6 +315,9 @@ foreach inst [lrange $new_cells 0 [expr {[llength $added] - 1}]] {
 }
 foreach inst [lrange $new_cells [llength $added] end] {
   dict set new_kinds [$inst getName] gate
+}
+foreach inst $isolation_cells {
+  dict set new_kinds [$inst getName] isolation
 }
 set place_nets {}
 foreach inst $new_cells {

@@ -116,8 +116,24 @@ class Placement:
             return None
         return total_x / weight, total_y / weight
 
+    def place_buffers(self):
+        """Put each buffer that isolates a released net at that net's driver."""
+        for name, cell in self.cells.items():
+            if cell["kind"] != "isolation":
+                continue
+            for number in self.cell_nets[name]:
+                pins = self.nets[number]["pins"]
+                if any(pin[0] == "cell" and pin[1] == name and pin[3] == "OUTPUT" for pin in pins):
+                    continue
+                drivers = [(pin[1], pin[2]) for pin in pins if pin[0] == "fixed" and pin[3] in ("OUTPUT", "INPUT") and
+                           (pin[3] == "OUTPUT") != pin[4].startswith("PORT\t")]
+                if not drivers:
+                    raise PlaceError(f"the net that {name} isolates has no placed driver")
+                self.position[name] = drivers[0]
+
     def seed(self):
         """Place cells from the fixed side inwards."""
+        self.place_buffers()
         left = [name for name in self.cells if name not in self.position]
         while left:
             later = []
@@ -156,7 +172,8 @@ class Placement:
 
     def seed_mean(self, passes=20):
         """Place each cell once at the mean of its placed neighbours, from the fixed side inwards."""
-        left = list(self.cells)
+        self.place_buffers()
+        left = [name for name in self.cells if name not in self.position]
         for _ in range(passes):
             later = []
             for name in left:
@@ -173,6 +190,8 @@ class Placement:
     def solve(self, rounds):
         for _ in range(rounds):
             for name in self.cells:
+                if self.cells[name]["kind"] == "isolation":
+                    continue
                 place = self.pull(name)
                 if place is not None:
                     self.position[name] = place
