@@ -493,7 +493,7 @@ signoff_bist: eco_bist
 	signoff run signoff/frl_cluster_bist.toml --record -D build=$(BUILD) -D chan_report=$(BUILD)/signoff/frl_chan_bist/report.json \
 	  --out $(BUILD)/signoff/frl_cluster_bist -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster_bist.log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/frl_chan_bist.log $(SIGNOFF_LOGS)/frl_cluster_bist.log; \
-	$(MAKE) --no-print-directory check_scan_bist || status=1; \
+	$(MAKE) --no-print-directory -k check_scan_bist check_corridor_bist || status=1; \
 	python3 scripts/check_levels.py $(ECO) || status=1; \
 	python3 scripts/flat_timing.py $(ECO) --work $(ECO)/flat_timing || status=1; \
 	python3 scripts/flat_ir.py $(ECO) --partition-power $(BUILD)/signoff/frl_chan_bist/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster_bist/power/instances.tsv --maps $(ECO)/flat_ir || status=1; \
@@ -590,7 +590,12 @@ check_scan_frl_cluster: $(TOP)/final.done
 check_scan: check_scan_frl_chan check_scan_frl_cluster
 
 # Hold the neighbour bus to its corridor over the partitions
-.PHONY: check_corridor
+.PHONY: check_corridor check_corridor_bist
+# Hold the changed top's bus wires to the corridor
+check_corridor_bist: $(ECO_TOP)/final.done
+	FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) $(PNR_RUN) -log $(ECO_TOP)/corridor.log flow/corridor.tcl
+	@awk -F'\t' '$$1 == "faults" { found = 1; if ($$2 > 0) { print "check_corridor: FAIL, " $$2 " bus wires over the partitions outside the corridor"; exit 1 } print "check_corridor: pass" } END { if (!found) { print "check_corridor: no fault count"; exit 1 } }' $(ECO_TOP)/final_corridor.txt
+
 check_corridor: $(TOP)/final.done
 	@test -f $(TOP)/final_corridor.txt || { echo "check_corridor: $(TOP)/final_corridor.txt is missing"; exit 1; }
 	@awk -F'\t' '$$1 == "faults" { found = 1; if ($$2 > 0) { print "check_corridor: FAIL, " $$2 " bus wires over the partitions outside the corridor"; exit 1 } print "check_corridor: pass" } END { if (!found) { print "check_corridor: no fault count"; exit 1 } }' $(TOP)/final_corridor.txt
