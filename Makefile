@@ -352,7 +352,7 @@ ECO_CHAN_LEF = $(ECO_CHAN)/frl_chan.lef
 ECO_CHAN_LIB = $(ECO_CHAN)/frl_chan_slow.lib
 ECO_SCRIPTS = flow/eco_bist.tcl flow/over_partitions.tcl scripts/eco_cones.py scripts/eco_place.py $(STAGE_SCRIPTS) scripts/gds_merge.py
 
-.PHONY: signoff_release eco_src synth_eco_frl_chan synth_eco_frl_cluster eco_frl_chan_bist eco_frl_cluster_bist abstract_eco_frl_chan views_eco_frl_chan eco_bist check_scan_bist signoff_bist
+.PHONY: signoff_release eco_src synth_eco_frl_chan synth_eco_frl_cluster eco_frl_chan_bist eco_frl_cluster_bist abstract_eco_frl_chan views_eco_frl_chan views_eco_frl_cluster eco_bist check_scan_bist signoff_bist
 
 # Copy the sources and apply every patch
 # The designs of the change name the patched copy under build/, which their
@@ -437,6 +437,30 @@ $(ECO_CHAN)/views.done: $(ECO_CHAN)/views.inputs
 	done
 	touch $@
 
+# Write the changed top's hand-off views, as release 1.0's
+$(ECO_TOP)/views.inputs: $(ECO_TOP)/final.done $(ECO_CHAN)/abstract.done FORCE
+	$(call stamp,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_CHAN_LEF) $(LIB_CORNERS:%=$(ECO_CHAN)/frl_chan_%.lib) flow/views.tcl flow/frl_cluster.cfg.tcl constraints/frl_cluster.sdc $(RCX_RULES),views)
+
+$(ECO_TOP)/views.done: $(ECO_TOP)/views.inputs
+	@echo "views: frl_cluster with the memory test change"
+	rm -rf $(ECO_VIEWS)/frl_cluster
+	mkdir -p $(ECO_VIEWS)/frl_cluster
+	cp $(ECO_TOP)/final.gds $(ECO_VIEWS)/frl_cluster/frl_cluster.gds
+	FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=netlist VIEW_CORNERS=slow \
+	  $(PNR_RUN) -log $(ECO_TOP)/views_netlist.log flow/views.tcl
+	for mode in $(SDC_MODES); do \
+	  FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNERS="slow fast" \
+	    $(PNR_RUN) -log $(ECO_TOP)/views_$$mode.log flow/views.tcl; \
+	done
+	for corner in $(LIB_CORNERS); do \
+	  FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=timing VIEW_CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	    $(PNR_RUN) -log $(ECO_TOP)/views_$$corner.log flow/views.tcl; \
+	done
+	@for file in $(addprefix $(ECO_VIEWS)/frl_cluster/frl_cluster,.gds .lef $(LIB_CORNERS:%=_%.lib) .v _pg.v _rc0.spef $(SDC_MODES:%=_%.sdc)); do \
+	  if [ -s $$file ]; then ls -sh $$file; else echo "views: $$file is missing or empty"; exit 1; fi; \
+	done
+	touch $@
+
 # Synthesize the patched top against the changed partition's view
 $(ECO_TOP)/synth.inputs: $(ECO)/src.done $(ECO_CHAN)/abstract.done FORCE
 	$(call stamp,$(ECO_TOP_FILES) constraints/frl_cluster.sdc $(SYNTH_SCRIPT) $(ECO_CHAN_LIB),$(SYNTH_LEAK_PRICE) $(TOP_FILES))
@@ -471,8 +495,9 @@ synth_eco_frl_cluster: $(ECO_TOP)/synth.done
 eco_frl_chan_bist: $(ECO_CHAN)/final.done
 abstract_eco_frl_chan: $(ECO_CHAN)/abstract.done
 views_eco_frl_chan: $(ECO_CHAN)/views.done
+views_eco_frl_cluster: $(ECO_TOP)/views.done
 eco_frl_cluster_bist: $(ECO_TOP)/final.done
-eco_bist: $(ECO_CHAN)/views.done $(ECO_TOP)/final.done
+eco_bist: $(ECO_CHAN)/views.done $(ECO_TOP)/views.done
 
 # Hold the changed netlists to release 1.0's chain files
 check_scan_bist: eco_bist
