@@ -12,9 +12,11 @@ it from north to south, the configuration ring and the test pins are on
 the south edge, and the supply enters through 42 bumps onto M9. Every top
 port is registered next to its pin.
 
-Figures in this document that depend on the routed layout come from run 5
-(``runs/r05_second_pass.rst``). The top is not signed off yet. The open
-items that concern integration are listed at the end.
+Figures in this document that depend on the routed layout come from the
+run that each section names, and from run 5 (``runs/r05_second_pass.rst``)
+where none is named. Both levels are signed off in release 1.0 (run 8r)
+and release 1.1 (run 9r). The open items that concern integration are
+listed at the end.
 
 Pins
 ----
@@ -513,10 +515,13 @@ block's own drop, must stay within the voltages of those corners.
 Open items at hand-off
 ----------------------
 
-Release 1.0 has no open item: both levels give SIGNOFF PASS and every own
-check passes on the release build (README). Each bit of the neighbour bus
-crosses the east partitions in the corridor on one M7 wire for each hop,
-and no bus wire over a partition leaves the corridor. The weaknesses that
+Releases 1.0 and 1.1 have no open item: both levels give SIGNOFF PASS and
+every own check passes on each release build (README). Release 1.1 keeps
+release 1.0's pins, outlines, LEFs, scan chains and ring interface, so an
+integration of release 1.0 can take release 1.1's views in their place.
+Each bit of the neighbour bus crosses the east partitions in the corridor
+on one M7 wire for each hop, and no bus wire over a partition leaves the
+corridor. The weaknesses that
 concern integration are listed in the release note (doc/release.rst):
 the coupling bound of the top's wires over the partitions, and the spine
 nets that detour over them.
@@ -531,6 +536,12 @@ views_frl_chan`` or ``make views_frl_cluster`` writes one level. ``make
 signoff`` writes them too, after its checks. The views are build outputs
 and are never committed. In the table, ``LEVEL`` stands for ``frl_chan`` or
 ``frl_cluster``.
+
+The views of release 1.1 are written from the changed layouts into
+``build/eco/views/LEVEL/``, with the same files, by ``make
+views_eco_frl_chan`` and ``make views_eco_frl_cluster``, and ``make
+eco_bist`` writes both. The LEF of each level is the same as in release
+1.0, since the change keeps the pins and the outline.
 
 =====================  ===========================  ========================  =====================
 view                   corner or mode               file                      target
@@ -642,7 +653,7 @@ setup and hold slack as the committed SDC in that mode, at both levels and
 in both modes. The LEF and timing views have not been read by a chip-level
 flow, and the timing views have not been compared with the layout's own
 timing, which sign-off does not judge either. The views carry the state of
-the database that they come from, and on run 5 the top is not signed off.
+the database that they come from.
 
 The stage stamps hash the paths of their files, so a build folder copied to
 another place looks changed, and make would rerun its stages. To write views

@@ -1,18 +1,107 @@
 Release notes
 =============
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds data backgrounds to the memory test (doc/plan.rst, Memory
-test backgrounds), as an ECO on release 1.0's routed layouts. It is not
-named: on a copy of the 1.0 build the partition's change routes clean and
-passes sign-off's frozen, equivalence, electrical and timing groups
-(setup +23.4 ps, hold +10.7 ps; 677 cells added, 232 removed, no release
-1.0 cell moved), whose other checks have not run; the top's change leaves 582 router violations where the wires of
-its new cones cross the spine's full M6. Neither level's configuration has run
-whole, and the patched bench's runs have not run under the sign-off
-command.
+Release 1.1 is commit ``9bb22db``. It adds data backgrounds to the memory
+test controller, so that March C- finds every idempotent, inversion and
+state coupling between two cells of one word in both macro sizes
+(doc/plan.rst, Memory test backgrounds). Each March C- now runs once for
+each background: 7 for a line bank and 8 for an FEC buffer, 17,925 and
+20,485 cycles from the run bit to done. The ring's view of the memory test
+is unchanged (doc/interface.rst, Memory test of release 1.1).
+
+The change is an ECO on release 1.0's routed layouts of both levels. Its
+figures come from the release run 9r: one ``make -j 2 signoff`` from a clean
+checkout of ``9bb22db`` with an empty build folder. That rebuilt release
+1.0 to the same DEFs as run 8r and signed off both of its levels again,
+then made the change at both levels and signed off both with ``--record``.
+The change's half of the run met an output folder left by an earlier run
+that had been stopped, so its sign-off and own checks were run again by
+``make signoff_bist`` on the same build. The check of the changed top's
+bus corridor and its hand-off views were added after the run and ran on
+the same build; the changed partition's views were written in the run.
+
+Contents
+~~~~~~~~
+
+==============================  ==============================================================
+item                            where
+==============================  ==============================================================
+RTL and bench changes           ``eco/mbist_backgrounds.patch``, ``eco/bench_backgrounds.patch``
+ECO flow                        ``flow/eco_bist.tcl``, ``scripts/eco_cones.py``,
+                                ``scripts/eco_place.py``, ``make eco_bist``
+sign-off configurations         ``signoff/frl_chan_bist.toml``, ``signoff/frl_cluster_bist.toml``
+own checks of the change        ``make signoff_bist``
+run record                      ``runs/r09_eco.rst``
+==============================  ==============================================================
+
+What was run
+~~~~~~~~~~~~
+
+Both configurations of the change gave SIGNOFF PASS in run 9r, the
+partition on 29 checks and the top on 30, with ``frozen`` finding no change
+outside the controller and the gates that the change removed. The own
+checks passed on the changed layouts: scan chains against release 1.0's
+chain files, utilization, channels, SLVT share and routing layers, flat
+timing in both modes with the coupling bound, the flat drop at 1.25 times
+the workload's power, scan shift through every chain, the patched bench's
+27 runs with the run length measured, the four-state reset check, the
+equivalence proofs of both changed netlists against the patched RTL, and
+the bus corridor. The README gives the figures before and after.
+
+=================  ====================================================================
+configuration      verdict
+=================  ====================================================================
+frl_chan_bist      SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+                   faults, record
+frl_cluster_bist   SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+                   record
+=================  ====================================================================
+
+``signoff run --release`` ran on both configurations of the change on the
+release build, from the project's folder with the specification's limits
+beside it:
+
+=================  ====================================================================
+configuration      verdict
+=================  ====================================================================
+frl_chan_bist      SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+                   faults
+frl_cluster_bist   SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+=================  ====================================================================
+
+Not run for release 1.1: ``--release`` on release 1.0's configurations,
+which run 9r passed again without it and which run 8r passed with it; and
+the items listed as not run for release 1.0 below.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's weaknesses below hold, except the all-0 and all-1 words,
+which the backgrounds replace. The change adds these:
+
+* The 38 added flops of each partition and the 46 of the top stay out of
+  the scan chains, so that release 1.0's chains and patterns hold. The
+  memory test loads and checks them, and no scan test reaches them.
+* The worst setup paths are now the change's own, from the controller's
+  element counter to the write data registers: +65.5 ps at the top's
+  sign-off and +25.5 ps in flat timing inside ``u_chan0``, whose clock
+  arrives 64 ps later at launch than at capture there. The stage repaired
+  them with 20 ps of margin on its own extraction.
+* In flat timing, the scan-mode reset path from ``rst_n`` into the
+  partitions lost 31 ps to the change, to +11.0 ps: one buffer pin on the
+  reset synchroniser's test multiplexer and new wires beside the reset tree.
+* The partition's utilization rose from 52.3% to 52.7% of the 53% allowed,
+  and its static drop from 0.44% to 0.46% of 0.5% on VSS.
+* The router moved 846 nets of release 1.0 in the partition and 1,204 at
+  the top that the change did not touch. Seven of the partition's came back
+  past a slew limit and were routed again by the stage, one of them twice,
+  and none of the top's.
+* The sweep tries one word of each macro. The models have no coupling that
+  the victim's own write overrides, no linked faults and no coupling set
+  off by a read (doc/verification.rst, Not checked).
 
 Release 1.0
 -----------

@@ -482,6 +482,17 @@ fail on a copy of the bench that did not re-arm the controllers between the
 runs of a sweep. From the second run on, every node read 0xf3 just after
 the run bit, which the sweep's own status check would have passed.
 
+Under the sign-off command, ``signoff/frl_cluster_bist.toml`` runs the
+eight runs of release 1.0, the six runs of couplings within one word and the
+sweep as an extra bench. The partition's configuration of release 1.0 runs
+no memory fault run, and on the patched RTL its mutant check left mutant 4,
+which holds the compare of slice 0 of line bank 3 at no fail. Each line
+bank's runs above and the sweep now run as an extra bench of
+``signoff/frl_chan_bist.toml`` too, and the sweep catches mutant 4. In the
+release run 9r both configurations passed their bench, gate-level and
+mutant checks, and the patched bench's own script passed all 27 runs, with
+every channel node taking 17,925 cycles and the top node 20,485.
+
 Mutants
 -------
 
@@ -509,6 +520,11 @@ Two other survivors of the top need a late corrector, which no legal
 input makes. Mutant 6 loses the corrector overrun event of link 2, and
 mutant 107 applies corrections to a block released before its outcome is
 known. Both stay listed.
+
+In the release run 9r of release 1.1, on the patched RTL, the bench caught
+30 of 30 and 20 of 20 mutants of the partition with the memory fault runs,
+29 of 30 by the functional runs alone, and 28 of 30 and 19 of 20 of the
+top. The top's survivors are 6, 27 and 107, as in release 1.0.
 
 Mutant 27 of the release runs 7s and 8r survives too. It holds the pin
 term of the ring reset synchroniser's test-mode choice (``pin_reset`` in

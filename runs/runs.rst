@@ -5,7 +5,10 @@ Each row is one stage of a run of the flow at 1.0 GHz at the slow corner (SS, 0.
 100 C), with 5% derates and 30 ps of setup uncertainty. Setup is at the slow
 corner and hold at the fast one. Records of the runs that decided something
 are beside this table. Runs 6r and 7s were the release runs of runs 6 and
-7; run 8r is the release run of release 1.0.
+7; run 8r is the release run of release 1.0. Run 9 is the memory test
+change of release 1.1 as an ECO on release 1.0's layouts, where the
+overflow column gives the global route's edges over their adjusted
+capacity after the change, and run 9r is the release run of release 1.1.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -74,4 +77,16 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 8r     frl_cluster  route       +69.0      0         +4.2       none      0      9,710 um2   ``r08_release``
 8r     frl_cluster  sign-off    +80.0      0         +4.1       none      0      9,710 um2   ``r08_release``
 8r     both, flat   route       +69.2      0         +4.4       none      0      n/a         ``r08_release``
+9a     frl_cluster  eco         n/a        n/a       n/a        667 over  582    n/a         ``r09_eco``
+9b     frl_cluster  eco         +1.5       0         +4.5       456 over  0      n/a         ``r09_eco``
+9c     frl_cluster  eco         +19.4      0         +4.6       559 over  0      n/a         ``r09_eco``
+9d     frl_chan     eco         +23.3      0         +10.2      322 over  0      n/a         ``r09_eco``
+9d     frl_cluster  eco         +43.0      0         +5.5       513 over  0      n/a         ``r09_eco``
+9d     both, flat   eco         -12.4      0         +4.1       n/a       n/a    n/a         ``r09_eco``
+9e     both, flat   eco         +11.0      0         +4.3       n/a       n/a    n/a         ``r09_eco``
+9r     frl_chan     eco         +24.2      0         +11.3      391 over  0      4,667 um2   ``r09_eco``
+9r     frl_chan     sign-off    +24.4      0         +11.1      none      0      4,667 um2   ``r09_eco``
+9r     frl_cluster  eco         +43.6      0         +4.2       386 over  0      9,899 um2   ``r09_eco``
+9r     frl_cluster  sign-off    +65.5      0         +4.3       none      0      9,899 um2   ``r09_eco``
+9r     both, flat   eco         +11.0      0         +4.3       n/a       n/a    n/a         ``r09_eco``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

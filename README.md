@@ -17,7 +17,79 @@ the spine's nets that detour over the partitions where the spine's
 horizontal tracks run out, and the neighbour bus, which crosses the east
 partitions in its corridor.
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 is commit `9bb22db`. It adds data backgrounds to the memory
+test, so that March C- finds every coupling between two cells of one word
+in both macro sizes (doc/plan.rst, Memory test backgrounds; doc/interface.rst,
+Memory test of release 1.1). The change is an ECO on the routed layouts of
+release 1.0 at both levels, whose RTL, bench and flow stay as they are:
+`make eco_bist` applies the patches in `eco/` to a copy of the sources,
+brings the changed registers' new cones into each level's final database,
+places only the new cells and routes them incrementally (doc/flow.rst,
+Memory test change).
+
+Its figures come from the release run 9r (`runs/r09_eco.rst`): one `make -j
+2 signoff` from a clean checkout of `9bb22db` with an empty build folder,
+which rebuilt release 1.0 to the same DEFs as run 8r, signed off both of its
+levels again, made the change at both levels and signed off both with
+`--record`. The change's half of that run found a stale output folder of an
+earlier, stopped run and was run again by `make signoff_bist` on the same
+build. The corridor check of the changed top and its hand-off views, both
+added afterwards, ran on the same build.
+
+![Cells of the memory test change at the top](doc/images/frl_cluster_bist.png)
+
+The picture shows the top after the change (`make picture_bist`): release
+1.0's logic in grey, the macros shaded, the 2,016 added cells in green
+(flops darker) and the 474 removed gates in red. The new compare gates sit
+at each FEC buffer's read pins on its west edge.
+`doc/images/frl_chan_bist.png` shows the partition's change in the same way.
+
+| figure | frl_chan 1.0 | frl_chan 1.1 | frl_cluster 1.0 | frl_cluster 1.1 |
+|---|---|---|---|---|
+| cells added, removed, resized | | 708, 232, 0 | | 2,016, 474, 0 |
+| cells of release 1.0 moved | | 0 | | 0 |
+| nets rerouted (of them untouched by the change) | | 1,878 (846) | | 3,928 (1,204) |
+| setup at SS, func / shift (sign-off) | +23.4 / +413.4 ps | +24.4 / +385.9 ps | +80.0 / +184.5 ps | +65.5 / +158.0 ps |
+| hold at FF, func and shift (sign-off) | +11.7 ps | +11.1 ps | +4.1 ps | +4.3 ps |
+| flat timing, func: setup / hold | | | +69.2 / +4.4 ps | +25.5 / +4.3 ps |
+| flat timing, shift: setup / hold | | | +42.1 / +4.7 ps | +11.0 / +4.8 ps |
+| flat timing with the coupling bound, skew | | | +37.0 / +4.7 ps, 84.4 ps | +23.7 / +4.8 ps, 83.7 ps |
+| core clock skew, flat | | | 73.4 ps | 80.0 ps |
+| static drop VDD / VSS (sign-off) | 0.41 / 0.44% | 0.44 / 0.46% | 1.62 / 1.56% | 1.62 / 1.57% |
+| static drop flat at 1.25x workload, VDD / VSS | | | 2.42 / 2.56% | 2.42 / 2.56% |
+| BIST run length, run bit to done | 2,565 cycles | 17,925 cycles | 2,565 cycles | 20,485 cycles |
+| partition utilization | 52.3% | 52.7% | | |
+| cell area | 4,597 um2 | 4,667 um2 | 9,710 um2 | 9,899 um2 |
+| power at TT, workload | 21.33 mW | 21.55 mW | 137.2 mW | 138.3 mW |
+| mutants caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| sign-off in run 9r | SIGNOFF PASS, 28 | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 | SIGNOFF PASS, 30 |
+
+The sign-off configurations of the change, `signoff/frl_chan_bist.toml`
+and `signoff/frl_cluster_bist.toml`, include the specification's limits of
+the same names and hold the layouts to release 1.0's through their
+`[frozen]` tables, whose except lists name only the controller and the
+gates that the change removed. Both pass, with the frozen check finding no
+other change. Every own check passes on the changed layouts: scan chains
+against release 1.0's chain files, utilization, channels, SLVT share and
+routing layers, flat timing with the coupling bound, the flat drop, scan
+shift through every chain, the patched bench's 27 runs with the run length
+measured, the four-state reset check, the equivalence proofs of both
+changed netlists against the patched RTL, and the bus corridor.
+`signoff run --release` passes on both configurations of the change on
+the release build, from the project's folder with the specification's
+limits beside it (30 and 31 checks), so the design is signed off for
+release as release 1.1.
+
+Every target of the specification stays met (Targets and results of
+release 1.0 below). The worst setup paths are now the change's own, from
+the controller's element counter to the write data registers: +65.5 ps at the top's sign-off, and +25.5 ps in flat timing
+inside `u_chan0`, where release 1.0's worst was +69.2 ps. In flat timing the
+scan-mode reset path into the partitions lost 31 ps to the change, from
++42.1 to +11.0 ps (`runs/r09_eco.rst`).
+
+## Targets and results of release 1.0
 
 Release 1.0 is commit `c2aebab`. Its figures come from the release run 8r:
 one `make signoff` from a clean checkout of that commit with an empty build
@@ -54,8 +126,11 @@ derates and 30 ps setup uncertainty, hold at FF.
 
 ## Status
 
-Every target of the specification is met, and both levels give SIGNOFF
-PASS in the release run, on one build, with their figures recorded in
+Every target of the specification is met in releases 1.0 and 1.1. In
+release 1.1's run 9r, release 1.0's configurations passed again on the
+rebuilt layouts (the partition on 28 checks, the top on 29) and the
+change's on the changed ones (Release 1.1 above). In run 8r of release 1.0,
+both levels gave SIGNOFF PASS on one build, with their figures recorded in
 `runs/signoff.csv`: the partition on 27 checks and the top on 28, the
 levels check included. Every own check passes on the same build: flat
 timing in both modes with the coupling bound, skew, utilization and
@@ -91,20 +166,16 @@ logic in the strips; the power virus checks, memory fault runs, bench
 gaps, the ring node's reset timing, the hand-off views and the integration
 notes.
 
-Release 1.1, the memory test background change, is in progress and is
-not part of release 1.0. Its specification is in doc/plan.rst (Memory test
-backgrounds), its RTL and bench changes are patches in `eco/`, and `make
-eco_bist` and `make signoff_bist` build it as an ECO on release 1.0's
-routed layouts (doc/flow.rst, Memory test change). On a copy of the 1.0
-build the partition's change routes clean and passes sign-off's frozen,
-equivalence, electrical and timing groups (setup +23.4 ps, hold +10.7 ps);
-its other checks have not run, and the top's change
-does not route clean (582 router violations in the spine's middle). `make signoff`
-does not run it yet, and no release 1.1 figure is signed off.
+Release 1.1, the memory test background change, is signed off as an ECO
+on release 1.0's layouts (Release 1.1 above, `runs/r09_eco.rst`). Its
+specification is in doc/plan.rst (Memory test backgrounds), its RTL and
+bench changes are the patches in `eco/`, and release 1.0's RTL, bench and
+flow scripts are unchanged, so `make` still rebuilds release 1.0 to the
+same databases.
 
 Nothing is open in `signoff/pending`. doc/release.rst is the release note:
-what release 1.0 contains, what was run and what was not, and every known
-weakness with its figure.
+what releases 1.1 and 1.0 contain, what was run and what was not, and every
+known weakness with its figure.
 
 ## Building and testing
 
@@ -116,10 +187,15 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the partition's flow
 through placement with its floorplan check and equivalence proof, and
 `signoff run --early` on both levels.
+
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
 command on both levels with `--record`, every own check, and writes the
-hand-off views (`make views`). `tests/run_bench.sh` runs every bench run,
-the power virus checks with each SRAM's duty and the memory fault runs.
+hand-off views (`make views`). It then makes the memory test change of
+release 1.1 on those layouts (`make eco_bist`) and signs it off with its
+own checks (`make signoff_bist`). `make -j 2 signoff` runs the two halves
+side by side once release 1.0's layouts are built, in about 80 minutes on
+15 cores. `tests/run_bench.sh` runs every bench run, the power virus checks
+with each SRAM's duty and the memory fault runs.
 
 Each flow stage has its own target (`make place_frl_chan`,
 `make route_frl_cluster` and so on) and saves its database under
@@ -142,6 +218,7 @@ Each flow stage has its own target (`make place_frl_chan`,
 |---|---|
 | `doc/` | specification, plan, interface, verification, design review, power integrity, integration notes, release notes |
 | `rtl/` | SystemVerilog, one module a file: `common/`, `top/`, `chan/` |
+| `eco/` | RTL and bench patches of release 1.1's memory test change |
 | `model/` | Python reference model |
 | `tb/`, `tests/` | top-level testbench, vector generator and vectors |
 | `constraints/` | SDC of both levels and modes |
