@@ -528,8 +528,8 @@ signoff_bist: eco_bist
 	python3 scripts/scan_shift.py $(ECO) --level frl_cluster --chains $(TOP)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_cluster || status=1; \
 	bash $(ECO_SRC)/tests/run_bench.sh $(abspath $(ECO))/bench || status=1; \
 	XCHECK_SOURCES=$(ECO_SRC) XCHECK_BUILD=$(ECO)/xcheck bash tools/reset_xcheck.sh || status=1; \
-	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_CHAN)/stages EQ_WORK=$(ECO)/eqcheck/frl_chan bash tools/equivalence.sh frl_chan $(ECO_CHAN)/final.v || status=1; \
-	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_TOP)/stages EQ_WORK=$(ECO)/eqcheck/frl_cluster bash tools/equivalence.sh frl_cluster $(ECO_TOP)/final.v || status=1; \
+	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_CHAN)/stages EQ_WORK=$(ECO)/equivalence/frl_chan bash tools/equivalence.sh frl_chan $(ECO_CHAN)/final.v || status=1; \
+	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_TOP)/stages EQ_WORK=$(ECO)/equivalence/frl_cluster bash tools/equivalence.sh frl_cluster $(ECO_TOP)/final.v || status=1; \
 	exit $$status
 
 # Whole sign-off of release 1.0 and of the change

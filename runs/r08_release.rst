@@ -133,8 +133,8 @@ The own checks on the same build::
     PASS scan shift frl_chan: 4 chains, 5968 flops shifted with length and parity as listed
     PASS scan shift frl_cluster: 8 chains, 35471 flops shifted with length and parity as listed
     23 passed, 0 failed                 (four-state outputs after reset)
-    eqcheck: frl_chan PASSED
-    eqcheck: frl_cluster PASSED
+    frl_chan PASSED                     (equivalence of the final netlist to the RTL)
+    frl_cluster PASSED                  (equivalence of the final netlist to the RTL)
 
 The flat setup of 42.1 ps is the shift mode's (``rst_n`` into
 ``u_chan3``'s ``u_sb_build.out_active``, a path-delay constraint); the
