@@ -99,6 +99,13 @@ which the backgrounds replace. The change adds these:
   the top that the change did not touch. Seven of the partition's came back
   past a slew limit and were routed again by the stage, one of them twice,
   and none of the top's.
+* Three review draws of the partition's mutants (``--seed`` 11 to 13) caught
+  80%, 83% and 93%, two of them under the 85% that the limits ask of the
+  release draw, which caught 30 of 30. The survivors lie in release 1.0's
+  logic, and no test has been written for them yet (doc/verification.rst,
+  Mutants). Of 20 controller mutants in the review draws 18 were caught,
+  and the two survivors cannot change an output by reading the RTL, which
+  was not proved.
 * The sweep tries one word of each macro. The models have no coupling that
   the victim's own write overrides, no linked faults and no coupling set
   off by a read (doc/verification.rst, Not checked).

@@ -526,6 +526,34 @@ In the release run 9r of release 1.1, on the patched RTL, the bench caught
 29 of 30 by the functional runs alone, and 28 of 30 and 19 of 20 of the
 top. The top's survivors are 6, 27 and 107, as in release 1.0.
 
+Three more draws of the partition (``--seed`` 11, 12 and 13) and one of the
+top (11) ran on the release build of run 9r for review, each with the
+memory fault runs:
+
+=============  ======  ================  ================  ==============  ===================
+level          seed    all               control           controller      survivors
+                                                           mutants caught
+=============  ======  ================  ================  ==============  ===================
+frl_chan       11      24 of 30 (80%)    16 of 20 (80%)    5 of 5          10
+frl_chan       12      25 of 30 (83%)    18 of 20 (90%)    5 of 6          7
+frl_chan       13      28 of 30 (93%)    19 of 20 (95%)    5 of 5          3
+frl_cluster    11      26 of 30 (87%)    17 of 20 (85%)    3 of 4          7
+=============  ======  ================  ================  ==============  ===================
+
+Two of the partition's draws fall below the 85% that the limits ask of the
+release draw. Their survivors lie in release 1.0's logic: the ring node's
+command decoder and its crossing handshake (``cfg_node``), the reset
+synchronizers' test path, the packet store's clock gates, and the
+scheduler, separator, blanking and superblock builder. No test has been
+written for them yet, and they stay listed here. Two of the controller's
+mutants survived, and by reading the RTL neither can change an output,
+though neither was proved: inverting ``read_expect`` inverts both the
+compare's expected bit and the background register that is taken from it,
+which cancel in ``compare_word``; and holding ``last_address`` at 1 in the
+drain's start sets ``draining`` during the last element, while the
+controller is active and the drain counter is held at 0, so the drain
+still starts at the last address.
+
 Mutant 27 of the release runs 7s and 8r survives too. It holds the pin
 term of the ring reset synchroniser's test-mode choice (``pin_reset`` in
 ``reset_sync``) at 0, so that in test mode the ring reset pin no longer

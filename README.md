@@ -87,7 +87,11 @@ release 1.0 below). The worst setup paths are now the change's own, from
 the controller's element counter to the write data registers: +65.5 ps at the top's sign-off, and +25.5 ps in flat timing
 inside `u_chan0`, where release 1.0's worst was +69.2 ps. In flat timing the
 scan-mode reset path into the partitions lost 31 ps to the change, from
-+42.1 to +11.0 ps (`runs/r09_eco.rst`).
++42.1 to +11.0 ps (`runs/r09_eco.rst`). Review draws of mutants with
+other seeds caught 80% and 83% of the partition's in two of three draws,
+below the 85% that the release draw must reach; their survivors lie in
+release 1.0's logic and have no test yet (doc/verification.rst, Mutants).
+The weaknesses are listed in doc/release.rst.
 
 ## Targets and results of release 1.0
 
