@@ -46,7 +46,7 @@ export LIBS_TYPICAL LIBS_FAST
 
 .PHONY: all chan cluster abstract_frl_chan check_floorplan check_floorplan_frl_chan check_floorplan_frl_cluster bumps clean_chan clean_cluster FORCE
 .PHONY: $(foreach level,$(LEVELS),synth_$(level) floorplan_$(level) pdn_$(level) place_$(level) scan_$(level) cts_$(level) groute_$(level) route_$(level) eco_$(level) final_$(level))
-.PHONY: signoff_layout synth_frl_cluster_early ci picture picture_bist signoff
+.PHONY: signoff_layout synth_frl_cluster_early ci picture signoff
 all: signoff_layout
 chan: final_frl_chan
 cluster: final_frl_cluster
@@ -332,212 +332,7 @@ views_frl_cluster: $(TOP)/views.done
 	$(call list_views,frl_cluster)
 views: views_frl_chan views_frl_cluster
 
-# Memory test background change
-# Release 1.1 changes the memory test controller as an ECO on the routed
-# databases of release 1.0, which stay as they are. The patches in eco/ are
-# applied to a copy of the sources, each level's patched RTL is synthesized
-# as in release 1.0, and flow/eco_bist.tcl carries the changed registers'
-# cones into that level's final layout, the partition first.
-ECO = $(BUILD)/eco
-ECO_SRC = $(ECO)/src
-ECO_CHAN = $(ECO)/frl_chan
-ECO_TOP = $(ECO)/frl_cluster
-ECO_VIEWS = $(ECO)/views
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(sort $(shell find rtl tb tests -type f -not -name '*.pyc'))
-ECO_DESIGNS = designs/frl_chan_bist.json designs/frl_cluster_bist.json
-ECO_CHAN_FILES = $(addprefix $(ECO_SRC)/,$(CHAN_FILES))
-ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(TOP_FILES))
-ECO_CHAN_LEF = $(ECO_CHAN)/frl_chan.lef
-ECO_CHAN_LIB = $(ECO_CHAN)/frl_chan_slow.lib
-ECO_SCRIPTS = flow/eco_bist.tcl flow/over_partitions.tcl scripts/eco_cones.py scripts/eco_place.py $(STAGE_SCRIPTS) scripts/gds_merge.py
-
-.PHONY: signoff_release eco_src synth_eco_frl_chan synth_eco_frl_cluster eco_frl_chan_bist eco_frl_cluster_bist abstract_eco_frl_chan views_eco_frl_chan views_eco_frl_cluster eco_bist check_scan_bist signoff_bist
-
-# Copy the sources and apply every patch
-# The designs of the change name the patched copy under build/, which their
-# copies under $(ECO)/designs take to this build folder.
-$(ECO)/src.inputs: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_DESIGNS),eco sources $(BUILD))
-
-$(ECO)/src.done: $(ECO)/src.inputs
-	@echo "eco sources: $(words $(ECO_PATCHES)) patches"
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco sources: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch; \
-	done
-	mkdir -p $(ECO)/designs
-	for design in $(ECO_DESIGNS); do \
-	  sed 's#"build/eco/src/#"$(ECO_SRC)/#' $$design > $(ECO)/$$design; \
-	done
-	touch $@
-
-# Synthesize the patched partition
-$(ECO_CHAN)/synth.inputs: $(ECO)/src.done FORCE
-	$(call stamp,$(ECO_CHAN_FILES) constraints/frl_chan.sdc $(SYNTH_SCRIPT),$(SYNTH_LEAK_PRICE) $(CHAN_FILES))
-
-$(ECO_CHAN)/synth.done: $(ECO_CHAN)/synth.inputs
-	@echo "synth: frl_chan with the memory test change"
-	SYNTH_TOP=frl_chan SYNTH_OUT_DIR=$(ECO_CHAN) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LIBS_LVT="$(LIBS_SLOW_LVT)" SYNTH_LIBS_SLVT="$(LIBS_SLOW_SLVT)" \
-	SYNTH_LIBS_MACRO="$(foreach m,$(CHAN_MACROS),$(LIB_DIR)/$(m).lib)" \
-	SYNTH_BLACKBOXES="" SYNTH_FILES="$(ECO_CHAN_FILES)" SYNTH_SDC=constraints/frl_chan.sdc \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
-	$(SYNTH_RUN) 2>&1 | tee $(ECO_CHAN)/synth.log
-	touch $@
-
-# Change the partition's routed layout
-$(ECO_CHAN)/final.inputs: $(ECO_CHAN)/synth.done $(CHAN)/final.done FORCE
-	$(call stamp,$(ECO_CHAN)/synth.v $(CHAN)/synth.v $(CHAN)/final.odb $(ECO_SCRIPTS) flow/frl_chan.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,eco bist)
-
-$(ECO_CHAN)/final.done: $(ECO_CHAN)/final.inputs
-	@echo "eco bist: frl_chan"
-	FLOW_LEVEL=frl_chan BUILD_DIR=$(ECO_CHAN) RELEASE_DIR=$(CHAN) CHAN_DIR=$(ECO_CHAN) FLOW_CORNERS=1 \
-	  $(PNR_RUN) -log $(ECO_CHAN)/eco_bist.log flow/eco_bist.tcl
-	python3 scripts/gds_merge.py --platform $(PLATFORM_DIR) --def $(ECO_CHAN)/final.def \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_frl_chan) --gds $(CELL_GDS) $(MACRO_GDS_frl_chan) \
-	  --out $(ECO_CHAN)/final.gds 2>&1 | tee $(ECO_CHAN)/gds.log
-	touch $@
-
-# Write the changed partition's abstract, one corner a session
-# Its LEF must equal release 1.0's, since the top's pins, outline and wires
-# over the partitions stay as they are.
-$(ECO_CHAN)/abstract.inputs: $(ECO_CHAN)/final.done FORCE
-	$(call stamp,$(ECO_CHAN)/final.odb $(CHAN_VIEW_LEF) flow/abstract.tcl $(FLOW_SCRIPTS) constraints/frl_chan.sdc,abstract)
-
-$(ECO_CHAN)/abstract.done: $(ECO_CHAN)/abstract.inputs
-	@echo "abstract: frl_chan with the memory test change"
-	for corner in slow typical fast; do \
-	  FLOW_LEVEL=frl_chan BUILD_DIR=$(ECO_CHAN) VIEW_CORNER=$$corner SDC_NO_DRIVERS=1 $(PNR_RUN) -log $(ECO_CHAN)/abstract_$$corner.log flow/abstract.tcl; \
-	done
-	cmp $(CHAN_VIEW_LEF) $(ECO_CHAN_LEF) || { echo "abstract: $(ECO_CHAN_LEF) differs from release 1.0's LEF"; exit 1; }
-	touch $@
-
-# Write the changed partition's hand-off views
-$(ECO_CHAN)/views.inputs: $(ECO_CHAN)/abstract.done FORCE
-	$(call stamp,$(ECO_CHAN)/final.odb $(ECO_CHAN)/final.gds $(ECO_CHAN_LEF) $(LIB_CORNERS:%=$(ECO_CHAN)/frl_chan_%.lib) flow/views.tcl flow/frl_chan.cfg.tcl constraints/frl_chan.sdc $(RCX_RULES),views)
-
-$(ECO_CHAN)/views.done: $(ECO_CHAN)/views.inputs
-	@echo "views: frl_chan with the memory test change"
-	rm -rf $(ECO_VIEWS)/frl_chan
-	mkdir -p $(ECO_VIEWS)/frl_chan
-	cp $(ECO_CHAN)/final.gds $(ECO_VIEWS)/frl_chan/frl_chan.gds
-	cp $(ECO_CHAN_LEF) $(LIB_CORNERS:%=$(ECO_CHAN)/frl_chan_%.lib) $(ECO_VIEWS)/frl_chan/
-	FLOW_LEVEL=frl_chan BUILD_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_chan VIEW_STEP=netlist VIEW_CORNERS=slow \
-	  $(PNR_RUN) -log $(ECO_CHAN)/views_netlist.log flow/views.tcl
-	for mode in $(SDC_MODES); do \
-	  FLOW_LEVEL=frl_chan BUILD_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_chan VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNERS="slow fast" \
-	    $(PNR_RUN) -log $(ECO_CHAN)/views_$$mode.log flow/views.tcl; \
-	done
-	@for file in $(addprefix $(ECO_VIEWS)/frl_chan/frl_chan,.gds .lef $(LIB_CORNERS:%=_%.lib) .v _pg.v _rc0.spef $(SDC_MODES:%=_%.sdc)); do \
-	  if [ -s $$file ]; then ls -sh $$file; else echo "views: $$file is missing or empty"; exit 1; fi; \
-	done
-	touch $@
-
-# Write the changed top's hand-off views, as release 1.0's
-$(ECO_TOP)/views.inputs: $(ECO_TOP)/final.done $(ECO_CHAN)/abstract.done FORCE
-	$(call stamp,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_CHAN_LEF) $(LIB_CORNERS:%=$(ECO_CHAN)/frl_chan_%.lib) flow/views.tcl flow/frl_cluster.cfg.tcl constraints/frl_cluster.sdc $(RCX_RULES),views)
-
-$(ECO_TOP)/views.done: $(ECO_TOP)/views.inputs
-	@echo "views: frl_cluster with the memory test change"
-	rm -rf $(ECO_VIEWS)/frl_cluster
-	mkdir -p $(ECO_VIEWS)/frl_cluster
-	cp $(ECO_TOP)/final.gds $(ECO_VIEWS)/frl_cluster/frl_cluster.gds
-	FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=netlist VIEW_CORNERS=slow \
-	  $(PNR_RUN) -log $(ECO_TOP)/views_netlist.log flow/views.tcl
-	for mode in $(SDC_MODES); do \
-	  FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNERS="slow fast" \
-	    $(PNR_RUN) -log $(ECO_TOP)/views_$$mode.log flow/views.tcl; \
-	done
-	for corner in $(LIB_CORNERS); do \
-	  FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) VIEW_DIR=$(ECO_VIEWS)/frl_cluster VIEW_STEP=timing VIEW_CORNERS=$$corner SDC_NO_DRIVERS=1 \
-	    $(PNR_RUN) -log $(ECO_TOP)/views_$$corner.log flow/views.tcl; \
-	done
-	@for file in $(addprefix $(ECO_VIEWS)/frl_cluster/frl_cluster,.gds .lef $(LIB_CORNERS:%=_%.lib) .v _pg.v _rc0.spef $(SDC_MODES:%=_%.sdc)); do \
-	  if [ -s $$file ]; then ls -sh $$file; else echo "views: $$file is missing or empty"; exit 1; fi; \
-	done
-	touch $@
-
-# Synthesize the patched top against the changed partition's view
-$(ECO_TOP)/synth.inputs: $(ECO)/src.done $(ECO_CHAN)/abstract.done FORCE
-	$(call stamp,$(ECO_TOP_FILES) constraints/frl_cluster.sdc $(SYNTH_SCRIPT) $(ECO_CHAN_LIB),$(SYNTH_LEAK_PRICE) $(TOP_FILES))
-
-$(ECO_TOP)/synth.done: $(ECO_TOP)/synth.inputs
-	@echo "synth: frl_cluster with the memory test change"
-	SYNTH_TOP=frl_cluster SYNTH_OUT_DIR=$(ECO_TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LIBS_LVT="$(LIBS_SLOW_LVT)" SYNTH_LIBS_SLVT="$(LIBS_SLOW_SLVT)" \
-	SYNTH_LIBS_MACRO="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(ECO_CHAN_LIB)" \
-	SYNTH_BLACKBOXES="frl_chan" SYNTH_FILES="$(ECO_TOP_FILES)" SYNTH_SDC=constraints/frl_cluster.sdc \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
-	$(SYNTH_RUN) 2>&1 | tee $(ECO_TOP)/synth.log
-	touch $@
-
-# Change the top's routed layout, with the changed partition's views
-$(ECO_TOP)/final.inputs: $(ECO_TOP)/synth.done $(ECO_CHAN)/abstract.done $(TOP)/final.done FORCE
-	$(call stamp,$(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.odb $(ECO_SCRIPTS) $(ECO_CHAN)/final.gds $(ECO_CHAN)/final_clock_clk.txt $(ECO_CHAN_LEF) $(ECO_CHAN_LIB) flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,eco bist)
-
-$(ECO_TOP)/final.done: $(ECO_TOP)/final.inputs
-	@echo "eco bist: frl_cluster"
-	FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) RELEASE_DIR=$(TOP) CHAN_DIR=$(ECO_CHAN) FLOW_CORNERS=1 \
-	  $(PNR_RUN) -log $(ECO_TOP)/eco_bist.log flow/eco_bist.tcl
-	python3 scripts/gds_merge.py --platform $(PLATFORM_DIR) --def $(ECO_TOP)/final.def \
-	  --lef $(TECH_LEF) $(SC_LEF) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_CHAN_LEF) \
-	  --gds $(CELL_GDS) $(ECO_CHAN)/final.gds \
-	  --out $(ECO_TOP)/final.gds 2>&1 | tee $(ECO_TOP)/gds.log
-	touch $@
-
-eco_src: $(ECO)/src.done
-synth_eco_frl_chan: $(ECO_CHAN)/synth.done
-synth_eco_frl_cluster: $(ECO_TOP)/synth.done
-eco_frl_chan_bist: $(ECO_CHAN)/final.done
-abstract_eco_frl_chan: $(ECO_CHAN)/abstract.done
-views_eco_frl_chan: $(ECO_CHAN)/views.done
-views_eco_frl_cluster: $(ECO_TOP)/views.done
-eco_frl_cluster_bist: $(ECO_TOP)/final.done
-eco_bist: $(ECO_CHAN)/views.done $(ECO_TOP)/views.done
-
-# Hold the changed netlists to release 1.0's chain files
-check_scan_bist: eco_bist
-	python3 scripts/check_scan.py --build $(ECO) --chains $(abspath $(CHAN))/scan_chains.tsv frl_chan
-	python3 scripts/check_scan.py --build $(ECO) --chains $(abspath $(TOP))/scan_chains.tsv frl_cluster
-
-# Sign off both levels of the change and run the own checks on it
-# The sign-off command runs on the partition and then on the top, as for
-# release 1.0, and the own checks follow on the changed layouts, with release
-# 1.0's chain files and the patched RTL. The patched bench's own script runs
-# every bench run with the controllers' run length measured. Every run goes
-# ahead even when an earlier one fails, and the target fails if any did.
-signoff_bist: eco_bist
-	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	signoff run signoff/frl_chan_bist.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/frl_chan_bist \
-	  -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_chan_bist.log 2>&1 || status=1; \
-	signoff run signoff/frl_cluster_bist.toml --record -D build=$(BUILD) -D chan_report=$(BUILD)/signoff/frl_chan_bist/report.json \
-	  --out $(BUILD)/signoff/frl_cluster_bist -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_cluster_bist.log 2>&1 || status=1; \
-	tail -n 40 $(SIGNOFF_LOGS)/frl_chan_bist.log $(SIGNOFF_LOGS)/frl_cluster_bist.log; \
-	$(MAKE) --no-print-directory -k check_scan_bist check_corridor_bist || status=1; \
-	python3 scripts/check_levels.py $(ECO) || status=1; \
-	python3 scripts/flat_timing.py $(ECO) --work $(ECO)/flat_timing || status=1; \
-	python3 scripts/flat_ir.py $(ECO) --partition-power $(BUILD)/signoff/frl_chan_bist/power/instances.tsv --top-power $(BUILD)/signoff/frl_cluster_bist/power/instances.tsv --maps $(ECO)/flat_ir || status=1; \
-	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_chan_bist/ir --limit 0.5 --prefix $(ECO)/ir_maps/frl_chan || status=1; \
-	python3 scripts/ir_maps.py $(BUILD)/signoff/frl_cluster_bist/ir --limit 1.9 --prefix $(ECO)/ir_maps/frl_cluster || status=1; \
-	python3 scripts/scan_shift.py $(ECO) --level frl_chan --chains $(CHAN)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_chan || status=1; \
-	python3 scripts/scan_shift.py $(ECO) --level frl_cluster --chains $(TOP)/scan_chains.tsv --work $(abspath $(ECO))/scan_shift_frl_cluster || status=1; \
-	bash $(ECO_SRC)/tests/run_bench.sh $(abspath $(ECO))/bench || status=1; \
-	XCHECK_SOURCES=$(ECO_SRC) XCHECK_BUILD=$(ECO)/xcheck bash tools/reset_xcheck.sh || status=1; \
-	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_CHAN)/stages EQ_WORK=$(ECO)/equivalence/frl_chan bash tools/equivalence.sh frl_chan $(ECO_CHAN)/final.v || status=1; \
-	EQ_SOURCES=$(ECO_SRC) EQ_STAGES=$(ECO_TOP)/stages EQ_WORK=$(ECO)/equivalence/frl_cluster bash tools/equivalence.sh frl_cluster $(ECO_TOP)/final.v || status=1; \
-	exit $$status
-
-# Whole sign-off of release 1.0 and of the change
-# With make -j 2 the two go side by side once release 1.0's layouts are
-# built; give each SIGNOFF_TOP_JOBS=7 then.
-signoff: signoff_release signoff_bist
-
-# Whole sign-off of both levels of release 1.0 with the project's own scripts
+# Whole sign-off of both levels with the project's own scripts
 # The sign-off command runs on the partition and then on the top, whose
 # levels check needs the partition's run to have judged the same GDS, and
 # records their figures in runs/signoff.csv. Every own check runs even when an earlier one
@@ -545,7 +340,7 @@ signoff: signoff_release signoff_bist
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 SIGNOFF_CHAN_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10
-signoff_release: signoff_layout
+signoff: signoff_layout
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/frl_chan.toml --record -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/frl_chan.log 2>&1 || status=1; \
@@ -568,13 +363,6 @@ signoff_release: signoff_layout
 # README picture of the routed top
 picture: $(TOP)/final.done
 	FLOW_LEVEL=frl_cluster BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) IMAGE_STAGE=final IMAGE_WIDTH=540 IMAGE_OUT=doc/images/frl_cluster.png $(IMAGE_RUN) flow/image.tcl
-
-# README pictures of the memory test change, cells added and removed
-picture_bist: $(ECO_CHAN)/final.done $(ECO_TOP)/final.done
-	python3 scripts/eco_picture.py --before $(CHAN)/final.def --after $(ECO_CHAN)/final.def \
-	  --lef $(MACRO_LEFS_frl_chan) --width 540 --out doc/images/frl_chan_bist.png
-	python3 scripts/eco_picture.py --before $(TOP)/final.def --after $(ECO_TOP)/final.def \
-	  --lef $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_CHAN_LEF) --width 540 --out doc/images/frl_cluster_bist.png
 
 # Continuous integration
 ci:
@@ -615,12 +403,7 @@ check_scan_frl_cluster: $(TOP)/final.done
 check_scan: check_scan_frl_chan check_scan_frl_cluster
 
 # Hold the neighbour bus to its corridor over the partitions
-.PHONY: check_corridor check_corridor_bist
-# Hold the changed top's bus wires to the corridor
-check_corridor_bist: $(ECO_TOP)/final.done
-	FLOW_LEVEL=frl_cluster BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) $(PNR_RUN) -log $(ECO_TOP)/corridor.log flow/corridor.tcl
-	@awk -F'\t' '$$1 == "faults" { found = 1; if ($$2 > 0) { print "check_corridor: FAIL, " $$2 " bus wires over the partitions outside the corridor"; exit 1 } print "check_corridor: pass" } END { if (!found) { print "check_corridor: no fault count"; exit 1 } }' $(ECO_TOP)/final_corridor.txt
-
+.PHONY: check_corridor
 check_corridor: $(TOP)/final.done
 	@test -f $(TOP)/final_corridor.txt || { echo "check_corridor: $(TOP)/final_corridor.txt is missing"; exit 1; }
 	@awk -F'\t' '$$1 == "faults" { found = 1; if ($$2 > 0) { print "check_corridor: FAIL, " $$2 " bus wires over the partitions outside the corridor"; exit 1 } print "check_corridor: pass" } END { if (!found) { print "check_corridor: no fault count"; exit 1 } }' $(TOP)/final_corridor.txt

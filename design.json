@@ -65,6 +65,7 @@
     "top": "frl_cluster_tb",
     "files": [
       "tb/frl_tb_pkg.sv",
+      "tb/march_timer.sv",
       "tb/activity_pkg.sv",
       "tb/frl_cluster_tb.sv",
       "tb/lane_monitor.sv",

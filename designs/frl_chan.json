@@ -65,6 +65,7 @@
       "rtl/top/nbr_pass.sv",
       "rtl/top/xbar.sv",
       "tb/frl_tb_pkg.sv",
+      "tb/march_timer.sv",
       "tb/frl_cluster_tb.sv",
       "tb/lane_monitor.sv",
       "tb/link_source.sv",

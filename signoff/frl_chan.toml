@@ -138,3 +138,22 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test mode each reset synchroniser passes its pin to the registers, so that the tester drives the resets while the chains shift"
+
+# Memory fault runs in the partition's line banks
+# March C- with one faulty SRAM model, which alone must be reported failing.
+# The partition is tested through the top's bench, whose RTL is listed here.
+# Without them, a compare of one macro's slice that never fails survived the
+# mutants, and the sweep puts a coupling into every slice of every macro.
+[[extra_bench]]
+top = "frl_cluster_tb"
+files = ["rtl/top/*.sv", "tb/frl_tb_pkg.sv", "tb/march_timer.sv", "tb/activity_pkg.sv", "tb/frl_cluster_tb.sv", "tb/lane_monitor.sv", "tb/link_source.sv", "tb/macro_probe.sv", "tb/ring_ctrl.sv", "tb/virus_monitor.sv"]
+plusargs = [
+  "+test=bist_fault +sram_fault=stuck +fault_macro=u_chan0.u_line_buf.u_bank3.u_ram +fault_addr=5a +fault_bit=37 +fault_value=0",
+  "+test=bist_fault +sram_fault=transition +fault_macro=u_chan1.u_line_buf.u_bank2.u_ram +fault_addr=c3 +fault_bit=5 +fault_value=1",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram +fault_addr=10 +fault_bit=12 +fault_value=1 +fault_pair_addr=11 +fault_pair_bit=50 +fault_coupling=idempotent +fault_forced=0",
+  "+test=bist_fault +sram_fault=decoder +fault_macro=u_chan3.u_line_buf.u_bank0.u_ram +fault_addr=80 +fault_pair_addr=00",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram +fault_addr=20 +fault_bit=3 +fault_value=1 +fault_pair_addr=20 +fault_pair_bit=9 +fault_coupling=idempotent +fault_forced=1",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan3.u_line_buf.u_bank2.u_ram +fault_addr=77 +fault_bit=40 +fault_value=1 +fault_pair_addr=77 +fault_pair_bit=41 +fault_coupling=inversion",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
+  "+test=bist_fault +sram_fault=sweep",
+]

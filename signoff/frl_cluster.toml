@@ -128,11 +128,13 @@ reason = "in test mode each reset synchroniser passes its pin to the registers, 
 
 # Memory fault runs
 # March C- with one faulty SRAM model, which alone must be reported failing.
+# Six are couplings within one word, which only the backgrounds find, and the
+# sweep puts such a coupling into every slice of all 20 macros.
 # design.json holds at most twelve bench runs, so these run as an extra bench,
 # which counts for coverage and mutants.
 [[extra_bench]]
 top = "frl_cluster_tb"
-files = ["tb/frl_tb_pkg.sv", "tb/activity_pkg.sv", "tb/frl_cluster_tb.sv", "tb/lane_monitor.sv", "tb/link_source.sv", "tb/macro_probe.sv", "tb/ring_ctrl.sv", "tb/virus_monitor.sv"]
+files = ["tb/frl_tb_pkg.sv", "tb/march_timer.sv", "tb/activity_pkg.sv", "tb/frl_cluster_tb.sv", "tb/lane_monitor.sv", "tb/link_source.sv", "tb/macro_probe.sv", "tb/ring_ctrl.sv", "tb/virus_monitor.sv"]
 plusargs = [
   "+test=bist_fault +sram_fault=stuck +fault_macro=u_chan0.u_line_buf.u_bank3.u_ram +fault_addr=5a +fault_bit=37 +fault_value=0",
   "+test=bist_fault +sram_fault=stuck +fault_macro=u_fec_buf1.u_ram +fault_addr=3c +fault_bit=101 +fault_value=1",
@@ -142,4 +144,11 @@ plusargs = [
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=f0 +fault_bit=0 +fault_value=0 +fault_pair_addr=0f +fault_pair_bit=64 +fault_coupling=inversion",
   "+test=bist_fault +sram_fault=decoder +fault_macro=u_chan3.u_line_buf.u_bank0.u_ram +fault_addr=80 +fault_pair_addr=00",
   "+test=bist_fault +sram_fault=decoder +fault_macro=u_fec_buf0.u_ram +fault_addr=01 +fault_pair_addr=fe",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram +fault_addr=20 +fault_bit=3 +fault_value=1 +fault_pair_addr=20 +fault_pair_bit=9 +fault_coupling=idempotent +fault_forced=1",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf2.u_ram +fault_addr=9c +fault_bit=100 +fault_value=0 +fault_pair_addr=9c +fault_pair_bit=36 +fault_coupling=idempotent +fault_forced=0",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan3.u_line_buf.u_bank2.u_ram +fault_addr=77 +fault_bit=40 +fault_value=1 +fault_pair_addr=77 +fault_pair_bit=41 +fault_coupling=inversion",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf1.u_ram +fault_addr=e1 +fault_bit=127 +fault_value=0 +fault_pair_addr=e1 +fault_pair_bit=0 +fault_coupling=inversion",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
+  "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=02 +fault_bit=8 +fault_value=0 +fault_pair_addr=02 +fault_pair_bit=7 +fault_coupling=state +fault_forced=0",
+  "+test=bist_fault +sram_fault=sweep",
 ]

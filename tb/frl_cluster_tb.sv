@@ -2093,11 +2093,33 @@ module frl_cluster_tb;
   // BIST_STATUS of each node after the last March C-
   logic [31:0] bist_status [0:4];
 
+  // cycles from the run bit to done, 2,560 for each background and 5 more
+  localparam longint MARCH_CYCLES_CHANNEL = 17_925;
+  localparam longint MARCH_CYCLES_TOP = 20_485;
+
+  // Time each controller where the build allows it
+  // The sign-off command bars a bench from reaching into the design, so its
+  // bench runs March C- without this check; tests/run_bench.sh defines
+  // FRL_MACRO_PROBES and runs it.
+`ifdef FRL_MACRO_PROBES
+  bind mbist march_timer u_march_timer (.clk(clk), .run(run), .done(done));
+`endif
+
   // start March C- at every node, wait for each to finish and re-arm them
   task automatic run_march();
     longint limit;
+    for (int node = 0; node < 5; node++) frl_tb_pkg::march_cycles[node] = 0;
     write_top(TOP_BIST_CTRL, 32'h0000_0001);
     for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0001);
+
+    // check that every node has started, so that no status is left from an earlier run
+    wait_cycles(200);
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read_register(node, BIST_STATUS, 0, bist_status[node]);
+      if (bist_status[node][0]) fail($sformatf("node %0d: BIST_STATUS %08h just after the run bit, expected not done",
+                                               node, bist_status[node]));
+    end
+
     for (int node = 0; node < 5; node++) begin
       limit = frl_tb_pkg::cycle + 60000;
       do begin
@@ -2107,6 +2129,21 @@ module frl_cluster_tb;
       $display("node %0d: BIST_STATUS %08h", node, bist_status[node]);
       if (!bist_status[node][0]) fail($sformatf("node %0d: BIST not done", node));
     end
+
+    // compare each run's length with the specification's
+`ifdef FRL_MACRO_PROBES
+    for (int node = 0; node < 5; node++) begin
+      longint expected;
+      expected = node == TOP_HOP ? MARCH_CYCLES_TOP : MARCH_CYCLES_CHANNEL;
+      $display("node %0d: done %0d cycles after the run bit", node, frl_tb_pkg::march_cycles[node]);
+      if (frl_tb_pkg::march_cycles[node] != expected)
+        fail($sformatf("node %0d: done %0d cycles after the run bit, expected %0d", node,
+                       frl_tb_pkg::march_cycles[node], expected));
+    end
+`else
+    $display("march: controller probes left out of this build, run length not checked");
+`endif
+
     write_top(TOP_BIST_CTRL, 32'h0000_0000);
     for (int c = 0; c < 4; c++) write_channel(c, CHAN_BIST_CTRL, 32'h0000_0000);
   endtask
@@ -2178,14 +2215,33 @@ module frl_cluster_tb;
     return 0;
   endfunction
 
+  // March C- repeated with an intra-word coupling in every macro, moved on at each run
+  localparam int SWEEP_RUNS = 12;
+
+  task automatic run_bist_sweep();
+    for (int sweep = 0; sweep < SWEEP_RUNS; sweep++) begin
+      $display("[%0t] sweep %0d, March C- run %0d of %0d", $time, sweep, sweep + 1, SWEEP_RUNS);
+      run_march();
+      for (int node = 0; node < 5; node++)
+        if ((bist_status[node] & 32'h0000_00F3) != 32'h0000_00F3)
+          fail($sformatf("sweep %0d: node %0d: BIST_STATUS %08h, expected every macro to fail", sweep, node,
+                         bist_status[node]));
+    end
+  endtask
+
   // March C- with a fault in one macro, which alone must fail
   task automatic run_bist_fault();
     string kind;
     string path;
     int fault_node;
     int fault_macro;
-    if (!$value$plusargs("sram_fault=%s", kind) || !(kind inside {"stuck", "transition", "coupling", "decoder"})) begin
-      fail("bist_fault needs +sram_fault=stuck, transition, coupling or decoder");
+    if (!$value$plusargs("sram_fault=%s", kind)
+        || !(kind inside {"stuck", "transition", "coupling", "decoder", "sweep"})) begin
+      fail("bist_fault needs +sram_fault=stuck, transition, coupling, decoder or sweep");
+      return;
+    end
+    if (kind == "sweep") begin
+      run_bist_sweep();
       return;
     end
     if (!$value$plusargs("fault_macro=%s", path) || !fault_target(path, fault_node, fault_macro)) begin

@@ -14,6 +14,9 @@ package frl_tb_pkg;
   int error_limit = 20;
   longint cycle = 0;
 
+  // cycles from each node's run bit to its done, 0 until measured
+  longint march_cycles [0:4] = '{default: 0};
+
   // report one failed check
   function automatic void fail(input string message);
     error_count++;

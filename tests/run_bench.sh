@@ -10,7 +10,9 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload rates fec route core_reset ring_reset ring_events slow lock bist overflow flood
         bist_stuck_256x64 bist_stuck_256x128 bist_transition_256x64 bist_transition_256x128
-        bist_coupling_256x64 bist_coupling_256x128 bist_decoder_256x64 bist_decoder_256x128)
+        bist_coupling_256x64 bist_coupling_256x128 bist_decoder_256x64 bist_decoder_256x128
+        bist_word_idempotent_256x64 bist_word_idempotent_256x128 bist_word_inversion_256x64
+        bist_word_inversion_256x128 bist_word_state_256x64 bist_word_state_256x128 bist_word_sweep)
 fi
 jobs=${BENCH_JOBS:-4}
 
@@ -24,6 +26,13 @@ declare -A fault_plusargs=(
   [bist_coupling_256x128]="+sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=f0 +fault_bit=0 +fault_value=0 +fault_pair_addr=0f +fault_pair_bit=64 +fault_coupling=inversion"
   [bist_decoder_256x64]="+sram_fault=decoder +fault_macro=u_chan3.u_line_buf.u_bank0.u_ram +fault_addr=80 +fault_pair_addr=00"
   [bist_decoder_256x128]="+sram_fault=decoder +fault_macro=u_fec_buf0.u_ram +fault_addr=01 +fault_pair_addr=fe"
+  [bist_word_idempotent_256x64]="+sram_fault=coupling +fault_macro=u_chan2.u_line_buf.u_bank1.u_ram +fault_addr=20 +fault_bit=3 +fault_value=1 +fault_pair_addr=20 +fault_pair_bit=9 +fault_coupling=idempotent +fault_forced=1"
+  [bist_word_idempotent_256x128]="+sram_fault=coupling +fault_macro=u_fec_buf2.u_ram +fault_addr=9c +fault_bit=100 +fault_value=0 +fault_pair_addr=9c +fault_pair_bit=36 +fault_coupling=idempotent +fault_forced=0"
+  [bist_word_inversion_256x64]="+sram_fault=coupling +fault_macro=u_chan3.u_line_buf.u_bank2.u_ram +fault_addr=77 +fault_bit=40 +fault_value=1 +fault_pair_addr=77 +fault_pair_bit=41 +fault_coupling=inversion"
+  [bist_word_inversion_256x128]="+sram_fault=coupling +fault_macro=u_fec_buf1.u_ram +fault_addr=e1 +fault_bit=127 +fault_value=0 +fault_pair_addr=e1 +fault_pair_bit=0 +fault_coupling=inversion"
+  [bist_word_state_256x64]="+sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1"
+  [bist_word_state_256x128]="+sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=02 +fault_bit=8 +fault_value=0 +fault_pair_addr=02 +fault_pair_bit=7 +fault_coupling=state +fault_forced=0"
+  [bist_word_sweep]="+sram_fault=sweep"
 )
 
 cd "$root"

@@ -16,8 +16,15 @@ module fakeram_256x128 (
     FAULT_STUCK,
     FAULT_TRANSITION,
     FAULT_COUPLING,
-    FAULT_DECODER
+    FAULT_DECODER,
+    FAULT_SWEEP
   } fault_kind_t;
+
+  typedef enum int {
+    COUPLING_IDEMPOTENT,
+    COUPLING_INVERSION,
+    COUPLING_STATE
+  } coupling_kind_t;
 
   fault_kind_t fault = FAULT_NONE;
   logic [7:0] fault_addr = 8'h5A;
@@ -25,7 +32,7 @@ module fakeram_256x128 (
   logic fault_value = 1'b1;
   logic [7:0] pair_addr = 8'hA5;
   int pair_bit = 21;
-  bit pair_invert = 1'b0;
+  coupling_kind_t coupling_kind = COUPLING_IDEMPOTENT;
   logic pair_forced = 1'b0;
 
   // take the fault from the plusargs when they name this instance
@@ -37,11 +44,21 @@ module fakeram_256x128 (
   string target;
   string coupling;
   int number;
+  int slot;
+  int burst;
 
   initial begin
     fault = FAULT_NONE;
     path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", kind) && $value$plusargs("fault_macro=%s", target)
+    if ($value$plusargs("sram_fault=%s", kind) && kind == "sweep") begin
+      fault = FAULT_SWEEP;
+      if ($value$plusargs("fault_addr=%h", number)) fault_addr = 8'(number);
+      pair_addr = fault_addr;
+      slot = 0;
+      for (int i = 0; i < path.len(); i++)
+        if (path[i] >= "0" && path[i] <= "9") slot = 4 * slot + int'(path[i]) - int'("0");
+      sweep_pair(0);
+    end else if ($value$plusargs("sram_fault=%s", kind) && $value$plusargs("fault_macro=%s", target)
         && path.len() > target.len() + 1
         && path.substr(path.len() - target.len() - 1, path.len() - 1) == {".", target}) begin
       case (kind)
@@ -58,8 +75,12 @@ module fakeram_256x128 (
       if ($value$plusargs("fault_pair_bit=%d", number)) pair_bit = number % 128;
       if ($value$plusargs("fault_forced=%d", number)) pair_forced = number[0];
       if ($value$plusargs("fault_coupling=%s", coupling)) begin
-        if (coupling != "inversion" && coupling != "idempotent") $error("%m: unknown +fault_coupling=%s", coupling);
-        pair_invert = coupling == "inversion";
+        case (coupling)
+          "idempotent": coupling_kind = COUPLING_IDEMPOTENT;
+          "inversion": coupling_kind = COUPLING_INVERSION;
+          "state": coupling_kind = COUPLING_STATE;
+          default: $error("%m: unknown +fault_coupling=%s", coupling);
+        endcase
       end
       case (fault)
         FAULT_STUCK:
@@ -67,12 +88,7 @@ module fakeram_256x128 (
         FAULT_TRANSITION:
           $display("%m: bit %0d of word %02h cannot change to %0d", fault_bit, fault_addr, fault_value);
         FAULT_COUPLING:
-          if (pair_invert)
-            $display("%m: bit %0d of word %02h changing to %0d inverts bit %0d of word %02h", fault_bit, fault_addr,
-                     fault_value, pair_bit, pair_addr);
-          else
-            $display("%m: bit %0d of word %02h changing to %0d forces bit %0d of word %02h to %0d", fault_bit,
-                     fault_addr, fault_value, pair_bit, pair_addr, pair_forced);
+          show_coupling(path);
         FAULT_DECODER:
           $display("%m: address %02h selects word %02h", fault_addr, pair_addr);
         default: ;
@@ -80,20 +96,69 @@ module fakeram_256x128 (
     end
   end
 
+  function automatic void show_coupling(input string name);
+    case (coupling_kind)
+      COUPLING_INVERSION:
+        $display("%s: bit %0d of word %02h changing to %0d inverts bit %0d of word %02h", name, fault_bit,
+                 fault_addr, fault_value, pair_bit, pair_addr);
+      COUPLING_STATE:
+        $display("%s: bit %0d of word %02h holding %0d forces bit %0d of word %02h to %0d", name, fault_bit,
+                 fault_addr, fault_value, pair_bit, pair_addr, pair_forced);
+      default:
+        $display("%s: bit %0d of word %02h changing to %0d forces bit %0d of word %02h to %0d", name, fault_bit,
+                 fault_addr, fault_value, pair_bit, pair_addr, pair_forced);
+    endcase
+  endfunction
+
+  // choose the sweep's coupling for this burst of accesses
+  // Bursts take turns at complementary positions, adjacent ones and positions
+  // one index bit apart. The slot, read from the digits of the path, starts
+  // each instance at its own positions and values.
+  function automatic void sweep_pair(input int index);
+    int width;
+    int step;
+    int position;
+    int flavor;
+    width = $bits(wd_in);
+    step = index / 3;
+    position = (slot + 16 * step) % width;
+    fault_bit = position;
+    case (index % 3)
+      0: pair_bit = width - 1 - position;
+      1: pair_bit = position == width - 1 ? position - 1 : position + 1;
+      default: pair_bit = position ^ (1 << ((slot + step) % $clog2($bits(wd_in))));
+    endcase
+    if (index % 3 == 1 && step % 2 == 1) begin
+      fault_bit = pair_bit;
+      pair_bit = position;
+    end
+
+    // The first four values need the pair written unequal, the last four equal.
+    flavor = (slot + index) % 8;
+    coupling_kind = flavor % 4 < 2 ? COUPLING_IDEMPOTENT : COUPLING_STATE;
+    fault_value = flavor % 2 == 0;
+    pair_forced = flavor < 4 ? fault_value : !fault_value;
+    show_coupling($sformatf("%s, sweep %0d", path, index));
+  endfunction
+
   // map the address to the word it selects
   function automatic logic [7:0] word_of(input logic [7:0] address);
     if (fault == FAULT_DECODER && address == fault_addr) return pair_addr;
     return address;
   endfunction
 
-  // a write that moves the aggressor bit to fault_value
-  function automatic bit aggressor_moves(input logic [7:0] word, input logic [127:0] data);
-    return fault == FAULT_COUPLING && word == fault_addr && mem[word][fault_bit] == !fault_value
-           && data[fault_bit] == fault_value;
+  // a write that moves the aggressor bit to fault_value, or for a state
+  // coupling a write to either word that leaves it holding fault_value
+  function automatic bit aggressor_couples(input logic [7:0] word, input logic [127:0] data);
+    if (fault != FAULT_COUPLING && fault != FAULT_SWEEP) return 0;
+    if (coupling_kind == COUPLING_STATE)
+      return word == fault_addr ? data[fault_bit] == fault_value
+                                : word == pair_addr && mem[fault_addr][fault_bit] == fault_value;
+    return word == fault_addr && mem[word][fault_bit] == !fault_value && data[fault_bit] == fault_value;
   endfunction
 
   function automatic logic victim_after(input logic victim);
-    return pair_invert ? !victim : pair_forced;
+    return coupling_kind == COUPLING_INVERSION ? !victim : pair_forced;
   endfunction
 
   // word as stored by a write
@@ -102,7 +167,7 @@ module fakeram_256x128 (
     result = data;
     if (fault == FAULT_TRANSITION && word == fault_addr && mem[word][fault_bit] == !fault_value)
       result[fault_bit] = !fault_value;
-    if (aggressor_moves(word, data) && pair_addr == word) result[pair_bit] = victim_after(result[pair_bit]);
+    if (aggressor_couples(word, data) && pair_addr == word) result[pair_bit] = victim_after(result[pair_bit]);
     return result;
   endfunction
 
@@ -119,7 +184,7 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in) begin
         mem[word_of(addr_in)] <= stored(word_of(addr_in), wd_in);
-        if (aggressor_moves(word_of(addr_in), wd_in) && pair_addr != word_of(addr_in)) begin
+        if (aggressor_couples(word_of(addr_in), wd_in) && pair_addr != word_of(addr_in)) begin
           mem[pair_addr][pair_bit] <= victim_after(mem[pair_addr][pair_bit]);
         end
       end
@@ -127,6 +192,19 @@ module fakeram_256x128 (
     end else begin
       rd_out <= 'x;
     end
+  end
+
+  // move the sweep on in the first idle cycle after a burst
+  // The step is taken on the falling edge, so that no access meets a coupling
+  // that changes under it.
+  logic ce_last;
+
+  always @(negedge clk) begin
+    if (fault == FAULT_SWEEP && ce_in !== 1'b1 && ce_last === 1'b1) begin
+      burst <= burst + 1;
+      sweep_pair(burst + 1);
+    end
+    ce_last <= ce_in;
   end
 
 endmodule
