@@ -34,7 +34,9 @@ RTL_COMMON ?= rtl/common/frl_pkg.sv $(filter-out rtl/common/frl_pkg.sv,$(sort $(
 RTL_CHAN ?= $(sort $(wildcard rtl/chan/*.sv))
 RTL_TOP ?= $(sort $(wildcard rtl/top/*.sv))
 CHAN_FILES = $(RTL_COMMON) $(RTL_CHAN)
-TOP_FILES = $(RTL_COMMON) $(RTL_CHAN) $(RTL_TOP)
+# The top's synthesis reads no RTL of the partition, whose timing view
+# stands in its place (a second definition of frl_chan was a warning).
+TOP_FILES = $(RTL_COMMON) $(RTL_TOP)
 
 FLOW_SCRIPTS = flow/common.tcl $(PNR_HOOKS)
 STAGE_SCRIPTS = flow/reports.tcl flow/image.tcl

@@ -562,6 +562,37 @@ mode only, with ``test_mode`` at 0, where that term is not selected. A run
 that sets ``test_mode`` and checks the ring reset through the pin would
 catch it; it has not been written, and the mutant stays listed.
 
+Synthesis warnings
+------------------
+
+Synthesis of the partition and of the top on the sources of run 10   a gives
+three warnings, whose messages stand in ``tools/README.rst``. Each   is shown
+unreachable or harmless, or mended with the warning as the reason.
+
+=====================  ============================================  ==============
+level                  warning                                       treatment
+=====================  ============================================  ==============
+partition              the read of ``entries`` in ``stage_q`` can    unreachable
+                       pass the last of its 30 entries
+top                    a second definition of ``frl_chan``, whose    mended
+                       timing view takes the place of its RTL
+top                    the flow mode's 18 ps hold uncertainty on     harmless
+                       the FEC buffers' clock pins applies to
+                       every clock there
+=====================  ============================================  ==============
+
+The staging queue's head and tail wrap at ``LAST``, so the read never
+passes the last entry. An assertion in ``stage_q`` checks in every cycle
+that both stay at or below it, and every bench run reaches it. In a copy
+whose head wraps at 31 instead, every bench run fails on that assertion.
+
+The top's synthesis no longer reads the partition's RTL (``TOP_FILES`` in
+the Makefile), since the partition's timing view stands in its place.
+
+Only ``clk`` reaches the FEC buffers' clock pins, so the hold uncertainty
+applies to the one clock that it is meant for. Synthesis repairs no hold,
+and the layout's hold repair reads the line as intended.
+
 Not checked
 -----------
 

@@ -59,6 +59,12 @@ module stage_q #(
     end
   end
 
+  // check pointers stay inside the entries
+  // Synthesis warns that the read of entries can pass the last entry when
+  // STAGE_DEPTH is not a power of two. Head and tail wrap at LAST, so the
+  // read never does; a wrong wrap fails every run.
+  assert property (@(posedge clk) disable iff (clear) head <= LAST && tail <= LAST);
+
   // check occupancy limits
   assert property (@(posedge clk) disable iff (clear) accept |-> sq_count < 5'(STAGE_DEPTH) || sq_pop);
 
