@@ -389,6 +389,14 @@ final_frl_cluster: $(TOP)/final.done
 # Build both levels to GDS, the partition and its views first
 signoff_layout: $(CHAN)/final.done $(CHAN)/abstract.done $(TOP)/final.done
 
+# Placed setup of the partition in each mode, at the slow corner
+.PHONY: mode_timing_frl_chan
+mode_timing_frl_chan: $(CHAN)/scan.done
+	for mode in $(SDC_MODES); do \
+	  FLOW_LEVEL=frl_chan BUILD_DIR=$(CHAN) MODE_TIMING_STAGE=scan MODE_TIMING_MODE=$$mode \
+	    $(PNR_RUN) -log $(CHAN)/scan_timing_$$mode.log flow/mode_timing.tcl; \
+	done
+
 # Hold the placed levels to the floorplan
 check_floorplan_frl_chan: $(CHAN)/place.done
 	python3 scripts/check_floorplan.py --build $(BUILD) frl_chan

@@ -9,6 +9,8 @@ are beside this table. Runs 6r and 7s were the release runs of runs 6 and
 change of release 1.1 as an ECO on release 1.0's layouts, where the
 overflow column gives the global route's edges over their adjusted
 capacity after the change, and run 9r is the release run of release 1.1.
+Run 10a took the folded sources of release 1.1 through the partition's
+placement, with WNS in the functional mode.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -89,4 +91,6 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 9r     frl_cluster  eco         +43.6      0         +4.2       386 over  0      9,899 um2   ``r09_eco``
 9r     frl_cluster  sign-off    +65.5      0         +4.3       none      0      9,899 um2   ``r09_eco``
 9r     both, flat   eco         +11.0      0         +4.3       n/a       n/a    n/a         ``r09_eco``
+10a    frl_chan     placement   +36.3      0         n/a        n/a       n/a    6,982 um2   ``r10_folded``
+10a    frl_cluster  synthesis   n/a        n/a       n/a        n/a       n/a    n/a         ``r10_folded``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
