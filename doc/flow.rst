@@ -194,109 +194,12 @@ would otherwise count the driving cell's delay into every arc.
 Memory test change
 ------------------
 
-The memory test background change of release 1.1 (see Memory test
-backgrounds in the plan) is made as an ECO on the routed layouts of
-release 1.0, whose RTL, bench and scripts stay as they are, so that ``make``
-still rebuilds release 1.0 unchanged. ``make eco_bist`` copies ``rtl/``,
-``tb/`` and ``tests/`` to ``build/eco/src``, applies every patch in ``eco/``
-with ``patch -p1`` and synthesizes each level's patched RTL with the same
-script and settings as release 1.0, into ``build/eco/LEVEL/synth.v``. The
-top is synthesized against the changed partition's slow view.
+Release 1.1's memory test backgrounds were made as an ECO on release 1.0's
+routed layouts, by a layout stage that brought the changed registers' cones
+into each level's final database and placed and routed only the new cells.
+That flow, its patches and its sign-off configurations are in commit
+``9bb22db``, which rebuilds release 1.1 (``runs/r09_eco.rst`` records how it
+placed and routed the change). The sources now hold the change themselves,
+so the stages above build it from the RTL, and the background registers go
+into the scan chains like every other flop.
 
-=============  ===========================  =================================
-target         reads                        writes in ``build/eco/``
-=============  ===========================  =================================
-``eco_src``    ``eco/*.patch``              ``src/``, ``designs/``
-synth          patched RTL                  ``LEVEL/synth.v``
-layout         ``build/LEVEL/final.odb``    ``LEVEL/final.*``, ``final.gds``
-abstract       partition's ECO layout       ``frl_chan/frl_chan*.lef, .lib``
-views          partition's ECO layout       ``views/frl_chan/``
-=============  ===========================  =================================
-
-The layout stage, ``flow/eco_bist.tcl``, starts from the level's final
-database of release 1.0. ``scripts/eco_cones.py`` compares the synthesized
-netlists of both releases end by end, and writes the plan of the change
-into ``eco_bist_plan.tsv``: the controller's registers whose next state
-changes, the added registers, and the gates of their new cones. Register,
-macro and port names match between the netlist and the layout, and gate
-and net names do not, so each cone is taken from the new netlist and its
-inputs are joined to the layout's nets by those names. Logic outside
-``u_mbist`` that synthesis built another way is left as it is when it
-reads no added register and agrees in random simulation. The stage then
-frees the changed registers' data pins, sweeps the gates of the old cones
-that nothing reads any more, and adds the new cells and nets under
-``u_mbist.``.
-
-The added registers are plain flops outside the scan chains, so the
-chains, ``build/LEVEL/scan_chains.tsv`` and the tester's patterns of
-release 1.0 hold as they are. They are controller registers that each test
-start loads, and the memory test exercises them. Each is clocked from the
-leaf of the controller's clock tree whose buffer stands nearest.
-
-A net of release 1.0 that the new cones read and that still has loads of
-release 1.0 gives its new loads one buffer of their own, which stands at the
-net's driver, so that the released paths see one more input pin and a short
-wire. Without these buffers the partition's new registers hung on its core
-reset net, and a scan-mode reset path of release 1.0 lost 55 ps in flat
-timing, to -12.4 ps. With them it lost 31 ps, to +11.0 ps, from the buffer's
-pin and from the new wires beside the reset tree (34 buffers in the
-partition, 19 at the top).
-
-New cells are placed by ``scripts/eco_place.py`` from a list of the new
-cells, the nets that meet them and the free room of each 5 um bin, which the
-stage writes into ``eco_bist_place_netlist.tsv``. The two levels place them
-differently:
-
-- In the partition, each new cell goes once to the mean place of the cells
-  that drive its inputs and that its outputs drive, from the placed side
-  inwards. This routed clean in the first trial, while the placement below
-  piled 135 new cells beside a line bank's corner and still left 146
-  router violations there after two calls.
-- At the top, each new cell is drawn to the nearest point of the box round
-  each of its nets' other pins, so that a gate between broadcast inputs and
-  one load sits by that load. A gate whose loads lie in groups more than
-  30 um apart then gets a copy for each group, and cells that would take
-  more than half of a bin's free room move to the nearest bins with room.
-  Placed at their neighbours' mean, the top's new gates put each FEC
-  buffer's compare gates by the registers that they feed and one shared
-  expected-data net across all four buffers, so 330 more nets crossed the
-  spine, whose M6 over the FEC buffers was already full, and 582 router
-  violations stayed. With the copies the change routes clean in one call.
-
-The new cells are then legalized with every other cell locked, and
-repaired for slew, setup and hold with every other cell and net held, so
-the repair cannot reach release 1.0's logic. Setup keeps 20 ps and hold
-5 ps of margin, and a fifth of each slew and load limit is kept in hand.
-The stage stops if any cell of release 1.0 has moved. The wires of every
-net whose pins changed are taken up and routed again incrementally, on the
-layers of the routing stage. When a router call clears less than half of
-the violations left, the wires of the nets named in them are taken up too.
-Once the change routes clean, one more round works on its extracted wires:
-the new nets that break a slew or load limit are repaired with the same
-margin, setup is repaired on the new cells alone, and only the nets whose
-pins or cells changed are routed again. Hold is not repaired there, since
-its padding reached a release 1.0 scan input in a trial, and the routed
-partition met hold without it.
-
-The router also moves nets of release 1.0 for their neighbours, and at the
-top a two-pin net of release 1.0 came back on a detour from 43 to 132 um
-and broke the slew limit. After the routed repair, each net that breaks a
-slew or load limit has its wire taken up and routed again, in up to three
-rounds, and the stage fails if one is left. The stage reports how many nets
-were rerouted, including those that the router moved for a neighbour. It
-writes the final stage's outputs into ``build/eco/LEVEL/``, the top's wires
-over the partitions as release 1.0's final stage does, and
-``frozen_except.toml``, which the sign-off configurations
-``signoff/LEVEL_bist.toml`` include as the except list of their frozen
-check. ``ECO_BIST_STOP=groute`` stops the stage after global routing, to
-judge a placement.
-
-The partition's LEF written from its ECO layout must equal that of
-release 1.0, since its pins and outline stay as they are. ``make
-signoff_bist`` signs off both levels of the change, the partition first,
-and runs the own checks on the changed layouts: scan chains against
-release 1.0's chain files, levels, flat timing with the coupling bound,
-the flat drop, the drop maps, scan shift, the four-state reset check and
-the equivalence proofs against the patched RTL. ``make signoff`` runs
-release 1.0's sign-off and then this one; with ``make -j 2`` the two go
-side by side once release 1.0's layouts are built.

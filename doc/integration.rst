@@ -537,11 +537,10 @@ signoff`` writes them too, after its checks. The views are build outputs
 and are never committed. In the table, ``LEVEL`` stands for ``frl_chan`` or
 ``frl_cluster``.
 
-The views of release 1.1 are written from the changed layouts into
-``build/eco/views/LEVEL/``, with the same files, by ``make
-views_eco_frl_chan`` and ``make views_eco_frl_cluster``, and ``make
-eco_bist`` writes both. The LEF of each level is the same as in release
-1.0, since the change keeps the pins and the outline.
+Release 1.1's views are written by its own commit, ``9bb22db``, with
+``make views_eco_frl_chan`` and ``make views_eco_frl_cluster`` into
+``build/eco/views/LEVEL/``. Their LEF is the same as release 1.0's, since
+the change kept the pins and the outline.
 
 =====================  ===========================  ========================  =====================
 view                   corner or mode               file                      target

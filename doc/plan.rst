@@ -152,11 +152,9 @@ past the held select to every register of the domain.
 Memory test backgrounds
 -----------------------
 
-The memory test background change belongs to release 1.1 and is not part of
-release 1.0, whose RTL stays frozen. It is kept as the patch
-``eco/mbist_backgrounds.patch``, which you apply with ``patch -p1`` to a copy
-of the repository. It changes ``rtl/common/mbist.sv`` alone, and the
-controller's ports stay as they are.
+The memory test backgrounds came with release 1.1, as a change of
+``rtl/common/mbist.sv`` alone, and the controller's ports stay as they are.
+Release 1.0 has none.
 
 With all-zero and all-one words, March C- misses a coupling between two cells
 of one word where the value forced on the victim is the one that the word

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Main after release 1.1
+----------------------
+
+Main is not a release. Its sources hold release 1.1's function: the memory
+test backgrounds stand in ``rtl/common/mbist.sv`` and in the bench, their
+fault runs are in both levels' sign-off configurations, and ``make`` builds
+both levels from the RTL, with the background registers in the scan
+chains. Release 1.1's ECO flow, its patches and its configurations left
+main, and commit ``9bb22db`` rebuilds release 1.1. Main's layout becomes a
+release only when ``make signoff`` on it gives SIGNOFF PASS at both levels
+and the own checks pass on the same build.
+
+What main holds beyond release 1.1, and what was run on it:
+
+=============================================  ==============================================
+item                                           where
+=============================================  ==============================================
+folded sources through the partition's         ``runs/r10_folded.rst`` (run 10a)
+placement, and the top's synthesis
+synthesis warnings answered                    doc/verification.rst, Synthesis warnings
+=============================================  ==============================================
+
 Release 1.1
 -----------
 
@@ -25,6 +47,8 @@ the same build; the changed partition's views were written in the run.
 
 Contents
 ~~~~~~~~
+
+The files below are those of commit ``9bb22db``.
 
 ==============================  ==============================================================
 item                            where

@@ -409,10 +409,8 @@ run passes.
 Memory fault runs of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of release 1.1 is kept as the patch ``eco/bench_backgrounds.patch``,
-which you apply with ``patch -p1`` to a copy of the repository together with
-``eco/mbist_backgrounds.patch`` (see Memory test backgrounds in the
-specification). It adds the state coupling and a sweep to the SRAM models, a
+The bench of release 1.1 (see Memory test backgrounds in the
+specification) adds the state coupling and a sweep to the SRAM models, a
 check of the run length, and the seven runs below to ``tests/run_bench.sh``.
 The eight runs above keep their faults and the status they must report.
 
@@ -482,14 +480,15 @@ fail on a copy of the bench that did not re-arm the controllers between the
 runs of a sweep. From the second run on, every node read 0xf3 just after
 the run bit, which the sweep's own status check would have passed.
 
-Under the sign-off command, ``signoff/frl_cluster_bist.toml`` runs the
-eight runs of release 1.0, the six runs of couplings within one word and the
-sweep as an extra bench. The partition's configuration of release 1.0 runs
-no memory fault run, and on the patched RTL its mutant check left mutant 4,
+Under the sign-off command, ``signoff/frl_cluster.toml`` runs the eight
+runs of release 1.0, the six runs of couplings within one word and the
+sweep as an extra bench. In release 1.0 the partition's configuration ran
+no memory fault run, and on the changed RTL its mutant check left mutant 4,
 which holds the compare of slice 0 of line bank 3 at no fail. Each line
-bank's runs above and the sweep now run as an extra bench of
-``signoff/frl_chan_bist.toml`` too, and the sweep catches mutant 4. In the
-release run 9r both configurations passed their bench, gate-level and
+bank's runs above and the sweep run as an extra bench of
+``signoff/frl_chan.toml`` too, and the sweep catches mutant 4. In release
+1.1 these ran in the change's own configurations. In the release run 9r
+both of them passed their bench, gate-level and
 mutant checks, and the patched bench's own script passed all 27 runs, with
 every channel node taking 17,925 cycles and the top node 20,485.
 

@@ -17,17 +17,45 @@ the spine's nets that detour over the partitions where the spine's
 horizontal tracks run out, and the neighbour bus, which crosses the east
 partitions in its corridor.
 
+## Releases
+
+| release | commit | release run | rebuild from a clean checkout of the commit | sign-off |
+|---|---|---|---|---|
+| 1.0 | `c2aebab` | 8r, `runs/r08_release.rst` | `make signoff` | SIGNOFF PASS at both levels, `--release` too |
+| 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
+
+Main holds release 1.1's function in its sources, not its layout. The
+memory test backgrounds, which release 1.1 made as an ECO on release 1.0's
+layouts, now stand in the RTL and bench themselves, so `make` builds both
+levels from `rtl/` as it stands, with the background registers in the scan
+chains. Main's layout is therefore a new implementation, and it is not a
+release until a run of `make signoff` on it gives SIGNOFF PASS at every
+level. The figures below name their runs: those of the releases come from
+runs 8r and 9r on their own commits, and none of them from main's layout.
+
+## Main since release 1.1
+
+Run 10a (`runs/r10_folded.rst`) took main's partition through placement and
+scan stitching and synthesized the top. The partition's 38 background flops
+join the chains of `clk` (5,865 chain flops against release 1.0's 5,827), it
+places to 24,993 cells at 49%, and its placed setup at SS is +36.3 ps in the
+functional mode and +361.8 ps in shift, against +39.7 and +444.9 ps for
+release 1.0's placement on the same script. The top synthesizes to 48,441
+cells with 11,654 registers (release 1.0: 47,627 and 11,608).
+
+The synthesis warnings of both levels are answered in doc/verification.rst
+(Synthesis warnings).
+
 ## Release 1.1
 
 Release 1.1 is commit `9bb22db`. It adds data backgrounds to the memory
 test, so that March C- finds every coupling between two cells of one word
 in both macro sizes (doc/plan.rst, Memory test backgrounds; doc/interface.rst,
-Memory test of release 1.1). The change is an ECO on the routed layouts of
-release 1.0 at both levels, whose RTL, bench and flow stay as they are:
-`make eco_bist` applies the patches in `eco/` to a copy of the sources,
-brings the changed registers' new cones into each level's final database,
-places only the new cells and routes them incrementally (doc/flow.rst,
-Memory test change).
+Memory test of release 1.1). It was made as an ECO on the routed layouts of
+release 1.0 at both levels: in that commit, `make eco_bist` applies its
+patches to a copy of the sources, brings the changed registers' new cones
+into each level's final database, places only the new cells and routes
+them incrementally.
 
 Its figures come from the release run 9r (`runs/r09_eco.rst`): one `make -j
 2 signoff` from a clean checkout of `9bb22db` with an empty build folder,
@@ -37,14 +65,6 @@ levels again, made the change at both levels and signed off both with
 earlier, stopped run and was run again by `make signoff_bist` on the same
 build. The corridor check of the changed top and its hand-off views, both
 added afterwards, ran on the same build.
-
-![Cells of the memory test change at the top](doc/images/frl_cluster_bist.png)
-
-The picture shows the top after the change (`make picture_bist`): release
-1.0's logic in grey, the macros shaded, the 2,016 added cells in green
-(flops darker) and the 474 removed gates in red. The new compare gates sit
-at each FEC buffer's read pins on its west edge.
-`doc/images/frl_chan_bist.png` shows the partition's change in the same way.
 
 | figure | frl_chan 1.0 | frl_chan 1.1 | frl_cluster 1.0 | frl_cluster 1.1 |
 |---|---|---|---|---|
@@ -66,21 +86,21 @@ at each FEC buffer's read pins on its west edge.
 | mutants caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | sign-off in run 9r | SIGNOFF PASS, 28 | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 | SIGNOFF PASS, 30 |
 
-The sign-off configurations of the change, `signoff/frl_chan_bist.toml`
-and `signoff/frl_cluster_bist.toml`, include the specification's limits of
-the same names and hold the layouts to release 1.0's through their
-`[frozen]` tables, whose except lists name only the controller and the
-gates that the change removed. Both pass, with the frozen check finding no
-other change. Every own check passes on the changed layouts: scan chains
-against release 1.0's chain files, utilization, channels, SLVT share and
-routing layers, flat timing with the coupling bound, the flat drop, scan
-shift through every chain, the patched bench's 27 runs with the run length
-measured, the four-state reset check, the equivalence proofs of both
-changed netlists against the patched RTL, and the bus corridor.
-`signoff run --release` passes on both configurations of the change on
-the release build, from the project's folder with the specification's
-limits beside it (30 and 31 checks), so the design is signed off for
-release as release 1.1.
+The sign-off configurations of the change (`signoff/frl_chan_bist.toml`
+and `signoff/frl_cluster_bist.toml` in that commit) include the
+specification's limits of the same names and hold the layouts to release
+1.0's through their `[frozen]` tables, whose except lists name only the
+controller and the gates that the change removed. Both pass, with the
+frozen check finding no other change. Every own check passes on the changed
+layouts: scan chains against release 1.0's chain files, utilization,
+channels, SLVT share and routing layers, flat timing with the coupling
+bound, the flat drop, scan shift through every chain, the bench's 27 runs
+with the run length measured, the four-state reset check, the equivalence
+proofs of both changed netlists against the changed RTL, and the bus
+corridor. `signoff run --release` passes on both configurations of the
+change on the release build, from the project's folder with the
+specification's limits beside it (30 and 31 checks), so the design is
+signed off for release as release 1.1.
 
 Every target of the specification stays met (Targets and results of
 release 1.0 below). The worst setup paths are now the change's own, from
@@ -130,7 +150,10 @@ derates and 30 ps setup uncertainty, hold at FF.
 
 ## Status
 
-Every target of the specification is met in releases 1.0 and 1.1. In
+Every target of the specification is met in releases 1.0 and 1.1, on their
+own commits and release builds. Main's layout has not been built past
+placement or signed off since the sources were folded (Main since release
+1.1 above). In
 release 1.1's run 9r, release 1.0's configurations passed again on the
 rebuilt layouts (the partition on 28 checks, the top on 29) and the
 change's on the changed ones (Release 1.1 above). In run 8r of release 1.0,
@@ -145,9 +168,10 @@ equivalence proofs of both final netlists and the hand-off views.
 the project's folder with the specification's limits beside it, so the
 design is signed off for release as release 1.0.
 
-The RTL is frozen at commit `5e33582`. Since then one RTL change was made,
-with a report as its reason: the reset synchroniser's test bypass is a kit
-cell (`runs/r06_crossings.rst`). The outline is 170.64 x 85.32 um for the
+Release 1.0's RTL was frozen at commit `5e33582`. One RTL change followed
+with a report as its reason, the reset synchroniser's test bypass as a kit
+cell (`runs/r06_crossings.rst`), and release 1.1 changed the memory test
+controller, which main's RTL now holds. The outline is 170.64 x 85.32 um for the
 partition and 348.84 x 280.8 um for the die.
 
 Closed in run 8 (`runs/r08_release.rst`): the neighbour bus corridor. The
@@ -172,10 +196,7 @@ notes.
 
 Release 1.1, the memory test background change, is signed off as an ECO
 on release 1.0's layouts (Release 1.1 above, `runs/r09_eco.rst`). Its
-specification is in doc/plan.rst (Memory test backgrounds), its RTL and
-bench changes are the patches in `eco/`, and release 1.0's RTL, bench and
-flow scripts are unchanged, so `make` still rebuilds release 1.0 to the
-same databases.
+specification is in doc/plan.rst (Memory test backgrounds).
 
 Nothing is open in `signoff/pending`. doc/release.rst is the release note:
 what releases 1.1 and 1.0 contain, what was run and what was not, and every
@@ -194,11 +215,8 @@ through placement with its floorplan check and equivalence proof, and
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
 command on both levels with `--record`, every own check, and writes the
-hand-off views (`make views`). It then makes the memory test change of
-release 1.1 on those layouts (`make eco_bist`) and signs it off with its
-own checks (`make signoff_bist`). `make -j 2 signoff` runs the two halves
-side by side once release 1.0's layouts are built, in about 80 minutes on
-15 cores. `tests/run_bench.sh` runs every bench run, the power virus checks
+hand-off views (`make views`). `make mode_timing_frl_chan` times the
+partition's stitched placement in each mode. `tests/run_bench.sh` runs every bench run, the power virus checks
 with each SRAM's duty and the memory fault runs.
 
 Each flow stage has its own target (`make place_frl_chan`,
@@ -222,7 +240,6 @@ Each flow stage has its own target (`make place_frl_chan`,
 |---|---|
 | `doc/` | specification, plan, interface, verification, design review, power integrity, integration notes, release notes |
 | `rtl/` | SystemVerilog, one module a file: `common/`, `top/`, `chan/` |
-| `eco/` | RTL and bench patches of release 1.1's memory test change |
 | `model/` | Python reference model |
 | `tb/`, `tests/` | top-level testbench, vector generator and vectors |
 | `constraints/` | SDC of both levels and modes |
