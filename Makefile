@@ -397,6 +397,26 @@ mode_timing_frl_chan: $(CHAN)/scan.done
 	    $(PNR_RUN) -log $(CHAN)/scan_timing_$$mode.log flow/mode_timing.tcl; \
 	done
 
+# Workload power by category, unit and threshold voltage
+# Both levels are read from their sign-off runs, and the top counts each
+# partition with the partition's own split. For release 1.1's build, set
+# POWER_CHAN=frl_chan_bist and POWER_TOP=frl_cluster_bist.
+POWER_SPLIT_DIR ?= $(BUILD)/power_split
+POWER_CHAN ?= frl_chan
+POWER_TOP ?= frl_cluster
+.PHONY: power_split
+power_split:
+	mkdir -p $(POWER_SPLIT_DIR)
+	for name in $(POWER_CHAN) $(POWER_TOP); do \
+	  POWER_RUN=$(abspath $(BUILD))/signoff/$$name POWER_TSV=$(abspath $(POWER_SPLIT_DIR))/$$name.tsv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(PNR_THREADS) -exit scripts/power_split.tcl \
+	    > $(POWER_SPLIT_DIR)/$$name.log 2>&1 || { tail -n 5 $(POWER_SPLIT_DIR)/$$name.log; exit 1; }; \
+	done
+	python3 scripts/power_split.py \
+	  --partition $(POWER_SPLIT_DIR)/$(POWER_CHAN).tsv $(BUILD)/signoff/$(POWER_CHAN)/report.json signoff/$(POWER_CHAN).limits.toml \
+	  --top $(POWER_SPLIT_DIR)/$(POWER_TOP).tsv $(BUILD)/signoff/$(POWER_TOP)/report.json signoff/$(POWER_TOP).limits.toml \
+	  --tables $(POWER_SPLIT_DIR)/tables.rst
+
 # Hold the placed levels to the floorplan
 check_floorplan_frl_chan: $(CHAN)/place.done
 	python3 scripts/check_floorplan.py --build $(BUILD) frl_chan

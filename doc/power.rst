@@ -59,6 +59,33 @@ clock plus the limits' 0.2 mW, so every power and drop figure here is an
 estimate. The current of each region, from which the grid was derived, is
 tabulated in the implementation plan (Power grid).
 
+Where the workload power goes
+-----------------------------
+
+Run 10p (``runs/r10_power_split.rst``) splits the sign-off's workload power of
+release 1.1 at TT by the cells that draw it, with each partition counted by
+its own split. The SRAMs take 44% of the block. The registers' clock pins
+and the clock tree take another 35%, although a register's value is new in
+only 6.9% of cycles on average over the workload run. In each partition
+the 1,936 registers of the staging queue ``u_stage_q`` change in 0.7% of
+cycles and draw 2.2 mW at their clock pins. Gating every idle register at
+its clock leaf would save at most 41 mW of the block's 138.3 mW. That bound
+assumes an ideal enable for each register and counts neither the gates nor
+their enable logic. ``scripts/power_split.py`` writes the tables, and the
+record gives them by unit and threshold voltage too.
+
+=============================  =========  =========  ===========  ======
+figure (mW)                    partition  top's own  whole block  share
+=============================  =========  =========  ===========  ======
+SRAMs, with 0.2 mW each        12.219     12.538     61.413       44.4%
+registers, clock pins          4.476      14.261     32.164       23.3%
+clock buffers and gates        2.338      7.427      16.780       12.1%
+combinational logic            2.073      9.907      18.200       13.2%
+registers, data and outputs    0.440      8.018      9.777        7.1%
+total                          21.546     52.150     138.334      100.0%
+of which leakage               0.558      0.644      2.876        2.1%
+=============================  =========  =========  ===========  ======
+
 Grid
 ----
 

@@ -21,6 +21,8 @@ item                                           where
 folded sources through the partition's         ``runs/r10_folded.rst`` (run 10a)
 placement, and the top's synthesis
 synthesis warnings answered                    doc/verification.rst, Synthesis warnings
+release 1.1's workload power by category,      ``runs/r10_power_split.rst`` (run 10p),
+unit and threshold voltage                     doc/power.rst, ``make power_split``
 =============================================  ==============================================
 
 Release 1.1

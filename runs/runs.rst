@@ -10,7 +10,8 @@ change of release 1.1 as an ECO on release 1.0's layouts, where the
 overflow column gives the global route's edges over their adjusted
 capacity after the change, and run 9r is the release run of release 1.1.
 Run 10a took the folded sources of release 1.1 through the partition's
-placement, with WNS in the functional mode.
+placement, with WNS in the functional mode. Run 10p, an analysis without a
+row, split release 1.1's workload power (``r10_power_split``).
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record

@@ -46,6 +46,15 @@ cells with 11,654 registers (release 1.0: 47,627 and 11,608).
 The synthesis warnings of both levels are answered in doc/verification.rst
 (Synthesis warnings).
 
+Run 10p (`runs/r10_power_split.rst`, `make power_split`) splits release
+1.1's workload power at TT, which adds up to the sign-off's 21.546 and
+138.334 mW at the two levels. The SRAMs take 44% of the block, and the
+registers' clock pins and the clock tree 35%, while a register loads a new
+value in 6.9% of cycles on average. Each partition's staging queue holds
+1,936 registers that change in 0.7% of cycles and draw 2.2 mW at their
+clock pins. Gating every idle register at its clock leaf would save at most
+41 mW of the block's 138.3 mW.
+
 ## Release 1.1
 
 Release 1.1 is commit `9bb22db`. It adds data backgrounds to the memory
