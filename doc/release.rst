@@ -23,6 +23,9 @@ placement, and the top's synthesis
 synthesis warnings answered                    doc/verification.rst, Synthesis warnings
 release 1.1's workload power by category,      ``runs/r10_power_split.rst`` (run 10p),
 unit and threshold voltage                     doc/power.rst, ``make power_split``
+each port group's flat timing, and the         ``runs/r11_flat_gaps.rst`` (run 11f),
+registers behind the packet stores' clock      doc/signoff_scripts.rst
+gates timed in the shift mode
 =============================================  ==============================================
 
 Release 1.1
@@ -224,7 +227,11 @@ Known weaknesses
   rows, which the bus registers now fill in their lower 20 rows.
 * The bus input ports' hold chains depended on the strips' clock arriving
   late at FF and early at SS in run 7s; the release layout moved the entry
-  registers under their pins, and this was not rechecked.
+  registers under their pins, and this was not rechecked for the release.
+  Run 11f rechecked it on the release build (``runs/r11_flat_gaps.rst``):
+  the neighbour bus inputs hold +10.8 ps at FF and +171.5 ps setup at SS in
+  release 1.0, and +10.7 and +168.5 ps in release 1.1, so this weakness is
+  closed.
 * Surviving mutants of the top: 6 and 107 need a late corrector, which no
   legal input makes, and 27 changes the ring reset's test-mode path, which
   the bench, run in the functional mode only, does not exercise (28 of 30

@@ -13,10 +13,11 @@ that is not installed, a time-out or a line that it cannot parse is a fail.
 ==============================  =============================================  ==========================
 script                          checks                                         limit
 ==============================  =============================================  ==========================
-``scripts/flat_timing.py``      setup and hold in ``func`` and ``shift``,      slack >= 0, skew 100 ps
-                                flat, and core clock skew across the
-                                hierarchy; ``func`` again with the bound on
-                                the coupling to the partitions' M5
+``scripts/flat_timing.py``      setup and hold in ``func`` and ``shift``,      slack >= 0, skew 100 ps,
+                                flat, core clock skew across the hierarchy     every register clocked
+                                and the worst slack of each port group;
+                                ``func`` again with the bound on the
+                                coupling to the partitions' M5
 ``scripts/flat_ir.py``          static drop of VDD and VSS, partitions and     3% of 0.63 V at 1.25 times
                                 top in one grid                                the virus power
 ``scripts/scan_shift.py``       every chain shifts with its listed length and  exact
@@ -54,11 +55,75 @@ and falls by it once for ``func_fast_coupled``. Both are judged like the
 other sessions. ``--coupling-scale`` multiplies the loads, and with 10 the
 setup run fails; ``--no-coupling`` leaves these sessions out.
 
-One session needs about 2 to 5 minutes and 2 GB. In the shift mode
-OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
-so the registers behind such gates are untimed there. The script counts them
-(``unclocked``) and prints the count in its last line. Skew is judged in the
-functional mode only.
+One session needs about 4 to 5 minutes and 2 GB. Every rising-edge
+register of ``clk`` must have a clock arrival in both modes, and the script
+names the first ones without it (``unclocked``) and fails. Skew is judged in
+the functional mode only.
+
+Clock gates in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode ``test_mode`` holds the SE pin of the packet stores'
+clock gates at 1. The kit's ICG cells pass the rising edge of GCLK only on
+their unconditional CLK to GCLK arc, and give a fall-only arc the condition
+``ENA + !ENA*SE``. With SE at 1 that condition is true, and OpenSTA then
+disables the unconditional arc as its default. The 2,048 registers behind
+the four gates of each partition, 8,192 in all, got no rising edge, and up
+to run 9r the shift sessions left them untimed. Each partition's own
+sign-off times them.
+
+The shift sessions therefore set the SE pins of all clock gates to unknown
+(``set_logic_dc``) before they read the constraints. This keeps every arc
+of the gate and adds only its conditional enable checks, so no path is
+dropped, and the mean register arrival of the port budgets counts these
+registers as it does in the functional mode. OpenSTA warns on each gate
+that the propagated value 1 differs from the constraint value X (Warning
+1521), and times with X. The script then finds the registers behind each
+gate through its clock buffers and prints their count and worst setup and
+hold. ``--keep-test-enable`` leaves SE held at 1, as before run 11f, and
+the shift sessions then fail.
+
+Port groups
+~~~~~~~~~~~
+
+Each session prints the worst setup and hold slack of each group of top
+ports, from the inputs and to the outputs, with the budgets of
+``constraints/frl_cluster.sdc`` (Integration notes, Port budgets). A slack
+is then the block's own margin when the outside takes its whole budget.
+The budgets count from the mean register arrival of the flat session, which
+takes the registers of both levels, where the top's own sign-off takes only
+the top's.
+
+================  =====  =========  ========================================
+group             ports  direction  ports matched
+================  =====  =========  ========================================
+``nbr_xbar_in``     304  in         ``nbr_xbar_in*``
+``nbr_xbar_out``    304  out        ``nbr_xbar_out*``
+``rx``              292  in         ``rx_*``, the input links
+``tx``              292  out        ``tx_*``, the output lanes
+``ring_in``           9  in         ``ring_in_*``
+``ring_out``          9  out        ``ring_out_*``
+``scan_in``           8  in         ``scan_in*``
+``scan_out``          8  out        ``scan_out*``
+================  =====  =========  ========================================
+
+The report of each session also holds the worst hold paths from
+``nbr_xbar_in`` with their clock paths expanded. A group that matches no
+port or has no timed path, or a session whose log lacks a group's figures,
+fails the run, and so does a negative slack of the check that its corner
+judges.
+
+In run 11f, on the build of release 1.1, the script was seen to fail on
+these inputs:
+
+=============================================  ============================================
+input                                          result
+=============================================  ============================================
+``--keep-test-enable``                         FAIL, 8,192 registers without a clock
+                                               arrival in ``shift_slow`` and ``shift_fast``
+a copy of ``flat_timing.tcl`` that prints no   FAIL, no port group figures in the log
+port group figures
+=============================================  ============================================
 
 Flat IR drop
 ------------
@@ -205,6 +270,9 @@ shift SS    61.1 ps    0          23.6 ps   0         (82.4 ps)   8,192
 shift FF    467.8 ps   0          4.8 ps    0         (53.4 ps)   8,192
 ==========  =========  =========  ========  ========  ==========  =========
 
+The shift rows leave out the 8,192 registers behind the packet stores'
+clock gates, which the script has timed since run 11f.
+
 The worst hold paths cross the partition edge, from the output flops of
 ``u_chan1`` (``u_sb_build.lane_out_data``) to ``u_lane_out`` in the top,
 with 10.4 ps at FF. At SS the partitions' registers and SRAMs see ``clk``
@@ -217,3 +285,56 @@ top grid: the worst points lie at the neighbour bus registers in the north
 and south strips and in the spine's bus register fence, inside the
 corridor's x range, where the top has no M7 strap. The partitions' own
 share stays under 0.5%.
+
+Flat timing of release 1.1
+--------------------------
+
+Run 11f timed the layouts of release 1.1 from the build of the release run
+9r (its ``eco`` folder, commit ``9bb22db``) with the script as it now
+stands::
+
+    python3 scripts/flat_timing.py build/eco --work /tmp/flat_timing --parallel 4
+
+==================  =========  ========  =========  =========  ========  ==================
+run                 setup WNS  hold WNS  skew       unclocked  behind    behind the gates,
+                                                               gates     setup / hold
+==================  =========  ========  =========  =========  ========  ==================
+func SS             25.5 ps    20.6 ps   80.0 ps    0          8,192     285.2 / 36.6 ps
+func FF             270.5 ps   4.3 ps    51.6 ps    0          8,192     587.5 / 15.0 ps
+shift SS            11.0 ps    20.6 ps   (80.0 ps)  0          8,192     9,285.2 / 36.6 ps
+shift FF            463.8 ps   4.3 ps    (51.6 ps)  0          8,192     9,587.5 / 15.0 ps
+func SS, coupling   23.7 ps    17.1 ps   83.7 ps    0          8,192     285.2 / 36.6 ps
+func FF, coupling   275.6 ps   4.8 ps    49.7 ps    0          8,192     587.5 / 15.0 ps
+==================  =========  ========  =========  =========  ========  ==================
+
+Every TNS is 0. The shift mode keeps run 9r's worst setup (+11.0 ps at SS,
+from ``rst_n`` into ``u_chan1`` and ``u_chan3``). Its mean register arrival
+at FF now counts the registers behind the gates, which are among the
+earliest, and fell by 2.3 ps to the functional mode's 248.4 ps. The scan
+port path from ``scan_in[5]`` into ``u_fe1.u_slots`` therefore lost 2.5 ps
+of hold and is now the worst at FF in both modes, at +4.3 ps against run
+9r's +4.8 ps.
+
+Worst slack of each port group in the functional mode, at the corner that
+judges each check:
+
+================  ============  ============  ==============================
+group             setup at SS   hold at FF    with the coupling bound,
+                                              setup / hold
+================  ============  ============  ==============================
+``nbr_xbar_in``   168.5 ps      10.7 ps       176.3 / 13.9 ps
+``nbr_xbar_out``  181.4 ps      68.2 ps       169.9 / 63.8 ps
+``rx``            277.3 ps      20.5 ps       277.4 / 20.9 ps
+``tx``            337.0 ps      57.2 ps       336.9 / 56.8 ps
+``ring_in``       5,773.2 ps    11.3 ps       5,779.5 / 14.8 ps
+``ring_out``      5,788.4 ps    56.4 ps       5,780.0 / 53.6 ps
+``scan_in``       119.3 ps      4.3 ps        107.7 / 8.0 ps
+``scan_out``      161.9 ps      61.6 ps       152.2 / 57.7 ps
+================  ============  ============  ==============================
+
+The shift mode reads the same hold at FF for every group. Its setup at SS
+is 9 ns larger on the core clock's groups and the same on the ring's, and
+the scan ports read +5,619.3 ps in and +5,639.9 ps out. On release 1.0's
+layouts, from the same build, every port figure lies within 3.2 ps of
+these, and the shift mode reads +42.1 ps of setup at SS and +4.4 ps of hold
+at FF with all 34,805 registers of ``clk`` timed.

@@ -11,7 +11,9 @@ overflow column gives the global route's edges over their adjusted
 capacity after the change, and run 9r is the release run of release 1.1.
 Run 10a took the folded sources of release 1.1 through the partition's
 placement, with WNS in the functional mode. Run 10p, an analysis without a
-row, split release 1.1's workload power (``r10_power_split``).
+row, split release 1.1's workload power (``r10_power_split``). Run 11f
+timed release 1.1's build flat again with every register clocked in the
+shift mode and each port group reported.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -94,4 +96,5 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 9r     both, flat   eco         +11.0      0         +4.3       n/a       n/a    n/a         ``r09_eco``
 10a    frl_chan     placement   +36.3      0         n/a        n/a       n/a    6,982 um2   ``r10_folded``
 10a    frl_cluster  synthesis   n/a        n/a       n/a        n/a       n/a    n/a         ``r10_folded``
+11f    both, flat   route       +11.0      0         +4.3       n/a       n/a    n/a         ``r11_flat_gaps``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

@@ -15,6 +15,20 @@ JUDGED = {"slow": "setup", "fast": "hold"}
 SKEW_LIMIT_PS = 100.0
 RESULT = re.compile(r"^RESULT (\w+) (-?\d+(?:\.\d+)?)(?: (\S+))?$")
 CROSSING = re.compile(r"^CROSSING (setup|hold) (\d+) (-?\d+\.\d+) (\S+) (\S+)$")
+PORT = re.compile(r"^PORT (\w+) (setup|hold) (-?\d+\.\d+) (\d+) (\S+) (\S+)$")
+UNCLOCKED = re.compile(r"^UNCLOCKED (\S+)$")
+
+# Port groups of the top, timed from inputs and to outputs
+PORT_GROUPS = [
+    ("nbr_xbar_in", "from", "nbr_xbar_in*"),
+    ("nbr_xbar_out", "to", "nbr_xbar_out*"),
+    ("rx", "from", "rx_*"),
+    ("tx", "to", "tx_*"),
+    ("ring_in", "from", "ring_in_*"),
+    ("ring_out", "to", "ring_out_*"),
+    ("scan_in", "from", "scan_in*"),
+    ("scan_out", "to", "scan_out*"),
+]
 
 
 # Coupling bound of the top's wires over the partitions
@@ -130,10 +144,14 @@ def write_coupled_spef(source, target, loads, factor):
     return changed
 
 
-def run_session(build, work, platform, mode, corner, timeout, top_spef=None, label=""):
+def run_session(build, work, platform, mode, corner, timeout, top_spef=None, label="", keep_test_enable=False):
     name = f"{mode}_{corner}{label}"
+    groups = " ".join(" ".join(group) for group in PORT_GROUPS)
     environment = dict(os.environ, FLAT_DIR=str(build), FLAT_MODE=mode, FLAT_CORNER=corner,
-                       FLAT_REPORT=str(work / f"{name}.rpt"), PLATFORM_DIR=str(platform))
+                       FLAT_REPORT=str(work / f"{name}.rpt"), PLATFORM_DIR=str(platform), FLAT_PORT_GROUPS=groups)
+    environment.pop("FLAT_KEEP_TEST_ENABLE", None)
+    if keep_test_enable:
+        environment["FLAT_KEEP_TEST_ENABLE"] = "1"
     if top_spef is not None:
         environment["FLAT_TOP_SPEF"] = str(top_spef)
     log = work / f"{name}.log"
@@ -152,7 +170,7 @@ def run_session(build, work, platform, mode, corner, timeout, top_spef=None, lab
         reason = next((line for line in text.splitlines() if line.startswith("FAIL") or line.startswith("Error")),
                       f"exit code {code}")
         return name, None, reason
-    results = {"crossing": []}
+    results = {"crossing": [], "ports": {}, "unclocked": []}
     for line in text.splitlines():
         match = RESULT.match(line)
         if match:
@@ -162,6 +180,15 @@ def run_session(build, work, platform, mode, corner, timeout, top_spef=None, lab
         if match:
             results["crossing"].append((match.group(1), int(match.group(2)), float(match.group(3)),
                                         match.group(4), match.group(5)))
+            continue
+        match = PORT.match(line)
+        if match:
+            results["ports"][(match.group(1), match.group(2))] = (float(match.group(3)), int(match.group(4)),
+                                                                  match.group(5), match.group(6))
+            continue
+        match = UNCLOCKED.match(line)
+        if match:
+            results["unclocked"].append(match.group(1))
     print(f"finished {name}", flush=True)
     return name, results, None
 
@@ -178,6 +205,9 @@ def main():
     parser.add_argument("--coupling-scale", type=float, default=1.0,
                         help="multiplies the coupling bound's loads (a check of the check)")
     parser.add_argument("--no-coupling", action="store_true", help="leave out the coupling bound's runs")
+    parser.add_argument("--keep-test-enable", action="store_true",
+                        help="hold the clock gates' test enable at 1 in shift, which leaves the registers "
+                             "behind them untimed (a check of the check)")
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
     work = Path(arguments.work).resolve()
@@ -204,17 +234,26 @@ def main():
 
     with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         outcomes = list(pool.map(lambda run: run_session(build, work, arguments.platform, run[0], run[1],
-                                                         arguments.timeout, run[2], run[3]), sessions))
+                                                         arguments.timeout, run[2], run[3],
+                                                         arguments.keep_test_enable), sessions))
 
     table = []
     for name, results, reason in outcomes:
         if results is None:
             failures.append(f"{name}: {reason}")
             continue
-        expected = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "clock_skew_ps", "unclocked_registers"]
+        expected = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "clock_skew_ps", "unclocked_registers",
+                    "gated_registers"]
+        if results.get("gated_registers") and not results.get("unclocked_registers"):
+            expected += ["gated_setup_ps", "gated_hold_ps"]
         missing = [key for key in expected if key not in results]
         if missing:
             failures.append(f"{name}: no {', '.join(missing)} in the log")
+            continue
+        missing = [f"{group} {kind}" for group, _, _ in PORT_GROUPS for kind in ("setup", "hold")
+                   if (group, kind) not in results["ports"]]
+        if missing:
+            failures.append(f"{name}: no port group figures for {', '.join(missing)} in the log")
             continue
         mode, corner = name.split("_")[:2]
         check = JUDGED[corner]
@@ -223,6 +262,13 @@ def main():
             failures.append(f"{name}: {check} WNS {results[f'{check}_wns_ps']:.1f} ps")
         if mode == "func" and results["clock_skew_ps"] > SKEW_LIMIT_PS:
             failures.append(f"{name}: core clock skew {results['clock_skew_ps']:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+        for group, _, _ in PORT_GROUPS:
+            slack, _, start, end = results["ports"][(group, check)]
+            if slack < 0:
+                failures.append(f"{name}: {group} ports {check} {slack:.1f} ps, {start} -> {end}")
+        if results["unclocked_registers"] > 0:
+            failures.append(f"{name}: {int(results['unclocked_registers'])} registers without a clock arrival, "
+                            f"such as {', '.join(results['unclocked'][:2])}")
 
     # Print the summary
     print()
@@ -231,7 +277,28 @@ def main():
         print(f"{name:20} {results['setup_wns_ps']:10.1f} {results['setup_tns_ps']:10.1f} "
               f"{results['hold_wns_ps']:9.1f} {results['hold_tns_ps']:9.1f} {results['clock_skew_ps']:7.1f} "
               f"{int(results['unclocked_registers']):10d}")
-    print("times in ps; skew is judged in func only, and unclocked registers sit behind held clock gates")
+    print("times in ps; skew is judged in func only")
+    print()
+    print("registers behind clock gates and their worst slack:")
+    print(f"{'run':20} {'registers':>10} {'setup':>8} {'hold':>8}")
+    for name, results in table:
+        print(f"{name:20} {int(results['gated_registers']):10d} {results.get('gated_setup_ps', float('nan')):8.1f} "
+              f"{results.get('gated_hold_ps', float('nan')):8.1f}")
+    for kind in ("setup", "hold"):
+        print()
+        print(f"worst {kind} slack of each port group, from inputs and to outputs:")
+        print(f"{'ports':14} {'count':>5} " + " ".join(f"{name:>18}" for name, _ in table))
+        for group, _, _ in PORT_GROUPS:
+            count = table[0][1]["ports"][(group, kind)][1] if table else 0
+            print(f"{group:14} {count:5d} " + " ".join(f"{results['ports'][(group, kind)][0]:18.1f}"
+                                                     for _, results in table))
+        for name, results in table:
+            if JUDGED[name.split("_")[1]] != kind:
+                continue
+            group = min(PORT_GROUPS, key=lambda entry: results["ports"][(entry[0], kind)][0])[0]
+            slack, _, start, end = results["ports"][(group, kind)]
+            print(f"  worst in {name}: {group} {slack:.1f} ps, {start} -> {end}")
+    print()
     for name, results in table:
         check = JUDGED[name.split("_")[1]]
         print(f"worst {check} paths across a partition edge, {name}:")
@@ -251,8 +318,11 @@ def main():
     if coupled:
         summary += (f"; with the coupling bound {coupled.get('func_slow_coupled', {}).get('setup_wns_ps', float('nan')):.1f}"
                     f" ps setup, {coupled.get('func_fast_coupled', {}).get('hold_wns_ps', float('nan')):.1f} ps hold")
+    bus_hold = min((r["ports"][("nbr_xbar_in", "hold")][0] for n, r in table if n.endswith("fast")),
+                   default=float("nan"))
+    summary += f"; bus input hold {bus_hold:.1f} ps (fast)"
     if unclocked:
-        summary += f", {unclocked} shift-mode registers untimed"
+        summary += f"; {unclocked} registers untimed"
     if failures:
         print(f"FAIL flat timing: {summary}")
         return 1

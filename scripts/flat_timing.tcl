@@ -80,6 +80,24 @@ if {![read_spef [need_file $top_spef]]} {
   fail "top parasitics were not read"
 }
 
+# Leave the clock gates' test enable unknown in the shift mode
+# The kit's ICG cells pass GCLK's rise only on their unconditional CLK to
+# GCLK arc. With SE held at 1, the condition ENA + !ENA*SE of a fall-only
+# arc is true, and OpenSTA then disables the unconditional arc as its
+# default, so no rising edge reaches the registers behind the gates. An
+# unknown SE keeps every arc and adds only the gate's conditional checks.
+# It is set ahead of the constraints so that the mean register arrival of
+# the port budgets counts these registers, as each partition's sign-off does.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set test_enables [get_pins -quiet -of_objects $gates -filter "name == SE"]
+if {$mode eq "shift" && [llength $gates] && ![info exists ::env(FLAT_KEEP_TEST_ENABLE)]} {
+  if {[llength $test_enables] != [llength $gates]} {
+    fail "found [llength $gates] clock gates but [llength $test_enables] test enables"
+  }
+  set_logic_dc $test_enables
+  puts "left the test enable of [llength $gates] clock gates unknown"
+}
+
 # Read the mode's constraints on the built tree
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -114,6 +132,17 @@ foreach {check delay} {setup max hold min} {
   note $text
 }
 
+# Name a path by its launching register, or by its input port
+proc path_start {end} {
+  set pins [[$end path] pins]
+  foreach pin [lreverse $pins] {
+    if {[get_property $pin is_register_clock]} {
+      return [get_full_name $pin]
+    }
+  }
+  return [get_full_name [lindex $pins end]]
+}
+
 # Report the worst paths across partition edges
 set edge_pins [get_pins -quiet [lmap partition $partitions { string cat $partition /* }]]
 if {[llength $edge_pins] == 0} {
@@ -124,18 +153,9 @@ foreach {check delay} {setup max hold min} {
   if {[llength $ends] == 0} {
     fail "no $check path crosses a partition edge"
   }
-  # Name each path by its launching register, or by its input port
   set ranked {}
   foreach end $ends {
-    set pins [[$end path] pins]
-    set start [get_full_name [lindex $pins end]]
-    foreach pin [lreverse $pins] {
-      if {[get_property $pin is_register_clock]} {
-        set start [get_full_name $pin]
-        break
-      }
-    }
-    lappend ranked [list [sta::time_sta_ui [$end slack]] $start [get_full_name [$end pin]]]
+    lappend ranked [list [sta::time_sta_ui [$end slack]] [path_start $end] [get_full_name [$end pin]]]
   }
   set rank 0
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]] {
@@ -146,13 +166,43 @@ foreach {check delay} {setup max hold min} {
   note $text
 }
 
+# Report the worst slack of each port group
+# Inputs are timed from the port and outputs to it, so each slack is the
+# margin left inside the block with the outside taking its whole budget.
+if {![info exists ::env(FLAT_PORT_GROUPS)]} {
+  fail "environment variable FLAT_PORT_GROUPS is not set"
+}
+puts [format "RESULT clock_mean_ps %.1f" [mean_clock_arrival clk]]
+foreach {group side pattern} $::env(FLAT_PORT_GROUPS) {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    fail "no port matches $pattern"
+  }
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      fail "no $check path $side the $group ports"
+    }
+    set worst ""
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [path_start $end] [get_full_name [$end pin]]]
+      }
+    }
+    puts [format "PORT %s %s %.1f %d %s %s" $group $check [lindex $worst 0] [llength $ports] {*}[lrange $worst 1 2]]
+    if {$group eq "nbr_xbar_in" && $check eq "hold"} {
+      with_output_to_variable text [list report_checks -from $ports -path_delay min -digits 1 -format full_clock_expanded]
+      note $text
+    }
+  }
+}
+
 # Measure core clock skew over the registers of both levels
 # Each register's arrival is taken midway between early and late, as the
 # port budgets take it, so the 5% derate does not count as skew. SRAM clock
-# pins are no registers and are left out. In the shift mode OpenSTA passes
-# no edge through a clock gate whose enable is held at 1, so the registers
-# behind such gates get no arrival. They are counted and left out, and skew
-# is judged in the functional mode only.
+# pins are no registers and are left out. A register without an arrival is
+# counted and named, and fails the run.
 puts "measuring clock arrival at the registers"
 set earliest {}
 set latest {}
@@ -170,8 +220,8 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
   set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
   if {$late eq "NULL" || $early eq "NULL"} {
-    if {$mode eq "func"} {
-      fail "no clock arrival at [get_full_name $pin]"
+    if {$unclocked < 5} {
+      puts "UNCLOCKED [get_full_name $pin]"
     }
     incr unclocked
     continue
@@ -208,6 +258,38 @@ foreach level {partition top} {
   }
   puts [format "RESULT clock_%s_range_ps %.1f %.1f" $level $level_earliest($level) $level_latest($level)]
 }
+
+# Find the registers behind the clock gates
+set gated {}
+set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $gates -filter "direction == output"]]
+while {[llength $nets]} {
+  set next {}
+  foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_register_clock]} {
+      lappend gated $cell
+    } elseif {[get_property [get_property $cell liberty_cell] is_buffer]} {
+      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set nets $next
+}
+puts [format "RESULT gated_registers %d" [llength $gated]]
+
+# Time them
+# Their slack means nothing while any register lacks a clock arrival, and
+# that count already fails the run.
+if {[llength $gated] && $unclocked == 0} {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -to $gated -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      fail "no $check path ends at a register behind a clock gate"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap end $ends { sta::time_sta_ui [$end slack] }]]
+    puts [format "RESULT gated_%s_ps %.1f" $check $worst]
+  }
+}
+
 with_output_to_variable text [list report_clock_latency -clock clk]
 note $text
 close $channel

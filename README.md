@@ -55,6 +55,16 @@ value in 6.9% of cycles on average. Each partition's staging queue holds
 clock pins. Gating every idle register at its clock leaf would save at most
 41 mW of the block's 138.3 mW.
 
+Run 11f (`runs/r11_flat_gaps.rst`) timed release 1.1's build flat again.
+The flat timing now reports each port group against its budget: the
+neighbour bus inputs, whose hold chains release 1.0 had not rechecked
+after moving the bus registers under their pins, hold +10.7 ps at FF and
++168.5 ps of setup at SS. The 8,192 registers behind the packet stores'
+clock gates, which the shift sessions left without a clock edge, are timed
+there now (their gates' test enable is left unknown rather than held at 1):
+none is untimed, and the shift mode holds +11.0 ps of setup at SS and +4.3
+ps of hold at FF with them, against +4.8 ps of hold without them.
+
 ## Release 1.1
 
 Release 1.1 is commit `9bb22db`. It adds data backgrounds to the memory
