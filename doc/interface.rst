@@ -162,4 +162,7 @@ status read against ring reset  cancelled without an answer, and the core keeps 
                                 reset's first ``ring_clk`` edge, in which case the
                                 events it moved are lost (see Ring reset timing in the
                                 specification)
+a node's response against a     the passing frame goes out first; the response starts
+frame passing the node          in the first ring cycle in which no frame passes and the
+                                node's output is idle
 ==============================  =========================================================

@@ -131,7 +131,8 @@ reason = "in test mode each reset synchroniser passes its pin to the registers, 
 # Six are couplings within one word, which only the backgrounds find, and the
 # sweep puts such a coupling into every slice of all 20 macros.
 # design.json holds at most twelve bench runs, so these run as an extra bench,
-# which counts for coverage and mutants.
+# which counts for coverage and mutants, and so does a run too long for the
+# design's bench, which takes FEC_COUNT past 1,024 repaired blocks.
 [[extra_bench]]
 top = "frl_cluster_tb"
 files = ["tb/frl_tb_pkg.sv", "tb/march_timer.sv", "tb/activity_pkg.sv", "tb/frl_cluster_tb.sv", "tb/lane_monitor.sv", "tb/link_source.sv", "tb/macro_probe.sv", "tb/ring_ctrl.sv", "tb/virus_monitor.sv"]
@@ -151,4 +152,6 @@ plusargs = [
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_fec_buf3.u_ram +fault_addr=02 +fault_bit=8 +fault_value=0 +fault_pair_addr=02 +fault_pair_bit=7 +fault_coupling=state +fault_forced=0",
   "+test=bist_fault +sram_fault=sweep",
+  # over 1,024 repaired blocks on every link, past bit 10 of FEC_COUNT, in about 200,000 cycles
+  "+test=fec_count",
 ]

@@ -62,6 +62,7 @@ module frl_cluster_tb;
   logic [7:0] ring_out_data;
   logic ring_out_valid;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   frl_cluster dut (
     .clk            (clk),
@@ -91,7 +92,7 @@ module frl_cluster_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (scan_out)
   );
@@ -185,6 +186,11 @@ module frl_cluster_tb;
   int dropped_line_ends [0:3];
   int first_dropped_line [0:3];
 
+  // video check that allows the groups of late blocks to arrive as received
+  logic [63:0] late_mask [0:3][0:12*SB_MAX-1];
+  bit late_check [0:3];
+  int late_groups [0:3];
+
   int blank_scale = 256;
   bit nbr_check = 0;
   bit nbr_hold = 0;
@@ -275,7 +281,40 @@ module frl_cluster_tb;
     endcase
   endfunction
 
+  // set a link's word pattern and whether it flags every block
+  function automatic void link_pattern(input int k, input int cycle_group, input bit flag_blocks);
+    case (k)
+      0: begin
+        u_link0.cycle_group = cycle_group;
+        u_link0.flag_blocks = flag_blocks;
+      end
+      1: begin
+        u_link1.cycle_group = cycle_group;
+        u_link1.flag_blocks = flag_blocks;
+      end
+      2: begin
+        u_link2.cycle_group = cycle_group;
+        u_link2.flag_blocks = flag_blocks;
+      end
+      default: begin
+        u_link3.cycle_group = cycle_group;
+        u_link3.flag_blocks = flag_blocks;
+      end
+    endcase
+  endfunction
+
+  function automatic void link_add_error(input int k, input int sb, input int block, input int position,
+                                        input logic [15:0] mask);
+    case (k)
+      0: u_link0.add_error(sb, block, position, mask);
+      1: u_link1.add_error(sb, block, position, mask);
+      2: u_link2.add_error(sb, block, position, mask);
+      default: u_link3.add_error(sb, block, position, mask);
+    endcase
+  endfunction
+
   task automatic link_load(input int k, input string profile, input int file_link);
+
     case (k)
       0: u_link0.load(profile, file_link);
       1: u_link1.load(profile, file_link);
@@ -495,7 +534,10 @@ module frl_cluster_tb;
     line_end_drops[c] = 0;
     dropped_line_ends[c] = 0;
     first_dropped_line[c] = -1;
+    late_check[c] = 0;
+    late_groups[c] = 0;
   endfunction
+
 
   // allow channel c to move to a superblock start of link k
   function automatic void arm_jump(input int c, input int k, input int first, input int last, input bit lenient);
@@ -539,6 +581,12 @@ module frl_cluster_tb;
       return;
     end
     if (kind == 0 && line_end_drops[c] && line_end_dropped(c, line_end, data)) return;
+    if (kind == 0 && late_check[c] && index < 12 * SB_MAX && late_mask[k][index] != 64'd0
+        && item_matches(kind, k, index, line_end, data ^ late_mask[k][index])) begin
+      stream_index[c][kind]++;
+      late_groups[c]++;
+      return;
+    end
 
     // look for the start of a superblock of the new link
     if (jump_armed[c][kind]) begin
@@ -1056,7 +1104,9 @@ module frl_cluster_tb;
     expect_top_events(32'h0000_FFFF, 32'h0000_00F0, "fec");
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
     fec_off_phase();
+    late_corrector_phase(6);
   endtask
+
 
   // cancel a status read at every node while the cores hold their events
   // A ring reset leaves the nodes' registers at their reset values, so this
@@ -1075,6 +1125,128 @@ module frl_cluster_tb;
     drain(20000);
     check_complete();
     ring_reset_keeps_events(32'h0000_00F0, 32'h0000_0008);
+  endtask
+
+  // channel node checks
+
+  // discard frames of other lengths, decode the whole ID address, and hold a
+  // response behind a frame that is passing the node
+  task automatic check_channel_frames();
+    logic [7:0] bytes [0:15];
+    logic [7:0] passing [0:15];
+    logic [31:0] value;
+    bit received;
+    int count_before;
+    longint limit;
+
+    // discard reads of ID one byte short and one byte long
+    bytes[0] = 8'h81;
+    bytes[1] = ID;
+    for (int i = 2; i < 16; i++) bytes[i] = 8'h00;
+    for (int length = 5; length <= 7; length += 2) begin
+      u_ring.send_raw(bytes, length, received, count_before);
+      if (received)
+        fail($sformatf("ring: a %0d-byte frame for hop 1 gave a frame of %0d bytes", length, u_ring.frame_length));
+    end
+    expect_channel(0, ID, 32'hFFFF_FFFF, 32'h4652_4C01, "after frames of 5 and 7 bytes");
+
+    // answer each address one bit away from ID as no register
+    for (int b = 0; b < 8; b++) u_ring.read_register(1, ID ^ 8'(1 << b), 3, value);
+
+    // follow a read of ID with an op 00 frame after one idle cycle
+    // Channel 0's node is ready to answer while the frame passes it, so the
+    // response must wait for the frame and leave the ring after it.
+    passing[0] = 8'h05;
+    for (int i = 1; i < 16; i++) passing[i] = 8'(8'h30 + i);
+    count_before = u_ring.frame_count;
+    for (int i = 0; i < 21; i++) begin
+      @(posedge ring_clk);
+      u_ring.ring_in_valid <= i != 6;
+      u_ring.ring_in_data <= i < 6 ? bytes[i] : i == 6 ? 8'h00 : passing[i - 7];
+    end
+    @(posedge ring_clk);
+    u_ring.ring_in_valid <= 1'b0;
+    u_ring.ring_in_data <= 8'h00;
+    limit = u_ring.ring_cycle + 200;
+    while (u_ring.frame_count < count_before + 2 && u_ring.ring_cycle < limit) @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    if (u_ring.frame_count != count_before + 2)
+      fail($sformatf("ring: %0d frames left the ring after a read and a passing frame, expected 2",
+                     u_ring.frame_count - count_before));
+    else if (u_ring.frame_length != 6 || u_ring.frame[0] != 8'hC0 || u_ring.frame[1] != ID
+             || {u_ring.frame[5], u_ring.frame[4], u_ring.frame[3], u_ring.frame[2]} != 32'h4652_4C01)
+      fail($sformatf("ring: the last frame after a passing frame was %0d bytes from %02h %02h, not channel 0's ID",
+                     u_ring.frame_length, u_ring.frame[0], u_ring.frame[1]));
+    else
+      $display("[%0t] channel 0: ID response held behind a passing frame", $time);
+  endtask
+
+  // work channel 0 with test_mode set, where each reset synchroniser takes its pin
+  // The ring reset pulse must then act at once on both nodes checked.
+  task automatic check_channel_test_mode();
+    logic [31:0] value;
+    test_mode = 1'b1;
+    wait_cycles(10);
+    write_channel(0, BLANK_SCALE, 32'h0000_0120);
+    read_channel(0, CHAN_STATUS, value);
+    write_top(FEC_CTRL, 32'h0000_0000);
+    @(posedge ring_clk);
+    #2 ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    #2 ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    expect_channel(0, BLANK_SCALE, 32'hFFFF_FFFF, 32'h0000_0100, "ring reset pin in test mode");
+    expect_top(FEC_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, "ring reset pin in test mode");
+    test_mode = 1'b0;
+    wait_cycles(10);
+    $display("[%0t] channel 0: core and ring worked in test mode, ring reset taken from its pin", $time);
+  endtask
+
+  // meet a status read of channel 0 with a core reset one ring edge before its node acts
+  // The node still sees the core ready when it requests the snapshot, and the core,
+  // already in reset, never takes it, so the read must be refused with status 1.
+  task automatic channel_read_meets_core_reset();
+    logic [7:0] bytes [0:15];
+    logic [31:0] result;
+    bit received;
+    int count_before;
+    bytes[0] = 8'h81;
+    bytes[1] = CHAN_STATUS;
+    for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
+    count_before = u_ring.frame_count;
+    u_ring.between_edges = 1;
+
+    // send the read, its first byte sampled at the first rising edge after this one
+    @(posedge ring_clk);
+    #1;
+    fork
+      u_ring.send(bytes, 6);
+      begin
+        repeat (9) @(posedge ring_clk);
+        #1 rst_n = 1'b0;
+      end
+    join
+    u_ring.receive(count_before, received);
+    u_ring.between_edges = 0;
+    result = {u_ring.frame[5], u_ring.frame[4], u_ring.frame[3], u_ring.frame[2]};
+    if (!received || u_ring.frame[0] != 8'hC8 || u_ring.frame[1] != CHAN_STATUS || result != 32'd0)
+      fail($sformatf("channel 0: status read met by a core reset before its snapshot answered %02h with %08h",
+                     u_ring.frame[0], result));
+    else
+      $display("[%0t] channel 0: status read met by a core reset before its snapshot refused", $time);
+    wait_cycles(30);
+    rst_n = 1'b1;
+    wait_cycles(60);
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // clear channel 0's events by writing ones, and find them clear
+  task automatic clear_channel_events();
+    logic [31:0] value;
+    u_ring.command(2'b01, 1, EVENTS, 32'h0000_001F, 0, value);
+    if (value[4:0] != 5'd0) fail($sformatf("channel 0: EVENTS answered %02h to a write of ones", value[4:0]));
+    read_channel(0, EVENTS, value);
+    if (value[4:0] != 5'd0) fail($sformatf("channel 0: EVENTS %02h after clearing every bit", value[4:0]));
   endtask
 
   // route changes between live links and away from an unplugged one
@@ -1143,6 +1315,7 @@ module frl_cluster_tb;
     u_ring.send_raw(bytes, 5, received, count_before);
     if (received) fail($sformatf("ring: a 5-byte frame gave a frame of %0d bytes", u_ring.frame_length));
     expect_top(ID, 32'hFFFF_FFFF, 32'h4652_4C00, "after a short frame");
+    check_channel_frames();
 
     // stop channel 1 in mid-traffic and start it again
     wait_superblock(1, 6);
@@ -1888,6 +2061,7 @@ module frl_cluster_tb;
     configure_straight(2, 1, 2'd3);
     for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
     sweep_command_reset();
+    channel_read_meets_core_reset();
     fork
       link_start(0, 0);
       link_start(1, 250);
@@ -1947,6 +2121,7 @@ module frl_cluster_tb;
 
   task automatic run_ring_reset();
     blank_scale = 64;
+    check_channel_test_mode();
     prepare_straight("workload", 1);
     configure_straight(2, 1, 2'd3);
     for (int c = 0; c < 4; c++) write_channel(c, PACE, 32'h0300_0010);
@@ -1970,6 +2145,46 @@ module frl_cluster_tb;
     wait_links(4);
     drain(20000);
     check_complete();
+    test_mode_resets();
+  endtask
+
+  // pulse both reset pins in test mode, with the links idle
+  // In test mode each reset synchroniser passes its pin straight through, so
+  // every node and core must work while the pins are high, a node must hold
+  // its reset values after a pulse of one ring cycle, and a core must refuse
+  // status reads and writes while its pin is low. The ring reset of channel 0 and the
+  // top in test mode is checked before the traffic starts, so the ring pulse
+  // is checked here at channels 1 to 3.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    $display("[%0t] test mode on", $time);
+    for (int c = 1; c < 4; c++) write_channel(c, BLANK_SCALE, 32'h0000_0033 + 32'(c));
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("[%0t] ring reset pulsed in test mode", $time);
+    for (int c = 1; c < 4; c++)
+      expect_channel(c, BLANK_SCALE, 32'hFFFF_FFFF, 32'h0000_0100, "ring reset in test mode");
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("[%0t] core reset held in test mode", $time);
+    read_top(LINK_STATUS, value, 1);
+    for (int c = 0; c < 4; c++) read_channel(c, CHAN_STATUS, value, 1);
+    for (int c = 1; c < 4; c++) write_channel(c, BLANK_SCALE, 32'h0000_0100, 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    read_top(LINK_STATUS, value);
+    for (int c = 0; c < 4; c++) read_channel(c, CHAN_STATUS, value);
+    $display("[%0t] core reset released in test mode", $time);
+
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    $display("[%0t] test mode off", $time);
   endtask
 
   // meet a status read with a ring reset at the edge where its node acts on it
@@ -2279,12 +2494,13 @@ module frl_cluster_tb;
     follow(3, 2);
     subsequence[3] = 1;
 
-    // measure more than 4,096 blanking groups and scale them by 31/256, with catch-up out of reach
+    // measure more than 4,096 blanking groups and scale them by 62/256, with catch-up out of reach
+    // The target then passes 1,024 groups, so bit 10 of the owed count is used.
     link_load(3, "blank", 0);
     load_expected(3, "blank", 0, 1);
     follow(2, 3);
     write_top(XBAR_ROUTE, 32'h0000_6754);
-    write_channel(2, BLANK_SCALE, 32'h0000_001F);
+    write_channel(2, BLANK_SCALE, 32'h0000_003E);
     write_channel(2, PACE, 32'h03FF_0010);
     mode_old[2] = mode_bits(0, 2'd0);
     set_mode(2, 0, 0, 2'd0);
@@ -2316,10 +2532,11 @@ module frl_cluster_tb;
 
     // the damaged header of the profile also cuts a video packet
     check_channel_status(0, 32'h0000_000C);
+    clear_channel_events();
     check_channel_status(1, 32'h0000_0001);
     check_catch_up(3, 25 * 1023 / 256);
     check_channel_status(2, 32'd0);
-    check_blank_target(2, 31, 512);
+    check_blank_target(2, 62, 1024);
   endtask
 
   // 8,200 lines of one video group, then a flood of data islands, on every channel
@@ -2525,6 +2742,163 @@ module frl_cluster_tb;
     for (int c = 0; c < 4; c++) check_channel_status(c, 32'h0000_0008);
   endtask
 
+  // fill link k with gap groups and a line of three groups in each block
+  // The line's middle group carries an error in each codeword it touches: in
+  // all four characters in even superblocks, which gives two errors in every
+  // codeword and eight corrections, and in the last two in odd ones, at the
+  // same place, which gives four. Each block is flagged, and its correction
+  // shows in the line, as does a correction put one position off or one left
+  // in a table from the block before. The line moves from block to block, so
+  // that the errors meet many positions of a round of the root search.
+  function automatic void late_traffic(input int k, input int superblocks);
+    case (k)
+      0: u_link0.superblock_total = superblocks;
+      1: u_link1.superblock_total = superblocks;
+      2: u_link2.superblock_total = superblocks;
+      default: u_link3.superblock_total = superblocks;
+    endcase
+    for (int s = 0; s < superblocks; s++) begin
+      for (int g = 0; g < SUPERBLOCK_GROUPS; g++) set_traffic(k, s * SUPERBLOCK_GROUPS + g, 64'd0);
+      for (int b = 0; b < 4; b++) begin
+        int group;
+        int characters;
+        group = 125 * b + 4 + (47 * (4 * (s / 2) + b) + 11 * k) % 100;
+        characters = s % 2 == 0 ? 4 : 2;
+        set_traffic(k, s * SUPERBLOCK_GROUPS + group - 2, 64'h0000_0000_0000_6003);
+        for (int i = 0; i < 3; i++) begin
+          set_traffic(k, s * SUPERBLOCK_GROUPS + group - 1 + i, {16'h1A7E, 16'(k), 16'(s), 8'(b), 8'(i)});
+          late_mask[k][3 * (4 * s + b) + i] = 64'd0;
+        end
+        for (int i = 4 - characters; i < 4; i++) begin
+          link_add_error(k, s, b, 4 * group + i - BLOCK_PAYLOAD * b, 16'h0101);
+          late_mask[k][3 * (4 * s + b) + 1][16 * i +: 16] = 16'h0101;
+        end
+      end
+    end
+  endfunction
+
+  // send flagged blocks on every link faster than the link rate
+  // The corrector takes a block at most every 40 cycles, so words in 7 of
+  // every 8 cycles on four links leave it further behind with each block,
+  // until blocks reach their read-out before their outcome. The links carry
+  // gap groups and short lines, which a channel takes at that rate, and every
+  // block that its read-out finds waiting must leave as received. Every
+  // channel moves to the link before its own. Links 3 to 0 start in turn, so
+  // that channels 1 to 3 leave their links before their new links' first
+  // start groups, and channel 0 may take link 3 from its second superblock.
+  // Channel 1 calls for catch-up at every occupancy and owes four times the
+  // blanking received, so each of its lines must follow the one before as
+  // soon as the link delivers it.
+  task automatic late_corrector_phase(input int superblocks);
+    logic [31:0] earlier [0:3];
+    logic [31:0] value;
+    int late [0:3];
+    int first_line;
+    int line_end [0:63];
+    int next_header [0:63];
+    int lines;
+    write_top(XBAR_ROUTE, 32'h0000_6547);
+    write_channel(1, PACE, 32'h0000_0000);
+    write_channel(1, BLANK_SCALE, 32'h0000_03FF);
+    first_line = monitor_line_ends(1);
+    write_top(FEC_CTRL, 32'h0000_0001);
+    for (int c = 0; c < 4; c++) stream_used[c] = 0;
+    u_ring.command(2'b01, TOP_HOP, EVENTS, 32'h0000_FFFF, 0, value);
+    for (int c = 0; c < 4; c++) u_ring.command(2'b01, c + 1, EVENTS, 32'h0000_001F, 0, value);
+    for (int k = 0; k < 4; k++) read_top(FEC_COUNT + 8'(k), earlier[k]);
+    for (int k = 0; k < 4; k++) begin
+      link_load(k, "workload", k);
+      link_set(k, superblocks - 1, -1, -1, 0);
+      link_pattern(k, 8, 0);
+      late_traffic(k, superblocks);
+      expect_from_traffic(k);
+    end
+    for (int c = 0; c < 4; c++) begin
+      follow(c, (c + 3) % 4);
+      late_check[c] = 1;
+    end
+    arm_jump(0, 3, 0, 1, 1);
+    $display("[%0t] late corrector: %0d superblocks of flagged blocks on every link, 7 words in 8 cycles", $time,
+             superblocks);
+    fork
+      link_start(0, 90);
+      link_start(1, 60);
+      link_start(2, 20);
+      link_start(3, 0);
+    join_none
+    wait_cycles(200);
+    wait_links(4);
+    drain(20000);
+    check_complete();
+    for (int k = 0; k < 4; k++) link_pattern(k, 3, 0);
+
+    // count every block once, with some late on every link
+    for (int k = 0; k < 4; k++) begin
+      int repaired;
+      read_top(FEC_COUNT + 8'(k), value);
+      repaired = int'(value[15:0]) - int'(earlier[k][15:0]);
+      late[k] = int'(value[31:16]) - int'(earlier[k][31:16]);
+      $display("link %0d: %0d blocks repaired and %0d released late", k, repaired, late[k]);
+      if (repaired + late[k] != 4 * superblocks || late[k] == 0)
+        fail($sformatf("link %0d: %0d blocks repaired and %0d unrepaired of %0d, expected some late", k,
+                       repaired, late[k], 4 * superblocks));
+    end
+    expect_top_events(32'h0000_FFFF, 32'h0000_F0F0, "late corrector");
+
+    // find exactly the late blocks of each link uncorrected at its channel
+    for (int c = 0; c < 4; c++) begin
+      $display("channel %0d: %0d lines of link %0d left as received", c, late_groups[c], (c + 3) % 4);
+      if (late_groups[c] != late[(c + 3) % 4])
+        fail($sformatf("channel %0d: %0d lines left as received, but %0d blocks of link %0d released late", c,
+                       late_groups[c], late[(c + 3) % 4], (c + 3) % 4));
+      check_channel_status(c, 32'h0000_0008);
+    end
+
+    // hold channel 1's blanking to what link 0 left between its lines
+    lines = find_lines(0, line_end, next_header);
+    for (int n = 0; n + 1 < lines && first_line + n < 64; n++) begin
+      int received;
+      received = next_header[n] - line_end[n] - 1;
+      if (monitor_blanking(1, first_line + n) > received + 40)
+        fail($sformatf("channel 1: %0d blanking groups after line %0d under catch-up, %0d received",
+                       monitor_blanking(1, first_line + n), n, received));
+    end
+    $display("channel 1: blanking of %0d lines held under catch-up", lines - 1);
+  endtask
+
+  // repair over 1,024 blocks on every link, past bit 10 of the counts
+  task automatic run_fec_count();
+    logic [31:0] value;
+    int superblocks;
+    superblocks = 257;
+    write_top(FEC_CTRL, 32'h0000_0001);
+    for (int k = 0; k < 4; k++) begin
+      link_load(k, "workload", k);
+      link_set(k, superblocks - 1, -1, -1, 0);
+      link_pattern(k, 3, 1);
+    end
+    fork
+      link_start(0, 0);
+      link_start(1, 97);
+      link_start(2, 191);
+      link_start(3, 293);
+    join_none
+    wait_cycles(300);
+    while (!(link_finished(0) && link_finished(1) && link_finished(2) && link_finished(3))) begin
+      wait_cycles(20000);
+      $display("[%0t] superblock %0d of %0d sent on link 0", $time, link_sent(0), superblocks);
+    end
+    wait_cycles(1000);
+    for (int k = 0; k < 4; k++) begin
+      read_top(FEC_COUNT + 8'(k), value);
+      $display("link %0d: FEC_COUNT %0d repaired, %0d unrepaired", k, value[15:0], value[31:16]);
+      if (value != {16'd0, 16'(4 * superblocks)})
+        fail($sformatf("link %0d: FEC_COUNT %0d repaired and %0d unrepaired, expected %0d and 0", k, value[15:0],
+                       value[31:16], 4 * superblocks));
+    end
+    expect_top_events(32'h0000_FFFF, 32'd0, "fec count");
+  endtask
+
   initial begin
     bit known;
     gf_init();
@@ -2547,6 +2921,7 @@ module frl_cluster_tb;
       "workload": run_workload();
       "rates": run_rates();
       "fec": run_fec();
+      "fec_count": run_fec_count();
       "ring_events": run_ring_events();
       "route": run_route();
       "core_reset": run_core_reset();

@@ -33,6 +33,8 @@ module link_source
   int corrupt_superblock = -1;
   int unplug_superblock = -1;
   int superblock_period = 0;
+  int cycle_group = 3;
+  bit flag_blocks = 0;
   longint last_start_time = 0;
   int last_start_superblock = -1;
   bit finished = 0;
@@ -93,6 +95,10 @@ module link_source
     logic [15:0] state [0:3];
     int codeword;
     int symbol;
+    int source;
+
+    // repeat the profile past its last superblock
+    source = sb % superblock_total;
 
     // deal payload groups into blocks and add parity
     for (int b = 0; b < 4; b++) begin
@@ -101,7 +107,7 @@ module link_source
         int payload_index;
         logic [63:0] group;
         payload_index = BLOCK_PAYLOAD * b + p;
-        group = traffic[sb * SUPERBLOCK_GROUPS + payload_index / 4][63:0];
+        group = traffic[source * SUPERBLOCK_GROUPS + payload_index / 4][63:0];
         character = group[16 * (payload_index % 4) +: 16];
         characters[BLOCK_CHARACTERS * b + p] = character;
         codeword = 2 * (p % 2);
@@ -124,13 +130,20 @@ module link_source
 
     // apply injected errors before scrambling
     for (int e = 0; e < error_total; e++) begin
-      if (int'(errors[e][47:36]) == sb) begin
+      if (int'(errors[e][47:36]) == source) begin
         int index;
         index = BLOCK_CHARACTERS * int'(errors[e][35:32]) + int'(errors[e][31:16]);
         if (index < SUPERBLOCK_CHARACTERS) characters[index] = characters[index] ^ errors[e][15:0];
         else fail($sformatf("link %0d: error record %0d out of range", link, e));
       end
     end
+
+    // flag every block with one error in each codeword of its first two characters
+    if (flag_blocks)
+      for (int b = 0; b < 4; b++) begin
+        characters[BLOCK_CHARACTERS * b] ^= 16'h0101;
+        characters[BLOCK_CHARACTERS * b + 1] ^= 16'h0101;
+      end
 
     // scramble and code onto four lanes
     for (int k = 0; k < 4; k++) begin
@@ -192,7 +205,8 @@ module link_source
     return {$urandom, $urandom, 8'($urandom)} & {4{2'b00, 16'hFFFF}};
   endfunction
 
-  // send two words every three cycles
+  // send a word in every cycle but the last of each cycle group
+  // The default group of three gives the link rate, two words every three cycles.
   initial begin
     data = 72'd0;
     valid = 1'b0;
@@ -202,7 +216,7 @@ module link_source
     logic [71:0] word;
     valid <= 1'b0;
     if (running) begin
-      if (slot != 2 && !(word_index == 0 && superblock > 0
+      if (slot != cycle_group - 1 && !(word_index == 0 && superblock > 0
                          && frl_tb_pkg::cycle - last_start_time < longint'(superblock_period))) begin
         if (word_index == 0) begin
           if (superblock > last_superblock) begin
@@ -210,7 +224,7 @@ module link_source
             finished = 1;
           end else begin
             encode(superblock);
-            start_time[superblock] = frl_tb_pkg::cycle;
+            if (superblock <= MAX_SUPERBLOCKS) start_time[superblock] = frl_tb_pkg::cycle;
             last_start_time = frl_tb_pkg::cycle;
             last_start_superblock = superblock;
           end
@@ -221,8 +235,10 @@ module link_source
             word = {4{2'b01, 16'h5A5A}};
           if (unplug_superblock >= 0 && superblock >= unplug_superblock)
             word = garbage_word();
-          if (word_index == 128) block0_end_time[superblock] = frl_tb_pkg::cycle;
-          if (word_index == 510) block3_end_time[superblock] = frl_tb_pkg::cycle;
+          if (superblock <= MAX_SUPERBLOCKS) begin
+            if (word_index == 128) block0_end_time[superblock] = frl_tb_pkg::cycle;
+            if (word_index == 510) block3_end_time[superblock] = frl_tb_pkg::cycle;
+          end
           data <= word;
           valid <= 1'b1;
           word_index++;
@@ -232,7 +248,7 @@ module link_source
           end
         end
       end
-      slot = (slot + 1) % 3;
+      slot = (slot + 1) % cycle_group;
     end
   end
 
