@@ -23,6 +23,8 @@ placement, and the top's synthesis
 synthesis warnings answered                    doc/verification.rst, Synthesis warnings
 release 1.1's workload power by category,      ``runs/r10_power_split.rst`` (run 10p),
 unit and threshold voltage                     doc/power.rst, ``make power_split``
+checks for the mutants of the review draws,    doc/verification.rst, Mutants (run 10m)
+every draw at both levels within the limits
 each port group's flat timing, and the         ``runs/r11_flat_gaps.rst`` (run 11f),
 registers behind the packet stores' clock      doc/signoff_scripts.rst
 gates timed in the shift mode

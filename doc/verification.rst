@@ -164,17 +164,30 @@ fec           every block of all four links flagged for eight block periods,
               whose first edge is the one where the node acts on it (see
               Ring reset timing in the specification), the node's ID read
               from the first ring cycle after each reset, and the cores'
-              unrepaired-block events read back after all five resets
+              unrepaired-block events read back after all five resets,
+              then flagged blocks on all four links faster than the link
+              rate, so that the corrector falls behind: every block counted
+              once, the overrun event of every link, late blocks delivered
+              as received and all others corrected, and channel 1's
+              catch-up behind them (see Mutants)
 route         route changes between live links and away from an unplugged
               one, a channel disabled and re-enabled in mid-traffic, refused
-              ``CHAN_MODE`` writes, hop counts and frames of other lengths
+              ``CHAN_MODE`` writes, hop counts and frames of other lengths,
+              reads of 5 and 7 bytes at hop 1 discarded, the eight
+              addresses one bit away from ``ID`` answered as no register,
+              and a response held behind a frame that passes the node
 core_reset    a core reset alone after odd and even numbers of writes, writes
               and status reads refused during it, resets started at stepped
               points of a read and a write (a status read answered as done
               must carry the running channel's status), the first cycle
-              after the reset
+              after the reset, and a status read of channel 0 met by a core
+              reset one ring edge before its node acts, refused with status 1
 ring_reset    a ring reset alone in mid-traffic, a frame started in its first
-              ring cycle left unanswered, and the retry
+              ring cycle left unanswered, and the retry; before and after
+              the traffic, both resets through their pins in test mode,
+              where every node and core must answer while the pins are
+              high, a ring reset pulse must return the nodes' sets to their
+              reset values, and a core in reset must refuse reads and writes
 slow          format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
               lines, refused 4K120 at 3 x 6, ``IN_BLANK`` and ``LINE_COUNT``
               read while lines arrive
@@ -183,8 +196,9 @@ lock          all four links losing lock within 3 cycles, read back through
 bist          March C- on all 20 macros, every register written and read
               back, the write response's latency
 overflow      overflow at 3 x 3 Gbps with whole lines lost, an unrepairable
-              header, catch-up at the high-water mark, and a blank target of
-              515 groups from 4,260 blanking groups at a scale of 31/256
+              header, catch-up at the high-water mark, a blank target of
+              1,031 groups from 4,260 blanking groups at a scale of 62/256,
+              and channel 0's ``EVENTS`` cleared by writing ones
 flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
               at 4 x 6 Gbps a flood of islands that overflows the packet
               store and keeps it from running empty for a whole output
@@ -197,26 +211,24 @@ flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
               and ``LINE_COUNT`` counting only the recorded lines
 bist_fault    March C- at every node with a fault placed in one SRAM model,
               which alone must fail (see Memory fault runs)
+fec_count     over 1,024 repaired blocks on every link (257 superblocks,
+              about 200,000 cycles), read back in ``FEC_COUNT``; too long
+              for the design's bench, it runs as an extra bench
 ============  ==============================================================
 
-The eleven functional runs take about 25 s together in Verilator (24.9 s in one run
-of ``tests/run_bench.sh``, the workload 2.3 s of it). The workload, fec and
+The twelve functional runs take about 22 s together in Verilator (22.1 s in
+one run of ``tests/run_bench.sh`` at commit ``6d97e90``, the workload 1.4 s
+of it), and ``fec_count`` takes 8.4 s more. The workload, fec and
 flood runs also pass in the four-state simulator with seed 1, where the
 virus window opens 90 ns later and channel 3 drops 1,045 line ends rather
-than 1,140. The other runs were not repeated there. In the mutant checks
-the bench catches 30 of 30 and 20 of 20 mutants of the partition and 28 of
-30 and 19 of 20 of the top. Those mutant figures were taken before the
-checks of correction off, the line-end queue and the power virus were
-added, and have not been taken again. The three survivors of the top fall
-in the two gaps named below: two need a late corrector (a lost overrun
-event of link 2, and corrections applied to a block released before its
-outcome), and one delays a channel node's ring reset by one ring cycle.
+than 1,140. The other runs were not repeated there. The mutant checks and their draws are described under Mutants below.
 
 What the bench does not check: BIST fault detection (no fault can be
 injected from the ports), the gap positions of the output, and the scan
 chains, which the scan shift simulation covers. Legal input never makes the
 corrector late, so the corrector overrun event and the release of a block
-whose corrections are still being written are not reached either. The ring
+whose corrections are still being written are reached only by the ``fec``
+run's input above the link rate. The ring
 cycle in which a node enters a ring reset is not checked, because the
 specification leaves a node's latency open and the nodes after it are in
 reset in that cycle. A change of ``FEC_CTRL`` while blocks wait for the
@@ -518,48 +530,343 @@ fail the ``fec`` run on the copy and pass it on the RTL.
 Two other survivors of the top need a late corrector, which no legal
 input makes. Mutant 6 loses the corrector overrun event of link 2, and
 mutant 107 applies corrections to a block released before its outcome is
-known. Both stay listed.
+known. The ``fec`` run's late corrector phase catches both on the folded
+sources (Review draws on the folded sources below).
 
 In the release run 9r of release 1.1, on the patched RTL, the bench caught
 30 of 30 and 20 of 20 mutants of the partition with the memory fault runs,
 29 of 30 by the functional runs alone, and 28 of 30 and 19 of 20 of the
 top. The top's survivors are 6, 27 and 107, as in release 1.0.
 
-Three more draws of the partition (``--seed`` 11, 12 and 13) and one of the
-top (11) ran on the release build of run 9r for review, each with the
-memory fault runs:
+Review draws on the folded sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============  ======  ================  ================  ==============  ===================
-level          seed    all               control           controller      survivors
-                                                           mutants caught
-=============  ======  ================  ================  ==============  ===================
-frl_chan       11      24 of 30 (80%)    16 of 20 (80%)    5 of 5          10
-frl_chan       12      25 of 30 (83%)    18 of 20 (90%)    5 of 6          7
-frl_chan       13      28 of 30 (93%)    19 of 20 (95%)    5 of 5          3
-frl_cluster    11      26 of 30 (87%)    17 of 20 (85%)    3 of 4          7
-=============  ======  ================  ================  ==============  ===================
+Release 1.1's review draws (``--seed`` 11 to 13 on the release build of run
+9r) caught 80% and 83% of the partition's mutants in two of three draws.
+The draws were taken again at both levels on the folded sources, with
+``signoff run signoff/LEVEL.toml --only mutants --seed N`` and the release
+draw without ``--seed``: once before the checks below were added, and once
+after them, in run 10m on a clean checkout of commit ``6d97e90``. The
+figures count the memory fault runs and ``fec_count``, which run as extra
+benches. The figure of the design's own runs alone, which binds at a
+release, is given in brackets where it differs. A mutant that the
+sign-off command proves equal is drawn again, so every draw holds 30 and
+20. The limits ask for 26 of 30 and 14 of 20.
 
-Two of the partition's draws fall below the 85% that the limits ask of the
-release draw. Their survivors lie in release 1.0's logic: the ring node's
-command decoder and its crossing handshake (``cfg_node``), the reset
-synchronizers' test path, the packet store's clock gates, and the
-scheduler, separator, blanking and superblock builder. No test has been
-written for them yet, and they stay listed here. Two of the controller's
-mutants survived, and by reading the RTL neither can change an output,
-though neither was proved: inverting ``read_expect`` inverts both the
-compare's expected bit and the background register that is taken from it,
-which cancel in ``compare_word``; and holding ``last_address`` at 1 in the
-drain's start sets ``draining`` during the last element, while the
-controller is active and the drain counter is held at 0, so the drain
-still starts at the last address.
+===========  =======  ===============  ===============  ==============  ==============  ==================
+level        draw     all, before      control, before  all, run 10m    control,        survivors in run
+                                                                        run 10m         10m
+===========  =======  ===============  ===============  ==============  ==============  ==================
+frl_chan     release  30 of 30 (29)    20 of 20         30 of 30 (29)   20 of 20        none
+frl_chan     11       24 of 30 (23)    16 of 20         26 of 30 (25)   18 of 20        15, 16, 22, 23;
+                                                                                        97, 107
+frl_chan     12       25 of 30         18 of 20 (17)    27 of 30        18 of 20 (17)   7, 21, 25; 96, 107
+frl_chan     13       28 of 30 (27)    19 of 20         29 of 30 (28)   20 of 20        4
+frl_cluster  release  29 of 30         19 of 20         29 of 30        20 of 20        5
+frl_cluster  11       26 of 30         17 of 20         26 of 30        18 of 20 (17)   2, 12, 18, 23;
+                                                                                        99, 100
+frl_cluster  12       25 of 30         17 of 20         27 of 30        19 of 20        2, 13, 15; 91
+frl_cluster  13       21 of 30         18 of 20         26 of 30        18 of 20        4, 11, 14, 22;
+                                                                                        99, 101
+===========  =======  ===============  ===============  ==============  ==============  ==================
 
-Mutant 27 of the release runs 7s and 8r survives too. It holds the pin
-term of the ring reset synchroniser's test-mode choice (``pin_reset`` in
-``reset_sync``) at 0, so that in test mode the ring reset pin no longer
-resets the partition's ring registers. The bench runs in the functional
-mode only, with ``test_mode`` at 0, where that term is not selected. A run
-that sets ``test_mode`` and checks the ring reset through the pin would
-catch it; it has not been written, and the mutant stays listed.
+Every draw now meets both limits. The partition's draw 11 meets the first
+only with the memory fault runs (25 of 30 by the design's own runs), and
+the top's draw 11 meets the second with ``fec_count`` (17 of 20 without
+it). The top's release draw holds a new mutant 5, in ``u_chan2``'s
+blanking multiplier, since the RTL changed elsewhere between the two draws.
+The sign-off command puts a partition mutant into the partition's module,
+so in the partition's draws all four channels carry it, and in the top's
+draws one channel does. RTL assertions take no part in the mutant check,
+since the command reads the RTL without them, so every check below sits at
+the bench's ports.
+
+Checks added for the partition
+""""""""""""""""""""""""""""""
+
+Each check below runs inside one of the design's own runs. Each was seen to
+fail on the mutant named, in that draw's own run, with the line shown, and
+every run passes without a mutant.
+
+==========  ==============================  ====================================  ==============================================
+run         check                           mutant caught (draw, number)          what the run printed
+==========  ==============================  ====================================  ==============================================
+route       reads of ``ID`` of 5 and 7      ``cmd_start`` takes a frame of any    ``a 5-byte frame for hop 1 gave a frame of 6
+            bytes at hop 1 are discarded    length (11, 2)                        bytes``
+route       the eight addresses one bit     bit 7 of the address left out of the  ``read of hop 1 address 9f value 00000000
+            away from ``ID`` answer         ``ID`` decode (11, 19)                gave status 0, expected 3``
+            status 3 at hop 1
+route       a response waits for an op      the command state leaves              ``1 frames left the ring after a read and a
+            ``00`` frame that passes the    ``CMD_SEND`` before the response      passing frame, expected 2``
+            node, and leaves the ring       has started (12, 23)
+            after it
+overflow    writing ones to channel 0's     no clear of ``EVENTS`` by a write     ``channel 0: EVENTS 0c after clearing every
+            ``EVENTS`` clears it            (11, 95)                              bit``
+overflow    channel 2's blank target of     bit 10 of ``owed`` held at 0 (11,     ``channel 2: 7 blanking groups after output
+            1,031 groups, from 4,260        106)                                  line 0, the blank target is 1031``
+            blanking groups at a scale of
+            62/256
+core_reset  a status read of channel 0      ``snapshot_ack`` reset to 1 (13,      ``channel 0: status read met by a core reset
+            met by a core reset one ring    104)                                  before its snapshot answered c0 with
+            edge before its node acts is                                          00010000``
+            refused with status 1
+ring_reset  a core write and a status read  the ring reset pin inverted in test   ``no response to write of hop 1 address 02``
+            of channel 0 in test mode, and  mode (12, 15)
+            a ring reset pulse on the pin
+            that returns channel 0's and
+            the top's sets to their reset
+            values
+ring_reset  the same                        the core reset pin stuck asserted in  ``write of hop 1 address 02 value 00000120
+                                            test mode (13, 14)                    gave status 1, expected 0``
+==========  ==============================  ====================================  ==============================================
+
+The response check sends the op ``00`` frame one idle ring cycle after the
+read, so that channel 0's node is ready to answer while the frame passes
+it. The test mode check sets ``test_mode``, with ``scan_en`` at 0, for a few
+ring commands at the start of the ring_reset run, before any link sends.
+The core reset of the status read check falls 1 ns after the ninth rising
+``ring_clk`` edge from the read's first byte, one edge before the node acts
+on the read (see Ring reset timing in the specification). The node then
+still sees the core ready and requests the snapshot, which the core, already
+in reset, never takes.
+
+Proved equal in the partition
+"""""""""""""""""""""""""""""
+
+Both controller mutants were proved with the equivalence tool on the
+``mbist`` module alone, with every input of the module free. A copy of the
+RTL outside the repository holds the one change, the tool's synthesis maps
+that copy, and the tool proves the netlist against the reference of the
+unchanged RTL with registers free (mode replace). Both proofs ended with
+exit 0 and the checker's certificate accepted. The same flow on a copy whose
+compare takes the expected bit inverted alone ended with exit 1. The first
+mutant below is survivor 2 of the top's draw 11, in ``u_chan0``'s controller.
+
+============  =====================================  ===========================  ==========================================
+draw, number  mutant                                 proof                        why no output changes
+============  =====================================  ===========================  ==========================================
+top 11, 2     ``read_expect`` inverted               from any power-up state      both readers, the expected bit and the
+                                                                                  background kept for the compare, take it
+                                                                                  inverted, and the two cancel in
+                                                                                  ``compare_word``
+12, 107       ``last_address`` held at 1 in the      after one clock of ``rst``   ``draining`` is set through the whole
+              drain's start                                                       last element while ``active`` already
+                                                                                  holds the port select and blocks a
+                                                                                  start, and the drain counter stays at 0
+                                                                                  until the last address
+============  =====================================  ===========================  ==========================================
+
+Open in the partition
+"""""""""""""""""""""
+
+These survivors have no check and no proof. Each is listed with what it
+changes.
+
+============  ============================  ==============================================================
+draw, number  mutant                        what it changes and why it stays open
+============  ============================  ==============================================================
+11, 15        ``u_core_reset.meta``         The partition leaves a core reset one clock edge early, so each
+              without reset                 channel restarts one cycle early. The specification fixes no
+                                            restart cycle, and the bench holds none.
+11, 16        clock inverted at the clock   Slot 0 or 1 of the packet store is written at the falling
+              gate of a packet slot (and    edge, half a cycle early. A slot is never read while it is
+              12, 7)                        written, so no output changes in simulation. The equivalence
+                                            tool compares registers tick by tick and was not tried on a
+                                            register moved to the other edge.
+11, 22        ``cfg_req`` inverted          Outside a handshake the request toggles every ring cycle, and
+                                            the core loads the same set again each time. Only the cycle at
+                                            which a written set takes effect can move, within the write's
+                                            response, and the specification leaves that cycle open.
+12, 21        handshake restarted from      The handshake runs without a pause and the core reloads the
+              ``CROSS_IDLE`` always         same set. The same reason applies.
+12, 25        ``snapshot_taken`` on the     The node drops its request after one ring cycle and adds the
+              acknowledge inverted          core's events in every cycle of the wait, so answers and
+                                            ``EVENTS`` stay the same while the core's acknowledge spans a
+                                            ring edge, as it does at the stated clocks. It crosses two
+                                            clocks, which the equivalence tool does not judge.
+11, 23        ``chan_clear`` left out of    ``chan_clear`` rises two or more cycles after ``enable`` fell,
+              the separator's clear         and by then ``!enable`` has idled the separator. The
+                                            equivalence tool on the whole partition, after a reset of four
+                                            ticks, ran out of its 900 s budget (exit 2), so this is no
+                                            proof.
+11, 97        ``starved`` held at 0         The scheduler's assertion that the staging queue feeds every
+                                            video packet to its end says that ``starved`` never rises in
+                                            any run. Not proved.
+11, 107       parity latched at a start     A start word never ends a block, because a start follows word
+              word                          0, 510 or 680. The equivalence tool on ``sb_build`` alone,
+                                            after one clock of ``rst``, found no relation in its search
+                                            share of 416 s (exit 2), so this is no proof.
+12, 96        ``measuring`` held at 1       ``IN_BLANK`` is taken again at each later video header of a
+                                            line, counting the gap and island groups inside the line. The
+                                            profiles put at most one gap inside a line, at a superblock
+                                            end, and no run reads ``IN_BLANK`` after it. The check is not
+                                            written yet.
+13, 4         ``accept`` held at 1 in       The staging queue offers one entry less. No run fills the
+              ``claimed``                   queue to its last entry while the output waits on it.
+============  ============================  ==============================================================
+
+Note that RTL assertions take no part in the mutant check, because the
+sign-off command reads the RTL without them. A survivor that an assertion
+describes, such as ``starved`` above, is caught only by a run that shows it
+at the ports.
+
+Checks added for the top
+""""""""""""""""""""""""
+
+Three checks of the bench were added for the top's survivors. All three
+sit at the ports, because the mutant check simulates the RTL without its
+assertions, so an assertion in the RTL catches no mutant.
+
+``ring_reset``, test mode
+  After the traffic the run sets ``test_mode``, where each reset
+  synchronizer passes its pin straight through. Every core and node must
+  answer while both pins are high. After a ring reset pulse of one ring
+  cycle, channels 1 to 3 must read their reset values (channel 0 and the
+  top are checked in the same way before the traffic). While ``rst_n`` is
+  low, the top and every channel must refuse a status read, and channels 1
+  to 3 a core write, with status 1. Both must be answered with status 0
+  once the pin is high again.
+
+``fec``, late corrector
+  The run ends with six superblocks on every link whose blocks are all
+  flagged, sent 7 words in every 8 cycles. That is faster than the link
+  rate, so the corrector, which takes a block at most every 40 cycles,
+  falls further behind with every block until blocks reach their read-out
+  before their outcome. Legal input never does this. Each link carries gap
+  groups and one line of three groups per block, which a channel takes at
+  that rate, with the errors in the line's middle group: two in every
+  codeword in even superblocks and one in odd ones, at the same place, and
+  the line moves from block to block. Every channel moves to another link.
+  The run checks that every block is counted once in ``FEC_COUNT``, that
+  some are late on every link, that the overrun event is raised on every
+  link, that every line of a block counted unrepaired arrives exactly as
+  received and every other line corrected, and that the number of lines
+  left as received equals the link's count of late blocks. The link starts
+  are chosen so that the corrector has written part or all of a late
+  block's table when its read-out starts (links 0 to 2), which is the case
+  that a wrongly applied table shows in. Channel 1 runs with ``PACE`` 0, so
+  that catch-up is called for at every occupancy, and a ``BLANK_SCALE`` of
+  1023/256. Each of its output lines must then follow the one before with
+  at most 40 blanking groups more than link 0 left between the two lines,
+  where the owed blanking would be about four times that.
+
+``fec_count``, extra bench
+  Over 1,024 repaired blocks on every link (257 superblocks, every block
+  with one error in each codeword, about 200,000 cycles), read back in
+  ``FEC_COUNT``. The design's bench already holds twelve runs and this run
+  is too long for it, so it runs as an extra bench, which counts for the
+  mutant check but not at a release.
+
+The link source gained three settings for these runs: a word pattern
+(``cycle_group``, one idle cycle in each group, three by default), an
+error in each codeword of every block (``flag_blocks``), and a profile
+that repeats past its last superblock.
+
+Survivors of the top and their treatment
+""""""""""""""""""""""""""""""""""""""""
+
+Numbers are those of each draw's own ``mutants.csv``.
+
+=========  ======  ===========================================================  =============================
+draw       number  mutant                                                       treatment
+=========  ======  ===========================================================  =============================
+release    6       ``cfg_core`` top, bit 14 of ``sticky`` never set (overrun    caught: ``fec``, late
+                   event of link 2)                                             corrector
+release    107     ``u_fe2.u_release.apply`` never loaded, so a table is        caught: ``fec``, late
+                   applied to a block released before its outcome               corrector
+release    27      ``u_chan3.u_ring_reset`` pin term stuck at 1 (survived in    caught before these checks
+                   releases 1.0 and 1.1)                                        (``ring_reset``, test mode of
+                                                                                channel 0 and the top)
+11         94      ``u_fe1`` repaired count, bit 10 of the increment stuck at   caught: ``fec_count``
+                   0
+11         2       ``u_chan0.u_mbist.read_expect`` inverted                     proved equal (below)
+12         14      ``u_xbar`` channel 2 never leaves its link                   caught: ``fec``, late
+                                                                                corrector
+12         28      ``u_chan2.u_core_reset`` pin term stuck at 1                 caught: ``ring_reset``
+12         98      ``u_fe1`` repaired count, bit 4 of the increment stuck at 0  caught: ``fec``, late
+                                                                                corrector, and ``fec_count``
+12         101     ``u_fe3`` ``fixed`` not cleared when a block arrives         caught: ``fec``, late
+                                                                                corrector (channel 0)
+13         5       ``u_chan2`` node answers a refused core write in core        caught: ``ring_reset``
+                   reset with status 0
+13         8       ``u_fe0`` table entry 6 of slot 3 always valid               caught: ``fec``, late
+                                                                                corrector
+13         18      ``u_chan1.u_core_reset`` test mode choice inverted           caught: ``ring_reset``
+13         10      root search, codeword 1, one ``highest`` constant with bit   caught: ``fec``, late
+                   1 inverted                                                   corrector
+13         4       ``u_fe3`` start group's ``sop`` taken from the wrong queue   open (below)
+                   entry
+13         22      ``u_xbar`` channel 3 ``connected`` not reset                 open (below)
+13         25      ``u_chan1.u_pace`` never calls for catch-up                  caught: ``fec``, late
+                                                                                corrector (channel 1)
+=========  ======  ===========================================================  =============================
+
+Survivors in the partition's modules drawn at the top, other than draw
+13's mutant 25, have no check yet, and they belong to the partition's
+checks. They are: draw 11, ``blank`` ``measuring`` stuck at 1 (12),
+``chan_clear`` of ``u_chan3`` (18), the occupancy of ``u_chan1`` (23),
+``sep`` ``data_group`` and ``framed`` (99, 100); draw 12, ``line_buf``
+clear of ``u_chan2`` (2), ``blank`` ``product_low`` bit 4 of ``u_chan0``
+(13), ``sep`` ``data_group`` of ``u_chan2`` (15), ``sep`` ``framed`` of
+``u_chan3`` (91); draw 13, ``line_buf`` ``last_ends_line`` of ``u_chan3``
+(11), ``sched`` ``video_room`` bit 5 of ``u_chan0`` (14), ``cfg_core``
+``load`` of ``u_chan3`` (99, control) and ``line_buf`` ``write_valid`` of
+``u_chan3`` (101, control). Most of them sit on channels 1 to 3, which the
+partition's own checks, written for channel 0, do not reach.
+
+Proof of draw 11's mutant 2
+"""""""""""""""""""""""""""
+
+Inverting ``read_expect`` inverts both the expected bit of the compare
+(``compare_expect``) and the background that is taken back out of the
+write data register (``compare_background``), and the two inversions
+cancel in ``compare_word``. The equivalence tool proves it: a copy of
+``mbist`` (``W`` = 64) with both readers of ``read_expect`` inverted was
+synthesized, and the tool, in its mode ``replace`` with registers free,
+proved the netlist equal to the reference written from the unchanged RTL
+(exit 0). A copy that inverts only ``compare_expect`` gives exit 1, so the
+proof does see a real difference. The mutant is equal to the design under
+every input.
+
+Open at the top
+"""""""""""""""
+
+Draw 13's mutant 4 changes only the ``sop`` of a start group that is
+queued behind groups of the block before it. That happens only when block
+0's read-out follows block 3's at once, which needs words faster than
+about 0.99 of every cycle. At such a rate a block's write also reaches a
+slot that is still being read out, which an assertion in ``fe_release``
+forbids. At the link rate, two words every three cycles, the queue is
+empty when the start group is formed. This rests on reading the RTL. The
+equivalence tool cannot hold the inputs to a rate, so no proof was run,
+and the mutant stays open.
+
+Draw 13's mutant 22 leaves the crossbar's ``connected`` of channel 3
+without its reset. In the functional mode ``rst`` lasts at least two
+cycles, and while it is high every front end is out of lock,
+so the channel still leaves its link in the first cycles of the reset, as
+long as the route does not name link 0. If it does, the channel stays on
+link 0, which releases nothing before its first start group after a reset,
+so the channel sees the same groups as the design. The equivalence tool
+was run on the top with a synthesized copy that holds this mutant
+(``tools/equivalence.sh`` with the copy's netlist and stages) and gave no
+answer within its budget (exit 2, 760 s), which is not a proof. The
+mutant stays open.
+
+Not checked by the late corrector phase
+"""""""""""""""""""""""""""""""""""""""
+
+The late corrector phase depends on the corrector's schedule of one block
+every 40 cycles. A change of that schedule moves which blocks are late and
+how much of their tables is written, and the link starts would then have
+to be chosen again to keep a partly written table in the run. The phase
+runs only at 7 words in 8 cycles, and link 3's data is checked from its
+second superblock on. On copies of the RTL in which one position of the
+root search's ``highest`` of codeword 1 is changed as draw 13's mutant 10
+changes it, the phase fails for 15 of the 16 positions. It passes for
+position 0, which is never the higher of two roots in a round. In
+``ring_reset``, ``test_mode`` is changed between two clock edges while
+both clocks run, which a tester would not do.
 
 Synthesis warnings
 ------------------
@@ -598,7 +905,8 @@ Not checked
 The bench does not check the gap positions of the output, or the scan
 chains, which the scan shift simulation covers. Legal input never makes the corrector late, so the
 corrector overrun event and the release of a block whose corrections are
-still being written are not reached either. March C- is shown to find one
+still being written are reached only by the ``fec`` run's input above the
+link rate. March C- is shown to find one
 fault of each kind per macro size, not every fault of every macro, and a
 coupling between two cells of one word whose forced value matches the
 written word escapes it in release 1.0. The state kind of coupling has no

@@ -11,7 +11,9 @@ overflow column gives the global route's edges over their adjusted
 capacity after the change, and run 9r is the release run of release 1.1.
 Run 10a took the folded sources of release 1.1 through the partition's
 placement, with WNS in the functional mode. Run 10p, an analysis without a
-row, split release 1.1's workload power (``r10_power_split``). Run 11f
+row, split release 1.1's workload power (``r10_power_split``). Run 10m drew
+the mutants of both levels again on the bench that catches the review
+draws' survivors (doc/verification.rst, Mutants). Run 11f
 timed release 1.1's build flat again with every register clocked in the
 shift mode and each port group reported.
 

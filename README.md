@@ -46,6 +46,19 @@ cells with 11,654 registers (release 1.0: 47,627 and 11,608).
 The synthesis warnings of both levels are answered in doc/verification.rst
 (Synthesis warnings).
 
+The bench now catches the mutants that release 1.1's review draws left,
+with new checks at its ports in the route, overflow, core reset, ring
+reset and fec runs, among them both levels' nodes and cores in test mode
+and a corrector made late by flagged blocks on four links faster than the
+link rate. In run 10m, on a clean checkout of `6d97e90`, every draw reaches
+the limits at both levels: the partition's release draw and seeds 11 to 13
+catch 30, 26, 27 and 29 of 30 and 20, 18, 18 and 20 of 20, where seeds 11
+and 12 caught 24 and 25 of 30 before, and the top's catch 29, 26, 27 and
+26 of 30 and 20, 18, 19 and 18 of 20. The two memory test controller
+mutants that release 1.1 judged by reading are proved equal with the
+equivalence tool. Survivors without a check or a proof stay listed in
+doc/verification.rst (Mutants), with the reason of each.
+
 Run 10p (`runs/r10_power_split.rst`, `make power_split`) splits release
 1.1's workload power at TT, which adds up to the sign-off's 21.546 and
 138.334 mW at the two levels. The SRAMs take 44% of the block, and the
@@ -129,7 +142,9 @@ scan-mode reset path into the partitions lost 31 ps to the change, from
 +42.1 to +11.0 ps (`runs/r09_eco.rst`). Review draws of mutants with
 other seeds caught 80% and 83% of the partition's in two of three draws,
 below the 85% that the release draw must reach; their survivors lie in
-release 1.0's logic and have no test yet (doc/verification.rst, Mutants).
+release 1.0's logic and had no test in release 1.1. Main's bench catches
+enough of them to bring every draw within the limits (Main since release
+1.1 above).
 The weaknesses are listed in doc/release.rst.
 
 ## Targets and results of release 1.0
