@@ -8,7 +8,9 @@ sources and synthesized the top, so that the next implementation starts
 from a known point. Release 1.0's figures are from the same stages of the
 release build of run 9r, which rebuilt release 1.0 to run 8r's databases.
 
-Commands, on a build folder emptied first::
+Run 10a ran on the RTL, constraints and flow of commit ``d3325d1``, which
+later commits have not changed. Commands, on a build folder emptied
+first::
 
     make scan_frl_chan synth_frl_cluster_early
     make mode_timing_frl_chan

@@ -5,7 +5,8 @@ Run 10p splits the workload power of release 1.1 (commit ``9bb22db``, the
 release build of run 9r) by category, by unit and by threshold voltage, at
 both levels of the memory test change (``frl_chan_bist`` and
 ``frl_cluster_bist``). It reads the same inputs as the sign-off's power check
-at TT and adds up to that check's ``power_mw`` at both levels.
+at TT and adds up to that check's ``power_mw`` at both levels. The scripts
+are those of commit ``4a7d06e``.
 
 Inputs and commands
 -------------------

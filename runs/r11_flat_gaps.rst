@@ -9,8 +9,8 @@ shift sessions left 8,192 registers untimed behind the packet stores' clock
 gates. Run 11f timed the layouts of release 1.1 again, from the build of the
 release run 9r (its ``eco`` folder, commit ``9bb22db``), with
 ``scripts/flat_timing.py`` changed to print the worst slack of each port
-group and to time those registers. Nothing was laid out again, and no
-sign-off was run.
+group and to time those registers, as in commit ``eeb271c``. Nothing was
+laid out again, and no sign-off was run.
 
 The sessions ran four at a time on four pinned cores, about 5 minutes
 each::

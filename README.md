@@ -22,7 +22,7 @@ partitions in its corridor.
 | release | commit | release run | rebuild from a clean checkout of the commit | sign-off |
 |---|---|---|---|---|
 | 1.0 | `c2aebab` | 8r, `runs/r08_release.rst` | `make signoff` | SIGNOFF PASS at both levels, `--release` too |
-| 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
+| 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff PNR_THREADS=6 SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
 
 Main holds release 1.1's function in its sources, not its layout. The
 memory test backgrounds, which release 1.1 made as an ECO on release 1.0's
@@ -34,6 +34,9 @@ level. The figures below name their runs: those of the releases come from
 runs 8r and 9r on their own commits, and none of them from main's layout.
 
 ## Main since release 1.1
+
+The figures of this section come from runs 10a, 10m, 10p and 11f, whose
+records name the commit and build that each ran on.
 
 Run 10a (`runs/r10_folded.rst`) took main's partition through placement and
 scan stitching and synthesized the top. The partition's 38 background flops
