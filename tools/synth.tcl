@@ -56,6 +56,13 @@ puts "synth: [llength $test_muxes] reset test muxes kept"
 set ::env(SIGNOFF_MODE) flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Gate the clock of registers that load under an enable
+# Each gate is the kit's ICGx2 and drives its registers without a tree.
+# Registers already behind a gate of the RTL get no second one. The flow's
+# scan swap joins each gate's test enable to test_mode, which synthesis
+# ties low.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -not_behind_gates
+
 # Price SLVT leakage against the share limit
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
