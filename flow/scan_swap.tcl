@@ -61,3 +61,50 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops swapped, $inverted outputs inverted, $kept flops without a scan twin kept"
+
+# Open every clock gate in test mode
+# Synthesis ties the test enable of the gates that it adds low. Joined to
+# test_mode, their registers take every clock edge while the chains shift.
+set test_enable [[$block findBTerm test_mode] getNet]
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $test_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set ties [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    $pin disconnect
+  }
+  $pin connect $test_enable
+  incr joined
+}
+
+# Remove the tie cells that fed only the test enables
+set removed 0
+dict for {name tie} $ties {
+  if {![string match TIE* [[$tie getMaster] getName]]} {
+    error "scan swap: clock gate test enable driven by $name, not by a tie cell"
+  }
+  set net [[lindex [$tie getITerms] 0] getNet]
+  foreach term [$tie getITerms] {
+    if {[$term isOutputSignal]} {
+      set net [$term getNet]
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan swap: $joined clock gate test enables joined to test_mode, $removed tie cells removed"
