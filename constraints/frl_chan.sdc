@@ -100,10 +100,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -min 0 $ring_scan_out
 } else {
   # Time the scan controls and ports as plain core-clock ports
-  # They change only while the core clock is stopped, so one core cycle from
-  # the mean register arrival is ample, and their hold checks make the flow
-  # buffer the enable tree and repair the shift paths.
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  # They change only while the core clock is stopped, and their hold checks
+  # make the flow buffer the enable tree and repair the shift paths.
+  # scan_en and test_mode arrive half a cycle late here. Given a whole cycle,
+  # repair strung scan_en's buffers into one chain of about 700 ps, which
+  # left the top too little time to reach the partition's pin.
+  set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
