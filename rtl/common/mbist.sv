@@ -179,8 +179,15 @@ module mbist #(
     bist_we <= access_write;
     bist_addr <= address;
     read_expect <= element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R1_W0;
-    for (int c = 0; c < CHUNKS; c++) begin
-      bist_wdata[16 * c +: 16] <= background ^ {16{background_invert[c] ^ data_bit}};
+  end
+
+  // hold the write data while the test is idle
+  // Every access and compare reads it one cycle after an active cycle.
+  always_ff @(posedge clk) begin
+    if (active) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        bist_wdata[16 * c +: 16] <= background ^ {16{background_invert[c] ^ data_bit}};
+      end
     end
   end
 

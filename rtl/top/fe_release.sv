@@ -57,6 +57,7 @@ module fe_release
   logic fetch_shift;
   logic fetch_last;
   logic fetch_unrep;
+  logic mask_held;
   logic [127:0] mask;
 
   logic word_valid;
@@ -210,13 +211,32 @@ module fe_release
     fetch_shift <= access_shift;
     fetch_last <= access_last;
     fetch_unrep <= access_unrep;
-    mask <= mask_next;
+  end
+
+  // load the mask only while a correction is in it or arriving
+  // Without a hit the next mask is zero, so a mask that is already zero
+  // is left as it stands and its registers stay off the clock. The reset
+  // loads it in every cycle until it has cleared.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_held <= 1'b1;
+    end else begin
+      mask_held <= |access_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|access_hit || mask_held) begin
+      mask <= mask_next;
+    end
   end
 
   // correct the word leaving the macro
   // Only the XOR sits between the macro output and this register.
   always_ff @(posedge clk) begin
-    word_data <= mem_rdata ^ mask;
+    if (fetch_valid) begin
+      word_data <= mem_rdata ^ mask;
+    end
   end
 
   always_ff @(posedge clk) begin
