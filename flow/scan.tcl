@@ -515,6 +515,47 @@ estimate_parasitics -placement
 repair_design
 if {[info exists corridor_x]} {
   drive_bus_hops [ord::get_db_block] $bus_hop_master
+
+  # Pass the chain on from a bus register through a buffer at its side
+  # Where the chain's next flop stands outside the corridor's x range, the
+  # hop's wire also branched out to that flop's scan input, and in run 12b
+  # the router laid the hop of spine bit 0 just west of the corridor over
+  # the partition. The buffer takes that branch, so the hop wire stays
+  # within the corridor's x range.
+  set tap_master [[ord::get_db] findMaster $port_buffer]
+  lassign $corridor_x corridor_west corridor_east
+  set taps 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_nbr_pass\.(entry|spine)} [$inst getName]]} {
+      continue
+    }
+    set hop [[$inst findITerm QN] getNet]
+    set held [$hop isDoNotTouch]
+    $hop setDoNotTouch 0
+    foreach load [$hop getITerms] {
+      if {[[$load getMTerm] getName] ne "SI" || [string match u_nbr_pass.* [[$load getInst] getName]]} {
+        continue
+      }
+      set load_box [[$load getInst] getBBox]
+      set load_x [ord::dbu_to_microns [expr {([$load_box xMin] + [$load_box xMax]) / 2}]]
+      if {$load_x >= $corridor_west && $load_x <= $corridor_east} {
+        continue
+      }
+      set name [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]_scan_tap
+      set tap [odb::dbInst_create $block $tap_master $name]
+      set box [$inst getBBox]
+      $tap setLocation [$box xMin] [$box yMin]
+      $tap setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      $load disconnect
+      $load connect $branch
+      [$tap findITerm A] connect $hop
+      [$tap findITerm Y] connect $branch
+      incr taps
+    }
+    $hop setDoNotTouch $held
+  }
+  puts "scan: $taps bus registers pass their chain on through a buffer"
 }
 detailed_placement
 check_placement
