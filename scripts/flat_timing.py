@@ -13,6 +13,9 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 RUNS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 JUDGED = {"slow": "setup", "fast": "hold"}
 SKEW_LIMIT_PS = 100.0
+# The shift mode runs the same trees at 10 ns, so its skew is held to the
+# same bound.
+SHIFT_SKEW_LIMIT_PS = 100.0
 RESULT = re.compile(r"^RESULT (\w+) (-?\d+(?:\.\d+)?)(?: (\S+))?$")
 CROSSING = re.compile(r"^CROSSING (setup|hold) (\d+) (-?\d+\.\d+) (\S+) (\S+)$")
 PORT = re.compile(r"^PORT (\w+) (setup|hold) (-?\d+\.\d+) (\d+) (\S+) (\S+)$")
@@ -246,6 +249,9 @@ def main():
                     "gated_registers"]
         if results.get("gated_registers") and not results.get("unclocked_registers"):
             expected += ["gated_setup_ps", "gated_hold_ps"]
+        expected.append("gate_enables")
+        if results.get("gate_enables"):
+            expected += ["gate_enable_setup_ps", "gate_enable_hold_ps"]
         missing = [key for key in expected if key not in results]
         if missing:
             failures.append(f"{name}: no {', '.join(missing)} in the log")
@@ -262,6 +268,11 @@ def main():
             failures.append(f"{name}: {check} WNS {results[f'{check}_wns_ps']:.1f} ps")
         if mode == "func" and results["clock_skew_ps"] > SKEW_LIMIT_PS:
             failures.append(f"{name}: core clock skew {results['clock_skew_ps']:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+        if mode == "shift" and results["clock_skew_ps"] > SHIFT_SKEW_LIMIT_PS:
+            failures.append(f"{name}: shift clock skew {results['clock_skew_ps']:.1f} ps over "
+                            f"{SHIFT_SKEW_LIMIT_PS:.0f}")
+        if results.get("gate_enables") and results[f"gate_enable_{check}_ps"] < 0:
+            failures.append(f"{name}: clock gate enable {check} {results[f'gate_enable_{check}_ps']:.1f} ps")
         for group, _, _ in PORT_GROUPS:
             slack, _, start, end = results["ports"][(group, check)]
             if slack < 0:
@@ -277,13 +288,19 @@ def main():
         print(f"{name:20} {results['setup_wns_ps']:10.1f} {results['setup_tns_ps']:10.1f} "
               f"{results['hold_wns_ps']:9.1f} {results['hold_tns_ps']:9.1f} {results['clock_skew_ps']:7.1f} "
               f"{int(results['unclocked_registers']):10d}")
-    print("times in ps; skew is judged in func only")
+    print(f"times in ps; skew is held to {SKEW_LIMIT_PS:.0f} ps in func and {SHIFT_SKEW_LIMIT_PS:.0f} ps in shift")
     print()
     print("registers behind clock gates and their worst slack:")
     print(f"{'run':20} {'registers':>10} {'setup':>8} {'hold':>8}")
     for name, results in table:
         print(f"{name:20} {int(results['gated_registers']):10d} {results.get('gated_setup_ps', float('nan')):8.1f} "
               f"{results.get('gated_hold_ps', float('nan')):8.1f}")
+    print()
+    print("clock gate enables and their worst slack:")
+    print(f"{'run':20} {'gates':>10} {'setup':>8} {'hold':>8}")
+    for name, results in table:
+        print(f"{name:20} {int(results['gate_enables']):10d} {results.get('gate_enable_setup_ps', float('nan')):8.1f} "
+              f"{results.get('gate_enable_hold_ps', float('nan')):8.1f}")
     for kind in ("setup", "hold"):
         print()
         print(f"worst {kind} slack of each port group, from inputs and to outputs:")
@@ -312,8 +329,15 @@ def main():
     worst_hold = min((r["hold_wns_ps"] for n, r in table if n.endswith("fast")), default=float("nan"))
     skew = max((r["clock_skew_ps"] for n, r in table if n.startswith("func") and "coupled" not in n),
                default=float("nan"))
+    shift_skew = max((r["clock_skew_ps"] for n, r in table if n.startswith("shift")), default=float("nan"))
+    enable_setup = min((r["gate_enable_setup_ps"] for n, r in table if n.endswith("slow") and r.get("gate_enables")),
+                       default=float("nan"))
+    enable_hold = min((r["gate_enable_hold_ps"] for n, r in table if n.endswith("fast") and r.get("gate_enables")),
+                      default=float("nan"))
     unclocked = max((int(r["unclocked_registers"]) for n, r in table), default=0)
-    summary = f"setup WNS {worst_setup:.1f} ps (slow), hold WNS {worst_hold:.1f} ps (fast), skew {skew:.1f} ps"
+    summary = (f"setup WNS {worst_setup:.1f} ps (slow), hold WNS {worst_hold:.1f} ps (fast), skew {skew:.1f} ps, "
+               f"shift skew {shift_skew:.1f} ps; clock gate enables {enable_setup:.1f} ps setup, "
+               f"{enable_hold:.1f} ps hold")
     coupled = {n: r for n, r in table if n.endswith("_coupled")}
     if coupled:
         summary += (f"; with the coupling bound {coupled.get('func_slow_coupled', {}).get('setup_wns_ps', float('nan')):.1f}"

@@ -290,6 +290,24 @@ if {[llength $gated] && $unclocked == 0} {
   }
 }
 
+# Time the clock gates' enables
+# Each gate's enable is checked against the clock at the gate, so its slack
+# is reported apart from the registers'.
+set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
+puts [format "RESULT gate_enables %d" [llength $enables]]
+if {[llength $enables]} {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -to $enables -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      fail "no $check check at a clock gate's enable"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap end $ends { sta::time_sta_ui [$end slack] }]]
+    puts [format "RESULT gate_enable_%s_ps %.1f" $check $worst]
+  }
+  with_output_to_variable text [list report_checks -to $enables -path_delay min_max -digits 1]
+  note $text
+}
+
 with_output_to_variable text [list report_clock_latency -clock clk]
 note $text
 close $channel
