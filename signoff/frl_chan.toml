@@ -157,3 +157,14 @@ plusargs = [
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
   "+test=bist_fault +sram_fault=sweep",
 ]
+
+# Workload power of release 1.2
+# The logic is all but the line banks, whose power stands in macro_power_mw.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.00
+
+[[goal]]
+figure = "sram_power_mw"
+value = "macro_power_mw"

@@ -155,3 +155,15 @@ plusargs = [
   # over 1,024 repaired blocks on every link, past bit 10 of FEC_COUNT, in about 200,000 cycles
   "+test=fec_count",
 ]
+
+# Workload power of release 1.2
+# The top's macros are its four FEC buffers and the four partitions at their
+# own run's figure, so the rest is the top's own logic.
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 31.7
+
+[[goal]]
+figure = "macro_and_partition_power_mw"
+value = "macro_power_mw"
