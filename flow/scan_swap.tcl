@@ -62,10 +62,15 @@ foreach inst [$block getInsts] {
 
 puts "scan swap: $swapped flops swapped, $inverted outputs inverted, $kept flops without a scan twin kept"
 
-# Open every clock gate in test mode
-# Synthesis ties the test enable of the gates that it adds low. Joined to
-# test_mode, their registers take every clock edge while the chains shift.
-set test_enable [[$block findBTerm test_mode] getNet]
+# Open every clock gate that synthesis added while the chains shift
+# Synthesis ties these gates' test enable low. Joined to scan_en, their
+# registers take every clock edge while the chains shift. They are not
+# joined to test_mode, as the RTL's own gates are: their registers have no
+# hold multiplexer behind the gate, so a gate held open in test mode would
+# let them load in every cycle of a test-mode capture or of the functions
+# that run in test mode.
+set test_enable $scan_enable
+set test_mode [[$block findBTerm test_mode] getNet]
 set joined 0
 set ties {}
 foreach inst [$block getInsts] {
@@ -74,7 +79,7 @@ foreach inst [$block getInsts] {
   }
   set pin [$inst findITerm SE]
   set net [$pin getNet]
-  if {$net eq $test_enable} {
+  if {$net eq $test_enable || $net eq $test_mode} {
     continue
   }
   if {$net ne "NULL"} {
@@ -107,4 +112,4 @@ dict for {name tie} $ties {
     incr removed
   }
 }
-puts "scan swap: $joined clock gate test enables joined to test_mode, $removed tie cells removed"
+puts "scan swap: $joined clock gate test enables joined to scan_en, $removed tie cells removed"
