@@ -146,10 +146,10 @@ proc choose_feed {block master pin feeds wanted spacing stage_delay {turns {}}} 
   set per_stage {}
 
   # Try the six best, then six more with the stage delay that the first
-  # six measured, should none come within 15 ps
+  # six measured, should none come within 8 ps
   foreach round {1 2} {
     if {$round == 2} {
-      if {abs([lindex $best 0] - $wanted) <= 15.0 || [llength $per_stage] == 0} {
+      if {abs([lindex $best 0] - $wanted) <= 8.0 || [llength $per_stage] == 0} {
         break
       }
       set stage_delay [expr {[tcl::mathop::+ {*}$per_stage] / [llength $per_stage]}]
@@ -166,9 +166,16 @@ proc choose_feed {block master pin feeds wanted spacing stage_delay {turns {}}} 
       foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
         set distance [expr {$distance + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
       }
+      # Offer the shortest line and two longer ones
+      # A line with one or two more repeaters than its length needs lets an
+      # early source reach a late aim: in run 12c the top's FEC buffers were
+      # fed up to 40 ps early or late and the partitions up to 30.
       set stages [expr {max(1, int(ceil($distance / $spacing)))}]
-      set estimate [expr {$arrival + $stages * $stage_delay}]
-      lappend ranked [list [expr {abs($estimate - $wanted)}] $net $points $stages $arrival]
+      foreach extra {0 1 2} {
+        set count [expr {$stages + $extra}]
+        set estimate [expr {$arrival + $count * $stage_delay}]
+        lappend ranked [list [expr {abs($estimate - $wanted)}] $net $points $count $arrival]
+      }
     }
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
       lassign $candidate estimate net points stages source_arrival
