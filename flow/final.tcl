@@ -49,8 +49,13 @@ if {[info exists corridor_x]} {
         continue
       }
       dict set bus_nets [$net getName] $net
+      # A scan tap passes the chain on to a flop outside the bus, so its
+      # wire belongs to the chain and not to the bus
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
+        if {[string match *_scan_tap [$load_inst getName]]} {
+          continue
+        }
         if {[$load getIoType] ne "OUTPUT" && [regexp {^(BUF|INV|HB)} [[$load_inst getMaster] getName]]} {
           lappend pending [[$load_inst findITerm Y] getNet]
         }

@@ -60,7 +60,9 @@ set corridor_x {289.024 319.024}
 # flop's output may load 184 fF, several times the hop's wire.
 set bus_hop_master SDFHx4_ASAP7_75t_L
 # Bus registers in bit order, kept this far inside the corridor's edges
-set bus_order_inset 1.5
+# At 1.5 um the router laid the hop of bit 0 on an M7 track 0.26 um west of
+# the corridor in run 12c, one track beyond the register's own pins.
+set bus_order_inset 2.5
 # Each hop's wire may be this much longer than the span of its pins
 set bus_hop_slack 5.0
 

@@ -517,11 +517,13 @@ if {[info exists corridor_x]} {
   drive_bus_hops [ord::get_db_block] $bus_hop_master
 
   # Pass the chain on from a bus register through a buffer at its side
-  # Where the chain's next flop stands outside the corridor's x range, the
-  # hop's wire also branched out to that flop's scan input, and in run 12b
-  # the router laid the hop of spine bit 0 just west of the corridor over
-  # the partition. The buffer takes that branch, so the hop wire stays
-  # within the corridor's x range.
+  # Where the chain's next flop is no bus register, the hop's wire also
+  # branched to that flop's scan input. In run 12b the router laid the hop
+  # of spine bit 0 just west of the corridor over the partition for such a
+  # branch, and in run 12d a chain ran from an entry register in the north
+  # strip to a front end's flop in the spine, west of the corridor. The
+  # buffer takes the branch, so the hop wire joins only bus registers and
+  # its far end, and the branch is a scan wire of its own.
   set tap_master [[ord::get_db] findMaster $port_buffer]
   lassign $corridor_x corridor_west corridor_east
   set taps 0
@@ -536,15 +538,17 @@ if {[info exists corridor_x]} {
       if {[[$load getMTerm] getName] ne "SI" || [string match u_nbr_pass.* [[$load getInst] getName]]} {
         continue
       }
-      set load_box [[$load getInst] getBBox]
-      set load_x [ord::dbu_to_microns [expr {([$load_box xMin] + [$load_box xMax]) / 2}]]
-      if {$load_x >= $corridor_west && $load_x <= $corridor_east} {
-        continue
-      }
       set name [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]_scan_tap
+      # Stand the buffer on the corridor's side of its register
+      # Beside the register on the edge's side, legalizing pushed one
+      # past the corridor's east edge in run 12c.
       set tap [odb::dbInst_create $block $tap_master $name]
       set box [$inst getBBox]
-      $tap setLocation [$box xMin] [$box yMin]
+      set tap_x [expr {[$box xMax]}]
+      if {[ord::dbu_to_microns [$box xMin]] > ($corridor_west + $corridor_east) / 2.0} {
+        set tap_x [expr {[$box xMin] - [$tap_master getWidth]}]
+      }
+      $tap setLocation $tap_x [$box yMin]
       $tap setPlacementStatus PLACED
       set branch [odb::dbNet_create $block ${name}_net]
       $load disconnect
