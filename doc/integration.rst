@@ -391,8 +391,9 @@ Test mode and scan chains
 
 The block has one test mode, ``shift``. In it ``scan_en`` and ``test_mode``
 are 1 and both clocks run at 10 ns. ``scan_en`` makes every scan flop take
-its scan input, and ``test_mode`` forces every clock gate on and takes the
-reset synchronisers' outputs from the reset pins. The scan shift simulation
+its scan input and forces on the clock gates that synthesis adds, and
+``test_mode`` forces the packet store's clock gates on and takes the reset
+synchronisers' outputs from the reset pins. The scan shift simulation
 held ``rst_n`` and ``ring_rst_n`` high and ran both clocks in phase. The
 two clocks need no phase relation in this mode, because no chain passes
 from one clock to the other.

@@ -499,8 +499,11 @@ Test mode
 ---------
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1. ``test_mode``
-forces the clock gates on and takes the reset synchronisers' outputs from
-the reset pins. Scan ports are declared at both levels, with outputs tied
+forces the packet store's clock gates on and takes the reset
+synchronisers' outputs from the reset pins. ``scan_en`` forces on the
+clock gates that synthesis adds, whose registers hold only by their gate,
+so that with ``test_mode`` alone at 1 every register still loads only when
+its enable asks. Scan ports are declared at both levels, with outputs tied
 low until the chains are stitched.
 
 Workload
