@@ -40,6 +40,8 @@ TOP_FILES = $(RTL_COMMON) $(RTL_TOP)
 
 FLOW_SCRIPTS = flow/common.tcl $(PNR_HOOKS)
 STAGE_SCRIPTS = flow/reports.tcl flow/image.tcl
+# The top's eco times its wires over the partitions with the coupling bound
+COUPLING_SCRIPTS = scripts/coupled_spef.py scripts/flat_timing.py
 LEVELS = frl_chan frl_cluster
 
 export PLATFORM_DIR TECH_LEF SC_LEF
@@ -150,7 +152,7 @@ $(TOP)/route.inputs: $(TOP)/groute.done FORCE
 	$(call stamp,$(TOP)/groute.odb flow/route.tcl flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS),route)
 
 $(TOP)/eco.inputs: $(TOP)/route.done FORCE
-	$(call stamp,$(TOP)/route.odb flow/eco.tcl $(STAGE_SCRIPTS) flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,eco)
+	$(call stamp,$(TOP)/route.odb flow/eco.tcl $(STAGE_SCRIPTS) $(COUPLING_SCRIPTS) flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,eco)
 
 $(TOP)/final.inputs: $(TOP)/eco.done FORCE
 	$(call stamp,$(TOP)/eco.odb flow/final.tcl $(STAGE_SCRIPTS) scripts/gds_merge.py $(CHAN)/final.gds flow/frl_cluster.cfg.tcl $(FLOW_SCRIPTS) constraints/frl_cluster.sdc,final)

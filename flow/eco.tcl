@@ -27,6 +27,38 @@ proc time_routed_wires {build_dir level platform_dir stage} {
   read_spef -corner fast $build_dir/$stage.spef
   read_timing_setup $level $platform_dir
   set_propagated_clock [all_clocks]
+
+  # Judge slew and load on the extracted wires alone
+  set report $build_dir/${stage}_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+
+  # Time the top's wires over the partitions with the coupling bound
+  # Neither level's extraction holds the coupling between the top's M6 and
+  # M7 and a partition's M5. The flat timing bounds it, as twice the
+  # largest such capacitance for setup at SS and less once for hold at FF,
+  # and in run 12d a path of some 20 wires over the partitions met setup by
+  # 27.6 ps flat and missed it by 36.7 ps with the bound. The repair times
+  # the same bound.
+  if {[info exists ::chan_master]} {
+    set block [ord::get_db_block]
+    set partitions {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $::chan_master} {
+        dict set partitions [$inst getName] [$inst getBBox]
+      }
+    }
+    set net_lengths {}
+    foreach piece [over_partition_wires $block $partitions] {
+      lassign $piece name layer net length
+      dict incr net_lengths "$net $layer" $length
+    }
+    write_over_partition_nets $build_dir/${stage}_over_partition_nets.txt $net_lengths [$block getDbUnitsPerMicron]
+    foreach {corner factor} {slow 2.0 fast -1.0} {
+      puts [exec python3 scripts/coupled_spef.py --platform $platform_dir --spef $build_dir/$stage.spef \
+        --nets $build_dir/${stage}_over_partition_nets.txt --factor $factor --out $build_dir/${stage}_coupled_$corner.spef]
+      read_spef -corner $corner $build_dir/${stage}_coupled_$corner.spef
+    }
+  }
   report_stage_timing $build_dir $stage
   set misses 0
   foreach corner {slow fast} {
@@ -35,8 +67,6 @@ proc time_routed_wires {build_dir level platform_dir stage} {
       incr misses
     }
   }
-  set report $build_dir/${stage}_limits.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
   set handle [open $report]
   if {[regexp {VIOLATED} [read $handle]]} {
     incr misses

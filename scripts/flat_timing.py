@@ -71,9 +71,9 @@ def layer_capacitance(platform):
     return values
 
 
-def over_partition_loads(build, capacitance):
+def over_partition_loads(path, capacitance):
     """Return each top net's capacitance over the partitions on M6 and M7, in fF."""
-    path = build / "frl_cluster" / "final_over_partition_nets.txt"
+    path = Path(path)
     if not path.exists():
         raise RuntimeError(f"{path} is missing")
     loads = {}
@@ -222,7 +222,7 @@ def main():
     if not arguments.no_coupling:
         try:
             capacitance = layer_capacitance(arguments.platform)
-            loads = over_partition_loads(build, capacitance)
+            loads = over_partition_loads(build / "frl_cluster" / "final_over_partition_nets.txt", capacitance)
             print(f"coupling bound: M6 {capacitance['M6']:.4f} and M7 {capacitance['M7']:.4f} fF/um over M5, "
                   f"{len(loads)} top nets over the partitions, {sum(loads.values()):.0f} fF there", flush=True)
             for mode, corner, factor in COUPLED_RUNS:
