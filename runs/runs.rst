@@ -15,7 +15,10 @@ row, split release 1.1's workload power (``r10_power_split``). Run 10m drew
 the mutants of both levels again on the bench that catches the review
 draws' survivors (doc/verification.rst, Mutants). Run 11f
 timed release 1.1's build flat again with every register clocked in the
-shift mode and each port group reported.
+shift mode and each port group reported. Runs 12a to 12e are the layout
+rounds of release 1.2's clock gating, where a route row gives the level's
+final stage in the flow's own timing, and 12e repaired run 12d's top again
+against the coupling bound.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -99,4 +102,15 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 10a    frl_chan     placement   +36.3      0         n/a        n/a       n/a    6,982 um2   ``r10_folded``
 10a    frl_cluster  synthesis   n/a        n/a       n/a        n/a       n/a    n/a         ``r10_folded``
 11f    both, flat   route       +11.0      0         +4.3       n/a       n/a    n/a         ``r11_flat_gaps``
+12a    frl_chan     route       +36.3      0         +14.4      n/a       0      n/a         ``r12a_clock_gates``
+12a    frl_cluster  route       -75.2      -219.5    +8.6       n/a       0      n/a         ``r12a_clock_gates``
+12b    frl_chan     sign-off    +24.3      0         +12.8      n/a       0      4,441 um2   ``r12b_enables``
+12b    frl_cluster  route       +50.8      0         +1.3       n/a       0      n/a         ``r12b_enables``
+12b    both, flat   route       +84.2      0         -3.8       n/a       n/a    n/a         ``r12b_enables``
+12c    frl_chan     route       +8.7       0         +8.6       n/a       0      n/a         ``r12c_scan_enable``
+12c    frl_cluster  route       +44.1      0         +2.1       n/a       0      n/a         ``r12c_scan_enable``
+12c    both, flat   route       +78.7      0         +2.2       n/a       n/a    n/a         ``r12c_scan_enable``
+12e    frl_chan     route       +13.7      0         +13.3      n/a       0      n/a         ``r12d_clock_feeds``
+12e    frl_cluster  eco         +23.2      0         +3.2       n/a       0      n/a         ``r12d_clock_feeds``
+12e    both, flat   route       +27.7      0         +3.1       n/a       n/a    n/a         ``r12d_clock_feeds``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
