@@ -86,6 +86,89 @@ total                          21.546     52.150     138.334      100.0%
 of which leakage               0.558      0.644      2.876        2.1%
 =============================  =========  =========  ===========  ======
 
+Power recovery in release 1.2
+-----------------------------
+
+Release 1.2 turns run 10p's split into clock gating at both levels. Most
+of the logic's power went to register clock pins and the clock tree,
+while the registers took a new value in few cycles, so the measures below
+stop the clock of register groups in the cycles in which they hold. Each
+bound is run 10p's saving for an ideal enable of each register, its leaf
+included, in mW for one copy of the unit.
+
+========================  ==========================  ====================================  ==========  ================================
+measure                   registers                   enable                                bound       risk
+========================  ==========================  ====================================  ==========  ================================
+staging queue entries     1,920 of ``u_stage_q``      write of the entry                    3.13        enable late behind the bank read
+superblock builder        832 of ``u_sb_build``       load of the character queue, parity   1.19        none beyond the rest
+                                                      and scrambler state
+line buffer, separator,   88, 32 and 64 of            their write enables                   0.82        gates for small sets cost more
+scheduler                 ``u_line_buf``, ``u_sep``                                                     than they save
+                          and ``u_sched``
+front ends                2,213 of each ``u_feN``     syndromes of one block slot, table    3.50        the mask and corrected word end
+                                                      writes, word packing, mask while a                the first one-cycle path
+                                                      correction is in it, corrected word
+                                                      on a read
+corrector                 729 of ``u_fec_corr``       each stage's load                     1.29        none, idle under the workload
+memory test controllers   159 and 247                 write data while the test runs        0.28, 0.44  the test must still pass in both
+                                                                                                        modes
+configuration, rest       368 and 197                 snapshot and register set loads       0.38, 0.35  the snapshot crossing holds its
+                                                                                                        data
+test enables              every gate                  ``scan_en`` at the inferred gates,    none        registers must shift and stay in
+                                                      ``test_mode`` at the RTL's                        their chains
+clock tree                every gate                  a tree built through the gates,       none        gated branches are balanced
+                                                      partition insertion matched                       coarsely
+========================  ==========================  ====================================  ==========  ================================
+
+The gates are inferred by synthesis, each the kit's ``ICGx2`` for the
+register bits that one enable loads, at least eight and at most what one
+gate drives. Synthesis finds every such enable in the 16 modules that have one, the
+RTL stays as the held bench's mutants and coverage were drawn on, and its
+hints let the equivalence proof pair each gate with its enable. The packet
+store keeps its four gates of the RTL, and no gate is put behind them.
+Three groups loaded in every cycle got an enable in the RTL so that they
+could be gated: the front end's mask loads only while a correction is in
+it or arriving, which leaves its values as they were, its corrected word
+only when a read returns, and the memory test's write data only while the
+test runs.
+
+The flow's scan swap joins the test enable of every inferred gate to
+``scan_en``, so that its registers take every edge of the shift clock and
+stay in their chains. It leaves ``test_mode`` to the packet store's gates,
+which apply their enable again behind the gate. An inferred gate has no
+such enable behind it, and held open by ``test_mode`` it would let its
+registers load in every cycle of a test-mode capture, which the ring reset
+run's checks in test mode failed on the first routed netlist. The clock tree builder treats a gate as a sink of the tree above
+it and builds the gated net's own tree, and the partition's measured
+insertion delay is still matched at the top's partition clock pins.
+
+Not done, with the reason:
+
+* SRAM clocks. The kit's views charge 1.345 pJ at the clock pin on each
+  edge, 2.69 mW at 1 GHz, whether or not the macro is enabled. Under the
+  workload the line banks are accessed in 24.2% to 24.3% of cycles and the
+  FEC buffers in 66.8% (verification guide, Power virus checks), so a gate
+  in the idle cycles would save at most 2.04 mW in each line bank and
+  0.89 mW in each FEC buffer, 36.2 mW in all. The specification's drop
+  limit counts each macro at 3 mW, its Liberty's 2.8 mW with the clock
+  running plus 0.2 mW, and the architecture keeps the macro clocks
+  ungated for that reason. A gated macro would enter the sign-off's drop
+  analysis below 3 mW, so this needs a change of the specification first.
+  The SRAMs' power is therefore the same before and after.
+* Port registers (``in_data``, ``tx_data``, ``lane_out_data`` and the
+  neighbour bus). Their budgets hold them within 30 ps of the mean clock
+  arrival, which a gate's delay would use up, and the bus registers take
+  a new value in 88.8% of cycles.
+* The front end's release queue and group registers, which the RTL loads
+  in every cycle by design and which hold data in about two thirds of
+  them. The bound is about 0.3 mW a front end, against a rewrite of the
+  queue's schedule.
+* Threshold swaps. Leakage is 2.9 mW for the block, 2.6 mW of it in the
+  SRAMs, so a swap of the logic could save little.
+* Sizing for power. The partition's setup margin at sign-off stays near
+  the 25 ps of earlier releases, and nothing in the split points at
+  oversized cells.
+
 Grid
 ----
 
