@@ -12,7 +12,7 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 LEVELS = {"frl_cluster": ["frl_chan", "frl_cluster"], "frl_chan": ["frl_chan"]}
 VTS = ("L", "SL")
-PROJECT_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
+PROJECT_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tests/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
 
 
 class CheckError(Exception):
