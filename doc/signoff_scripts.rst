@@ -36,9 +36,14 @@ with the partition's, reads the partition's SPEF into each of ``u_chan0`` to
 ``constraints/frl_cluster.sdc`` with ``SIGNOFF_MODE`` set to the mode and the
 tree marked as built. The derates come from the SDC. Setup is judged at the
 slow corner and hold at the fast one. Skew is the spread of ``clk`` arrival
-over the rising-edge registers of both levels, SRAMs left out, with each
-arrival taken midway between early and late so that the derate does not count
-as skew. ``scripts/flat_timing.py`` runs the sessions, two at a time,
+over the rising-edge registers and the SRAM clock pins of both levels, with
+each arrival taken midway between early and late so that the derate does
+not count as skew. The script's test that would leave the SRAMs out finds
+no macro in a session that reads no LEF, so their clock pins count too,
+which is the stricter measure; runs 12b and 12c had an SRAM pin as the
+earliest point. Skew is held to 100 ps in both modes. The enables of all
+clock gates are timed apart, and their worst setup and hold slack stand in
+a table of their own. ``scripts/flat_timing.py`` runs the sessions, two at a time,
 and prints the table and the worst paths that pass a partition pin::
 
     python3 scripts/flat_timing.py build --work /tmp/flat_timing --parallel 2
@@ -53,18 +58,19 @@ copies of the top's SPEF, in which each listed net's ground capacitance
 grows by twice that over its length for the ``func_slow_coupled`` session,
 and falls by it once for ``func_fast_coupled``. Both are judged like the
 other sessions. ``--coupling-scale`` multiplies the loads, and with 10 the
-setup run fails; ``--no-coupling`` leaves these sessions out.
+setup run fails; ``--no-coupling`` leaves these sessions out. The top's eco
+stage repairs against the same bound, on a copy of its SPEF that
+``scripts/coupled_spef.py`` writes with the functions of this script.
 
 One session needs about 4 to 5 minutes and 2 GB. Every rising-edge
 register of ``clk`` must have a clock arrival in both modes, and the script
-names the first ones without it (``unclocked``) and fails. Skew is judged in
-the functional mode only.
+names the first ones without it (``unclocked``) and fails.
 
 Clock gates in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the shift mode ``test_mode`` holds the SE pin of the packet stores'
-clock gates at 1. The kit's ICG cells pass the rising edge of GCLK only on
+clock gates at 1, and ``scan_en`` that of the gates that synthesis adds. The kit's ICG cells pass the rising edge of GCLK only on
 their unconditional CLK to GCLK arc, and give a fall-only arc the condition
 ``ENA + !ENA*SE``. With SE at 1 that condition is true, and OpenSTA then
 disables the unconditional arc as its default. The 2,048 registers behind
