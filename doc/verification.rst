@@ -899,6 +899,46 @@ Only ``clk`` reaches the FEC buffers' clock pins, so the hold uncertainty
 applies to the one clock that it is meant for. Synthesis repairs no hold,
 and the layout's hold repair reads the line as intended.
 
+Clock gates of release 1.2
+--------------------------
+
+Release 1.2's gates are inferred by synthesis, and the RTL changes only
+where three register groups got an enable, so the held bench's runs and
+draws stand. You check the gates in four places:
+
+========================================  ==============================================
+check                                     what it shows
+========================================  ==============================================
+gate-level runs of the sign-off           every run passes on the synthesized and the
+                                          routed netlist, the ring reset run's checks
+                                          in test mode included
+equivalence (``tools/equivalence.sh``)    each netlist equals the RTL with the
+                                          synthesis hints, ``scan_en`` and
+                                          ``test_mode`` at 0
+scan shift (``scripts/scan_shift.py``)    every chain shifts through the gated
+                                          registers with ``scan_en`` at 1
+flat timing                               every register behind a gate has a clock in
+                                          both modes, and each gate's enable is timed
+========================================  ==============================================
+
+Each was seen to fail once on a bad input. With the test enables on
+``test_mode`` (run 12b), the ring reset run failed on the routed partition
+from every start, because a gate held open by ``test_mode`` lets registers
+without a hold multiplexer load in every cycle. With one inferred gate's
+enable tied to 0 in a copy of the partition's netlist, the equivalence
+proof exits 1 (not equivalent) after 28 s. With one gate's test enable
+tied to 0 in a copy of the routed partition, the scan shift fails two of
+the four chains, with 115 and 133 of 256 bits wrong. The flat timing fails
+with ``--keep-test-enable`` (Project sign-off scripts, Clock gates in the
+shift mode).
+
+The three enables written into the RTL were run on the held bench before
+layout: the front end's mask, which loads only while a correction is in it
+or arriving and so keeps its values, the corrected word, which loads only
+when a read returns, and the memory test's write data, which loads only
+while the test runs. The last two change values only in cycles that no
+output reads.
+
 Not checked
 -----------
 
