@@ -9,3 +9,11 @@
 proc limit_net_length {net_name length} {
   set_net_routing -max_length $length [get_nets $net_name]
 }
+
+# Repair setup on the failing paths alone
+# laypnr's repair_timing ends by sizing all cells together whenever an end
+# fails, most of them on paths that met; -few_cells keeps it to the cells
+# of the failing paths.
+proc repair_failing_setup {margin} {
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -few_cells
+}
