@@ -167,7 +167,9 @@ set hold_mend_cell HB1xp67_ASAP7_75t_L
 # A hold margin just under 0 pads only the ends that miss: at 0 the repair
 # also padded 401 ends that met narrowly, with 359 cells in crowded rows
 # that the router could not wire clean.
-set eco_setup_margin 0
+# Setup is repaired 5 ps past the coupling bound, which the flat timing
+# judges too: at 0 the eco left run 12f's top 0.6 ps inside it.
+set eco_setup_margin 5
 set eco_hold_margin -0.001
 set eco_late_hold_margin 1
 

@@ -39,7 +39,15 @@ report_stage_timing $build_dir groute_before_repair
 if {$level eq "frl_chan"} {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# On the top, repair only the failing paths' cells
+# In run 12d five ends missed setup by up to 44.8 ps before repair, and the
+# repair's closing step over all cells put in 15,367 buffers and resized
+# 8,623 cells, most on paths that met, for some 2 mW of workload power.
+if {$level eq "frl_cluster"} {
+  repair_failing_setup $setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
