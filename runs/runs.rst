@@ -15,7 +15,7 @@ row, split release 1.1's workload power (``r10_power_split``). Run 10m drew
 the mutants of both levels again on the bench that catches the review
 draws' survivors (doc/verification.rst, Mutants). Run 11f
 timed release 1.1's build flat again with every register clocked in the
-shift mode and each port group reported. Runs 12a to 12e are the layout
+shift mode and each port group reported. Runs 12a to 12f are the layout
 rounds of release 1.2's clock gating, where a route row gives the level's
 final stage in the flow's own timing, and 12e repaired run 12d's top again
 against the coupling bound.
@@ -113,4 +113,6 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 12e    frl_chan     route       +13.7      0         +13.3      n/a       0      n/a         ``r12d_clock_feeds``
 12e    frl_cluster  eco         +23.2      0         +3.2       n/a       0      n/a         ``r12d_clock_feeds``
 12e    both, flat   route       +27.7      0         +3.1       n/a       n/a    n/a         ``r12d_clock_feeds``
+12f    frl_cluster  eco         +60.2      0         +7.2       n/a       0      9,210 um2   ``r12f_failing_paths``
+12f    both, flat   route       +62.8      0         +3.8       n/a       n/a    n/a         ``r12f_failing_paths``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
