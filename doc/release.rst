@@ -1,34 +1,35 @@
 Release notes
 =============
 
-Main after release 1.1
-----------------------
+Release 1.2
+-----------
 
-Main is not a release. Its sources hold release 1.1's function: the memory
-test backgrounds stand in ``rtl/common/mbist.sv`` and in the bench, their
-fault runs are in both levels' sign-off configurations, and ``make`` builds
-both levels from the RTL, with the background registers in the scan
-chains. Release 1.1's ECO flow, its patches and its configurations left
-main, and commit ``9bb22db`` rebuilds release 1.1. Main's layout becomes a
-release only when ``make signoff`` on it gives SIGNOFF PASS at both levels
-and the own checks pass on the same build.
+Release 1.2 is commit ``a4fc61c``. It holds release 1.1's function and
+lowers the workload power of the logic by clock gating: synthesis gates
+every enable of eight or more register bits with the kit's ``ICGx2``, and
+the front end's mask and corrected word and the memory test's write data
+got an enable in the RTL (doc/power.rst, Power recovery in release 1.2).
+Its figures come from run 12r (``runs/r12r_release.rst``), one ``make
+signoff`` from a clean checkout with an empty build folder. The README
+gives them against release 1.1's.
 
-What main holds beyond release 1.1, and what was run on it:
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================  ==============================================
-item                                           where
-=============================================  ==============================================
-folded sources through the partition's         ``runs/r10_folded.rst`` (run 10a)
-placement, and the top's synthesis
-synthesis warnings answered                    doc/verification.rst, Synthesis warnings
-release 1.1's workload power by category,      ``runs/r10_power_split.rst`` (run 10p),
-unit and threshold voltage                     doc/power.rst, ``make power_split``
-checks for the mutants of the review draws,    doc/verification.rst, Mutants (run 10m)
-every draw at both levels within the limits
-each port group's flat timing, and the         ``runs/r11_flat_gaps.rst`` (run 11f),
-registers behind the packet stores' clock      doc/signoff_scripts.rst
-gates timed in the shift mode
-=============================================  ==============================================
+* Margins worse than release 1.1's, all met: partition setup +13.7 ps
+  (+24.4), flat hold +3.8 ps (+4.3), bus input hold +3.8 ps (+10.7), setup
+  with the coupling bound +5.7 ps (+23.7), flat skew 82.0 ps (80.0), flat
+  drop 2.57% and 2.67% (2.42% and 2.56%). The README gives the causes.
+* The SRAM clocks run in every cycle, as the specification's drop limit
+  assumes; gating them would save at most 36.2 mW.
+* The top's tree is delayed at its root so that the east partitions' clock
+  feeds, which only the clock port reaches early enough, come on time;
+  this adds clock latency and derate to every path.
+* The flat skew counts the SRAM clock pins, since its test for macros finds
+  none without a LEF (doc/signoff_scripts.rst).
+* Power is an estimate: typical SRAM views, activity without cell delays.
+* The top's eco repairs against the coupling bound on its own, with the
+  partitions as timing views; the flat timing judges it flat.
 
 Release 1.1
 -----------

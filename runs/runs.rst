@@ -16,7 +16,7 @@ the mutants of both levels again on the bench that catches the review
 draws' survivors (doc/verification.rst, Mutants). Run 11f
 timed release 1.1's build flat again with every register clocked in the
 shift mode and each port group reported. Runs 12a to 12f are the layout
-rounds of release 1.2's clock gating, where a route row gives the level's
+rounds of release 1.2's clock gating and 12r its release run, where a route row gives the level's
 final stage in the flow's own timing, and 12e repaired run 12d's top again
 against the coupling bound.
 
@@ -115,4 +115,7 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 12e    both, flat   route       +27.7      0         +3.1       n/a       n/a    n/a         ``r12d_clock_feeds``
 12f    frl_cluster  eco         +60.2      0         +7.2       n/a       0      9,210 um2   ``r12f_failing_paths``
 12f    both, flat   route       +62.8      0         +3.8       n/a       n/a    n/a         ``r12f_failing_paths``
+12r    frl_chan     sign-off    +13.7      0         +13.2      n/a       0      4,394 um2   ``r12r_release``
+12r    frl_cluster  sign-off    +77.7      0         +6.7       n/a       0      9,210 um2   ``r12r_release``
+12r    both, flat   route       +62.8      0         +3.8       n/a       n/a    n/a         ``r12r_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
