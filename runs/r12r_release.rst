@@ -46,3 +46,23 @@ lines and branches               99.1%       99.4%
 The workload run of ``tests/run_bench.sh`` on main's RTL passed with the
 bench's SRAM probes, whose duty is that of the verification guide (Power
 virus checks): the function behind the macros did not change.
+
+Power by category
+-----------------
+
+``make power_split`` on run 12r's build, against run 10p's split of release
+1.1 (``runs/r10_power_split.rst``), in mW for the whole block. The split's
+sums agree with the sign-off at both levels (17.619 and 112.409 mW).
+
+===========================  ============  ============
+category (whole block)       run 10p       run 12r
+===========================  ============  ============
+clock buffers and inverters  16.774        12.096
+clock gates                  0.006         1.030
+registers, clock pins        32.164        11.857
+registers, data and outputs  9.777         11.450
+combinational logic          18.200        14.624
+SRAMs, Liberty               57.413        57.353
+SRAMs, added per macro       4.000         4.000
+total                        138.334       112.409
+===========================  ============  ============
