@@ -66,3 +66,20 @@ SRAMs, Liberty               57.413        57.353
 SRAMs, added per macro       4.000         4.000
 total                        138.334       112.409
 ===========================  ============  ============
+
+Release bars
+------------
+
+``signoff run --release`` ran from the project's folder, with the
+specification's limits beside it, on run 12r's build:
+
+::
+
+  SIGNOFF PASS frl_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first run with ``-D build=`` pointing at run 12r's build failed
+its levels and record checks: the levels check found no partition run for
+the GDS, and the power check then counted the partitions at nothing
+(41.933 mW against the recorded 112.41 mW). Both read the partition's run
+from the project's own build folder, which held another build. The top's
+run was started again with the build folder linked to run 12r's.

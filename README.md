@@ -106,8 +106,14 @@ own check passed on it: flat timing in both modes with the coupling bound,
 the flat drop, scan shift through every chain, the four-state reset check,
 the equivalence proofs of both final netlists, the corridor, the level
 checks and the hand-off views. Nothing is open in `signoff/pending`.
-`signoff run --release` on run 12r's build is recorded in
-`runs/r12r_release.rst`. Releases 1.0 and 1.1 and their figures are
+`signoff run --release` passed on the partition (29 checks). The top's
+first release run failed only its levels and record checks, because it was
+pointed at run 12r's build while the project's own build folder, from which
+those checks read the partition's run, held another build; its second run,
+from the project's folder with the build linked to run 12r's, is recorded in
+`runs/r12r_release.rst` if it finished. Until then release 1.2 is signed
+off at both levels by run 12r but not named past the release bars of the
+top. Releases 1.0 and 1.1 and their figures are
 described in doc/release.rst, with every known weakness of each release.
 
 ## Building and testing
