@@ -83,3 +83,9 @@ the GDS, and the power check then counted the partitions at nothing
 (41.933 mW against the recorded 112.41 mW). Both read the partition's run
 from the project's own build folder, which held another build. The top's
 run was started again with the build folder linked to run 12r's.
+
+::
+
+  SIGNOFF PASS frl_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With ``--release`` passing at both levels, release 1.2 is named.

@@ -22,7 +22,7 @@ its corridor over the east partitions.
 |---|---|---|---|---|
 | 1.0 | `c2aebab` | 8r, `runs/r08_release.rst` | `make signoff` | SIGNOFF PASS at both levels, `--release` too |
 | 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff PNR_THREADS=6 SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
-| 1.2 | `a4fc61c` | 12r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes; `--release` see Status |
+| 1.2 | `a4fc61c` | 12r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
 
 Later commits of main change only documents, records and `runs/signoff.csv`,
 which holds run 12r's recorded figures.
@@ -106,14 +106,13 @@ own check passed on it: flat timing in both modes with the coupling bound,
 the flat drop, scan shift through every chain, the four-state reset check,
 the equivalence proofs of both final netlists, the corridor, the level
 checks and the hand-off views. Nothing is open in `signoff/pending`.
-`signoff run --release` passed on the partition (29 checks). The top's
-first release run failed only its levels and record checks, because it was
-pointed at run 12r's build while the project's own build folder, from which
-those checks read the partition's run, held another build; its second run,
-from the project's folder with the build linked to run 12r's, is recorded in
-`runs/r12r_release.rst` if it finished. Until then release 1.2 is signed
-off at both levels by run 12r but not named past the release bars of the
-top. Releases 1.0 and 1.1 and their figures are
+`signoff run --release` passed at both levels on run 12r's build, from the
+project's folder with the specification's limits beside it: the partition
+on 29 checks and the top on 30, so the design is signed off for release as
+release 1.2. A first release run of the top failed only its levels and
+record checks, because it was pointed at run 12r's build while the
+project's own build folder, from which those checks read the partition's
+run, held another build (`runs/r12r_release.rst`). Releases 1.0 and 1.1 and their figures are
 described in doc/release.rst, with every known weakness of each release.
 
 ## Building and testing
