@@ -58,9 +58,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Gate the clock of registers that load under an enable
 # Each gate is the kit's ICGx2 and drives its registers without a tree.
-# Registers already behind a gate of the RTL get no second one. The flow's
-# scan swap joins each gate's test enable to test_mode, which synthesis
-# ties low.
+# Registers already behind a gate of the RTL get no second one. Synthesis
+# ties each gate's test enable low, and the flow's scan swap joins it to
+# scan_en, so that the gate is open while the chains shift.
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -not_behind_gates
 
 # Price SLVT leakage against the share limit
