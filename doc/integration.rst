@@ -236,7 +236,7 @@ any other length than 6 bytes discards it and sends no response.
 
 The node answers in the command's place with a 6-byte response: byte 0
 holds op ``11`` and the status in ``[5:3]``, byte 1 the address and bytes 2
-to 5 the register's value after the command.
+to 5 the register's value after the command (0 with status 3).
 
 ======  ===============================================================
 status  meaning
@@ -247,6 +247,9 @@ status  meaning
         outside the legal table)
 3       refused, because there is no such register or it is read-only
 ======  ===============================================================
+
+Status 1 takes precedence over 2: a write that is both illegal and made
+while the core is in reset is refused with status 1.
 
 Your master must follow these rules:
 
@@ -378,10 +381,12 @@ banks ``u_line_buf.u_bank0`` to ``u_bank3``. You run it through the ring:
    failed, counting ``u_fec_buf0`` or ``u_bank0`` as macro 0.
 4. Write 0 to ``BIST_CTRL``. This re-arms the controller.
 
-The test writes and reads all-zero and all-one words over the 256 rows of
-all four macros at once, in 2,560 access cycles and four more to compare
-the last reads, which is about 2.6 us at 1 GHz. The five controllers may run
-together. The macros hold zeros afterwards, and traffic can start again
+The test runs a March C- pass over the 256 rows of all four macros at once
+for each data background, seven passes on the line banks and eight on the
+FEC buffers (see the plan, section *Memory test backgrounds*). The done bit
+is set 17,925 cycles after the core's run bit rises at a channel and 20,485
+at the top, about 17.9 us and 20.5 us at 1 GHz. The five controllers may
+run together. The macros hold zeros afterwards, and traffic can start again
 without a reset, as in the testbench's ``bist`` run. Note that a
 ``BIST_CTRL`` left at 1 starts the test again when the core reloads its set
 after a core reset.

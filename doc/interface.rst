@@ -57,7 +57,8 @@ Registers
 
 Addresses are ring addresses. Core registers cross into the core; ring
 registers stay in the ring domain; status registers are read from a
-snapshot. Reset values are in brackets.
+snapshot. Reset values are in brackets. Undefined bits of every register
+read as 0, and writes to them are ignored.
 
 Top node (hop 0)
 ~~~~~~~~~~~~~~~~
@@ -75,7 +76,7 @@ addr    name             kind    fields
                                  clear
 0x12    ``BIST_STATUS``  status  ``[0]`` done, ``[1]`` fail, ``[7:4]`` fail per FEC buffer
 0x14+l  ``FEC_COUNT``    status  link ``l``: ``[15:0]`` repaired, ``[31:16]`` unrepaired
-                                 blocks
+                                 blocks, each holding at 65,535
 0x1F    ``ID``           ring    ``32'h46524C00``
 ======  ===============  ======  ===========================================================
 
@@ -91,13 +92,17 @@ addr  name             kind    fields
 0x01  ``PACE``         core    ``[9:0]`` low water [16], ``[25:16]`` high water [768]
 0x02  ``BLANK_SCALE``  core    ``[9:0]`` blank target scale, in 1/256 [256]
 0x03  ``BIST_CTRL``    core    ``[0]`` run [0]
-0x10  ``CHAN_STATUS``  status  ``[10:0]`` occupancy, ``[16]`` output active
+0x10  ``CHAN_STATUS``  status  ``[10:0]`` occupancy, ``[16]`` output active (1 from the first
+                               superblock after an enable until the output stops after a
+                               disable)
 0x11  ``EVENTS``       ring    ``[0]`` line buffer overflow, ``[1]`` packet store overflow,
                                ``[2]`` packet cut, ``[3]`` unrepaired group, ``[4]`` line-
                                end queue overflow; write 1 to clear
 0x12  ``BIST_STATUS``  status  ``[0]`` done, ``[1]`` fail, ``[7:4]`` fail per bank
-0x13  ``IN_BLANK``     status  ``[15:0]`` blanking groups after the last input line end
-0x14  ``LINE_COUNT``   status  ``[15:0]`` lines received, ``[31:16]`` lines sent
+0x13  ``IN_BLANK``     status  ``[15:0]`` blanking groups after the last input line end,
+                               holding at 65,535
+0x14  ``LINE_COUNT``   status  ``[15:0]`` lines received, ``[31:16]`` lines sent, each
+                               wrapping at 65,536
 0x1F  ``ID``           ring    ``32'h46524C01``
 ====  ===============  ======  ============================================================
 
@@ -111,8 +116,9 @@ The memory test background change of release 1.1 runs March C- once for
 each data background (see Memory test backgrounds in the plan). It is not
 part of release 1.0. ``BIST_CTRL`` and ``BIST_STATUS`` keep their addresses,
 fields and reset values at both levels, and a write of 0 to ``BIST_CTRL``
-still re-arms the controller. Only the following changes are seen at the
-ring.
+still re-arms the controller. After that write, ``done`` and the fail bits
+hold until the next run starts or the core is reset. Only the following
+changes are seen at the ring.
 
 ==========================  ===================  ===============================
 item                        release 1.0          release 1.1
@@ -149,8 +155,10 @@ line-end queue                  a line end that meets 8 recorded ones is dropped
                                 the output takes one in the same cycle
 packet store                    judged at a packet's first group; a packet that meets 4
                                 stored ones is dropped whole
-route change against traffic    applied at the old link's next start group, then from the
-                                new link's next start group
+route change against traffic    applied at the old link's next start group, unless the
+                                route is written back to that link first. The new link is
+                                then taken from its next start group, even one in that
+                                same cycle
 ``CHAN_MODE`` against traffic   enable 0 stops the input at once and the output at its
                                 superblock end; rate and lanes change at the next output
                                 superblock

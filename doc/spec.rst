@@ -132,14 +132,15 @@ bits         field   meaning
 ``[8:0]``    length  video: payload groups that follow, 1 to 501
 ===========  ======  ==========================================================
 
-Characters 1 to 3 of a header group are zero when sent and ignored when
-received. A gap group is a header group of kind ``00`` or ``11`` and has no
-payload. A data-island packet has a fixed payload of 8 groups. A video
-header with length 0 counts as a gap group. Packets never cross a
-superblock start: a receiver restarts its parser at every start word, and a
-packet cut short there ends at the cut. The video groups received before a
-cut are kept, the line end of a cut video packet is lost, and a cut data
-island is discarded.
+Header bits outside the fields of the table and characters 1 to 3 of a
+header group are 0 when sent and ignored when received (an island header
+is ``16'h8000``, and a gap group is all zero). A gap group is a header
+group of kind ``00`` or ``11`` and has no payload. A data-island packet has
+a fixed payload of 8 groups. A video header with length 0 counts as a gap
+group. Packets never cross a superblock start: a receiver restarts its
+parser at every start word, and a packet cut short there ends at the cut.
+The video groups received before a cut are kept, the line end of a cut
+video packet is lost, and a cut data island is discarded.
 
 Video formats and legal pairs
 -----------------------------
@@ -196,9 +197,10 @@ decodes the four lane symbols and keeps superblock lock:
 
 * Unlocked, it waits for a start word and locks on it.
 * Locked, it takes 510 data words, then expects a start word. Any other
-  word there drops lock, raises the lock-lost event and discards the
-  superblock in progress. The front end is then unlocked and may lock on
-  that same word if it is a start word.
+  word there drops lock and raises the lock-lost event, and lock is lost
+  nowhere else. The superblock just received is complete and is still
+  released whole. The front end is then unlocked and waits for the next
+  start word.
 * A symbol with ``ctl`` other than ``01`` in a data position raises the
   coding-error event. Its 16 character bits are used as a data character.
 
@@ -259,9 +261,13 @@ either disconnected, waiting for a link, or connected to a link:
 
 * When the route of a connected channel changes, the channel stays on its
   old link until that link's next start group, which it does not receive.
-  If the old link is not locked, the channel leaves it at once.
+  If the old link is not locked, the channel leaves it at once. A route
+  written back to the old link before that start group leaves the channel
+  connected.
 * A waiting channel receives nothing until its new link releases a start
-  group. It is connected from that group on.
+  group. It is connected from that group on. When the new link releases a
+  start group in the cycle in which the channel leaves its old link, the
+  channel takes it.
 * A channel whose enable bit is 0 is disconnected at the old link's
   boundary in the same way, and then receives nothing.
 
@@ -306,8 +312,11 @@ that group already ends a line. A line end arriving at a full queue is
 dropped and raises its own event. Its line's video stays in the buffer and
 leaves in one packet with the next line whose end was kept, so the output
 joins the two lines. The lines received in ``LINE_COUNT`` count the line
-ends that the queue recorded, and the lines sent count the line ends that
-the output sent, so the two agree once the queue is empty.
+ends that the queue recorded. A line end counts as sent when the output
+starts the packet that ends the line, and the two counts agree once the
+output has sent every queued line end. Line ends that a disable empties
+from the queue are not counted as sent, and the counts then stay apart by
+the lines lost.
 
 Packet store
 ~~~~~~~~~~~~
@@ -327,9 +336,12 @@ Output schedule
 one in exactly one cycle. It sends a packet's groups back to back. Between
 packets it chooses in this order:
 
-1. After a line end, blanking is owed: the blank target of ``blank``. Each
-   gap or data-island group sent pays one group. While blanking is owed and
-   the pacing loop does not call for catch-up, no video is sent.
+1. After a line end, blanking is owed: the blank target of ``blank``,
+   taken when the output starts the packet that ends the line. Later
+   changes of ``IN_BLANK`` or ``BLANK_SCALE`` do not change the blanking
+   already owed. Each gap or data-island group sent pays one group. While
+   blanking is owed and the pacing loop does not call for catch-up, no
+   video is sent.
 2. A stored data island, as a header and 8 groups, when at least 9 groups
    remain in the output superblock.
 3. Video, when the pacing loop allows it, as one packet of ``L`` groups: all
@@ -366,13 +378,15 @@ character is scrambled, and each character is coded as an 18-bit symbol.
 A rate generator paces the words: an accumulator adds ``R`` each cycle and a
 word is sent in every cycle where the sum reaches 18, which then is taken
 off. ``lane_out_valid`` marks those words, so a channel at 4 x 10 Gbps sends
-5 words in 9 cycles.
+5 words in 9 cycles. The accumulator starts from 0 when the output starts,
+and keeps its remainder when a new rate takes effect.
 
 When the channel is enabled, the output starts a superblock within a few
 cycles, and its input is taken from the next start group. A new
 rate or lane count takes effect at the next superblock start. When the
-channel is disabled, its input is ignored at once, its output ends the
-current superblock and stops, and its buffers are emptied.
+channel is disabled, its input is ignored at once, and its output ends the
+current superblock and stops. Once the output has stopped, the buffers are
+emptied and ``IN_BLANK`` is cleared.
 
 Configuration ring
 ------------------
@@ -400,7 +414,7 @@ sends no response.
 
 The node answers a command with a 6-byte response frame in its place: byte
 0 holds op ``11`` and the status in bits ``[5:3]``, byte 1 the address, and
-bytes 2 to 5 the register's value after the command.
+bytes 2 to 5 the register's value after the command (0 with status 3).
 
 ======  ===========================================================
 status  meaning
@@ -410,6 +424,9 @@ status  meaning
 2       refused: illegal value
 3       refused: no such register, or a write to a read-only one
 ======  ===========================================================
+
+Status 1 takes precedence over 2. A write that is both illegal and made
+while the core is in reset is refused with status 1.
 
 The controller keeps one command outstanding and waits for its response.
 Core registers are answered once the core holds the new value, and status
@@ -490,10 +507,12 @@ Memory test
 Each level has one ``mbist`` controller for its four macros. Writing 1 to
 ``BIST_CTRL`` starts March C- on all four at once: ascending write 0;
 ascending read 0, write 1; ascending read 1, write 0; descending read 0,
-write 1; descending read 1, write 0; read 0, with all-zero and all-one
-words. While it runs, the macros are taken from the function, and the
+write 1; descending read 1, write 0; read 0. It runs the whole march once
+for each data background, seven times on the line banks and eight times on
+the FEC buffers (see Memory test backgrounds in the plan). While it runs, the macros are taken from the function, and the
 level's traffic must be stopped. ``BIST_STATUS`` reports done, a fail bit
-and one fail bit per macro. A write of 0 re-arms the controller.
+and one fail bit per macro. A write of 0 re-arms the controller, and done
+and the fail bits hold until the next run starts or the core is reset.
 
 Test mode
 ---------

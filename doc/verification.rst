@@ -371,8 +371,8 @@ decoder fault, and coupling faults of the inversion, idempotent and state
 kinds between cells in different words, in either address order, as long
 as they are not linked to other faults. Advances in Electronic Testing:
 Challenges and Methodologies gives these fault models in section 8.3 and the
-march patterns in section 8.4.2. The controller writes only all-zero and
-all-one words, so a coupling between two cells of one word escapes where the
+march patterns in section 8.4.2. The controller of release 1.0 writes only
+all-zero and all-one words, so a coupling between two cells of one word escapes where the
 forced value is the one the word write gives the victim anyway (a rising
 aggressor that sets its victim to 1, or a falling one that clears it).
 Section 8.4.3 of the same book treats memory data backgrounds. March C-
