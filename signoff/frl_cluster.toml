@@ -154,6 +154,8 @@ plusargs = [
   "+test=bist_fault +sram_fault=sweep",
   # over 1,024 repaired blocks on every link, past bit 10 of FEC_COUNT, in about 200,000 cycles
   "+test=fec_count",
+  # a channel enabled between an unrepaired block's arrival and its read-out, whose groups must raise no event
+  "+test=enable_unrep",
 ]
 
 # Workload power of release 1.2

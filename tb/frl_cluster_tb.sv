@@ -1127,6 +1127,121 @@ module frl_cluster_tb;
     ring_reset_keeps_events(32'h0000_00F0, 32'h0000_0008);
   endtask
 
+  // enable a channel while an unrepaired block waits for its read-out
+  // The write of CHAN_MODE starts in block 3 of superblock 2, so that the core
+  // loads it after the block's last character and before its read-out. The
+  // channel takes its input from the next start group, so the block must raise
+  // no unrepaired event. Block 3 of superblock 9 arrives while the channel runs
+  // and must raise it.
+  task automatic run_enable_unrep();
+    localparam int ENABLE_SUPERBLOCK = 2;
+    localparam int LATER_SUPERBLOCK = 9;
+    localparam string BLOCKS_FILE = "tests/cases/blocks_enable_l0.hex";
+    logic [20:0] outcomes [0:63];
+    bit enable_block;
+    bit later_block;
+    int handle;
+    longint first_word;
+    longint first_cycle;
+    longint act_cycle;
+    longint block_end;
+    longint response_cycle;
+    logic [31:0] value;
+
+    // hold the run to its vectors
+    for (int i = 0; i < 64; i++) outcomes[i] = {1'b1, 20'd0};
+    handle = $fopen(BLOCKS_FILE, "r");
+    if (handle == 0) fail($sformatf("cannot read %s", BLOCKS_FILE));
+    else begin
+      $fclose(handle);
+      $readmemh(BLOCKS_FILE, outcomes);
+    end
+    enable_block = 0;
+    later_block = 0;
+    for (int i = 0; i < 64 && !outcomes[i][20]; i++) begin
+      int superblock;
+      int block;
+      superblock = int'(outcomes[i][19:8]);
+      block = int'(outcomes[i][7:4]);
+      if (superblock > ENABLE_SUPERBLOCK && superblock < LATER_SUPERBLOCK)
+        fail($sformatf("%s flags block %0d of superblock %0d, where the run expects none", BLOCKS_FILE, block,
+                       superblock));
+      if (block == 3 && outcomes[i][0] && superblock == ENABLE_SUPERBLOCK) enable_block = 1;
+      if (block == 3 && outcomes[i][0] && superblock == LATER_SUPERBLOCK) later_block = 1;
+    end
+    if (!enable_block || !later_block)
+      fail($sformatf("%s lacks an unrepaired block 3 in superblock %0d or %0d", BLOCKS_FILE, ENABLE_SUPERBLOCK,
+                     LATER_SUPERBLOCK));
+
+    // route link 0 to channel 0, still disabled, and expect its streams from superblock 3
+    blank_scale = 64;
+    link_load(0, "enable", 0);
+    load_expected(0, "enable", 0, 0);
+    follow(0, 0);
+    for (int kind = 0; kind < 2; kind++) stream_index[0][kind] = first_item(kind, 0, ENABLE_SUPERBLOCK + 1);
+    write_top(XBAR_ROUTE, 32'h0000_0004);
+    write_channel(0, BLANK_SCALE, 32'(blank_scale));
+    mode_old[0] = mode_bits(1, 2'd3);
+    fork
+      link_start(0, 0);
+    join_none
+
+    // clear the events while the channel is disabled
+    wait_superblock(0, ENABLE_SUPERBLOCK);
+    clear_channel_events();
+
+    // enable the channel from word 478 of the superblock, and find where the node acts
+    // A write starts at a falling ring edge, so ring_in samples its first byte at
+    // most seven words later, and the node of hop 1 acts 9 ring edges after that.
+    while (link_word(0) < longint'(ENABLE_SUPERBLOCK) * 511 + 479) @(posedge clk);
+    fork
+      set_mode(0, 2, 1, 2'd3);
+      begin
+        do @(posedge ring_clk); while (ring_in_valid !== 1'b1);
+        first_word = link_word(0) - longint'(ENABLE_SUPERBLOCK) * 511 - 1;
+        first_cycle = frl_tb_pkg::cycle;
+        repeat (9) @(posedge ring_clk);
+        act_cycle = frl_tb_pkg::cycle;
+      end
+    join
+    response_cycle = u_ring.out_start_cycle;
+
+    // fail a write outside block 3's arrival or outside the window before its read-out
+    block_end = u_link0.block3_end_time[ENABLE_SUPERBLOCK];
+    $display("[%0t] channel 0: enable from link word %0d, acted on %0d and answered %0d cycles after block 3",
+             $time, first_word, act_cycle - block_end, response_cycle - block_end);
+    if (first_word < 475 || first_word > 510)
+      fail($sformatf("channel 0: the enable started at link word %0d, outside words 475 to 510", first_word));
+    if (act_cycle <= block_end + 2)
+      fail($sformatf("channel 0: the enable was acted on %0d cycles after block 3's last word, before it arrived",
+                     act_cycle - block_end));
+    if (response_cycle >= block_end + 256)
+      fail($sformatf("channel 0: the enable was answered %0d cycles after block 3's last word, after its read-out",
+                     response_cycle - block_end));
+
+    // read the events 4,000 cycles after the write, before superblock 9's block 3 is complete
+    while (frl_tb_pkg::cycle < first_cycle + 4000) @(posedge clk);
+    read_channel(0, EVENTS, value);
+    if (link_word(0) > longint'(LATER_SUPERBLOCK) * 511 + 510)
+      fail($sformatf("channel 0: EVENTS read at link word %0d, after block 3 of superblock %0d", link_word(0),
+                     LATER_SUPERBLOCK));
+    $display("[%0t] channel 0: EVENTS %02h 4,000 cycles after the enable", $time, value[4:0]);
+    if (value[4:0] != 5'd0)
+      fail($sformatf("channel 0: EVENTS %02h after an enable ahead of an unrepaired block's read-out, expected 00",
+                     value[4:0]));
+
+    // find the later unrepaired block reported
+    wait_links(1);
+    drain(20000);
+    check_complete();
+    read_top(FEC_COUNT, value);
+    if (value != {counts[5][15:0], counts[4][15:0]})
+      fail($sformatf("link 0: FEC_COUNT %0d repaired and %0d unrepaired, expected %0d and %0d", value[15:0],
+                     value[31:16], counts[4], counts[5]));
+    expect_top_events(32'h0000_FFFF, 32'h0000_0010, "enable");
+    check_channel_status(0, 32'h0000_0008);
+  endtask
+
   // channel node checks
 
   // discard frames of other lengths, decode the whole ID address, and hold a
@@ -1214,7 +1329,6 @@ module frl_cluster_tb;
     bytes[1] = CHAN_STATUS;
     for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
     count_before = u_ring.frame_count;
-    u_ring.between_edges = 1;
 
     // send the read, its first byte sampled at the first rising edge after this one
     @(posedge ring_clk);
@@ -1227,7 +1341,6 @@ module frl_cluster_tb;
       end
     join
     u_ring.receive(count_before, received);
-    u_ring.between_edges = 0;
     result = {u_ring.frame[5], u_ring.frame[4], u_ring.frame[3], u_ring.frame[2]};
     if (!received || u_ring.frame[0] != 8'hC8 || u_ring.frame[1] != CHAN_STATUS || result != 32'd0)
       fail($sformatf("channel 0: status read met by a core reset before its snapshot answered %02h with %08h",
@@ -2146,6 +2259,7 @@ module frl_cluster_tb;
     drain(20000);
     check_complete();
     test_mode_resets();
+    ring_reset_frames();
   endtask
 
   // pulse both reset pins in test mode, with the links idle
@@ -2200,7 +2314,6 @@ module frl_cluster_tb;
     bytes[1] = hop == TOP_HOP ? LINK_STATUS : CHAN_STATUS;
     for (int i = 2; i < 6; i++) bytes[i] = 8'h00;
     count_before = u_ring.frame_count;
-    u_ring.between_edges = 1;
 
     // send the read, its first byte sampled at the first rising edge after this one
     @(posedge ring_clk);
@@ -2221,11 +2334,100 @@ module frl_cluster_tb;
     repeat (2) @(posedge ring_clk);
     #1;
     u_ring.read_register(hop, ID, 0, value);
-    u_ring.between_edges = 0;
     $display("[%0t] hop %0d: status read cancelled by a ring reset, ID %08h read from the first cycle after it", $time,
              hop, value);
     if (value != (hop == TOP_HOP ? 32'h4652_4C00 : 32'h4652_4C01))
       fail($sformatf("hop %0d: ID %08h read from the first cycle after a ring reset", hop, value));
+  endtask
+
+  // find every core register of the ring at its reset value
+  task automatic expect_ring_reset_values(input string what);
+    expect_top(XBAR_ROUTE, 32'hFFFF_FFFF, 32'd0, what);
+    expect_top(FEC_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, what);
+    expect_top(TOP_BIST_CTRL, 32'hFFFF_FFFF, 32'd0, what);
+    for (int c = 0; c < 4; c++) begin
+      expect_channel(c, CHAN_MODE, 32'hFFFF_FFFF, 32'd0, what);
+      expect_channel(c, PACE, 32'hFFFF_FFFF, 32'h0300_0010, what);
+      expect_channel(c, BLANK_SCALE, 32'hFFFF_FFFF, 32'h0000_0100, what);
+      expect_channel(c, CHAN_BIST_CTRL, 32'hFFFF_FFFF, 32'd0, what);
+    end
+  endtask
+
+  // send a frame whose first byte ring_in samples at edge first_edge after a ring reset
+  // The ring is still in reset at the first two edges after the release, so a
+  // frame that starts there must leave nothing at ring_out and change no
+  // register. A read of the top's ID that starts at the third edge is answered.
+  task automatic ring_reset_frame(input logic [7:0] bytes [0:15], input int length, input int first_edge);
+    string what;
+    string text;
+    longint release_cycle;
+    longint busy_before;
+    int count_before;
+    bit received;
+    bit answer;
+
+    text = "";
+    for (int i = 0; i < length; i++) text = {text, $sformatf(" %02h", bytes[i])};
+    what = $sformatf("%0d-byte frame%s from edge %0d after a ring reset", length, text, first_edge);
+    answer = first_edge >= 3;
+
+    // hold the ring reset for four ring cycles and release it between edges
+    @(posedge ring_clk);
+    #2 ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #3 ring_rst_n = 1'b1;
+    release_cycle = u_ring.ring_cycle;
+    busy_before = u_ring.out_busy_cycles;
+    count_before = u_ring.frame_count;
+
+    // drive each byte at a falling edge, so that the next rising edge samples it
+    repeat (first_edge - 1) @(posedge ring_clk);
+    u_ring.send(bytes, length);
+    if (u_ring.in_start_ring_cycle - release_cycle != longint'(first_edge))
+      fail($sformatf("ring: %s had its first byte sampled at edge %0d", what,
+                     u_ring.in_start_ring_cycle - release_cycle));
+
+    // wait for a frame at ring_out
+    u_ring.receive(count_before, received);
+    text = "";
+    for (int i = 0; i < u_ring.frame_length && i < 16; i++) text = {text, $sformatf(" %02h", u_ring.frame[i])};
+    if (answer) begin
+      if (!received || u_ring.frame_length != 6 || u_ring.frame[0] != 8'hC0 || u_ring.frame[1] != ID
+          || {u_ring.frame[5], u_ring.frame[4], u_ring.frame[3], u_ring.frame[2]} != 32'h4652_4C00)
+        fail($sformatf("ring: %s answered with %0d bytes%s, expected c0 1f 00 4c 52 46", what,
+                       received ? u_ring.frame_length : 0, received ? text : ""));
+      else
+        $display("[%0t] ring: %s answered with the top's ID", $time, what);
+    end else begin
+      if (received)
+        fail($sformatf("ring: %s left %0d bytes%s at ring_out", what, u_ring.frame_length, text));
+      else if (u_ring.out_busy_cycles != busy_before)
+        fail($sformatf("ring: %s left ring_out_valid not low for %0d cycles", what,
+                       u_ring.out_busy_cycles - busy_before));
+      else
+        $display("[%0t] ring: %s left nothing at ring_out", $time, what);
+    end
+
+    // find every register unchanged
+    expect_ring_reset_values(what);
+  endtask
+
+  // meet the end of a ring reset with frames, the ring idle
+  task automatic ring_reset_frames();
+    logic [7:0] passing [0:15];
+    logic [7:0] id_read [0:15];
+    for (int i = 0; i < 16; i++) begin
+      passing[i] = 8'h00;
+      id_read[i] = 8'h00;
+    end
+    passing[2] = 8'h40;
+    passing[4] = 8'h04;
+    id_read[0] = 8'h80;
+    id_read[1] = ID;
+    ring_reset_frame(passing, 8, 1);
+    ring_reset_frame(id_read, 6, 1);
+    ring_reset_frame(id_read, 6, 2);
+    ring_reset_frame(id_read, 6, 3);
   endtask
 
   // cancel a status read at every node, then find the core's events still there
@@ -2923,6 +3125,7 @@ module frl_cluster_tb;
       "fec": run_fec();
       "fec_count": run_fec_count();
       "ring_events": run_ring_events();
+      "enable_unrep": run_enable_unrep();
       "route": run_route();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();

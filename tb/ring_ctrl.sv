@@ -23,6 +23,12 @@ module ring_ctrl
   int worst_latency = 0;
   int last_latency = 0;
 
+  // where the last frame started at each port, and output cycles not idle
+  longint in_start_ring_cycle = 0;
+  longint out_start_cycle = 0;
+  longint out_busy_cycles = 0;
+  bit in_last_valid = 0;
+
   initial begin
     ring_in_data = 8'd0;
     ring_in_valid = 1'b0;
@@ -30,6 +36,11 @@ module ring_ctrl
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    if (ring_in_valid === 1'b1 && !in_last_valid) in_start_ring_cycle = ring_cycle;
+    in_last_valid = ring_in_valid === 1'b1;
+    if (ring_out_valid !== 1'b0) out_busy_cycles++;
+    if (ring_out_valid === 1'b1 && collect_length == 0) out_start_cycle = frl_tb_pkg::cycle;
+
     if (ring_out_valid === 1'b1) begin
       if (collect_length < 16) collect[collect_length] = ring_out_data;
       collect_length++;
@@ -42,22 +53,18 @@ module ring_ctrl
     end
   end
 
-  // drive each byte half a cycle after a rising edge instead of at it
-  // In Verilator the ring's input register can take a byte at the very edge
-  // that drives it, so a check that counts edges from a frame's first byte sets
-  // this, and every simulator then samples the byte at the next rising edge.
-  bit between_edges = 0;
-
   // drive bytes on consecutive ring cycles, then one idle cycle
+  // Each byte is driven at a falling edge, so that the next rising edge
+  // samples it in every simulator. Driven at the rising edge, a byte was
+  // taken at that same edge by registers behind a clock tree in a netlist,
+  // or by the RTL's input register in Verilator.
   task automatic send(input logic [7:0] bytes [0:15], input int length);
     for (int i = 0; i < length; i++) begin
-      if (between_edges) @(negedge ring_clk);
-      else @(posedge ring_clk);
+      @(negedge ring_clk);
       ring_in_data <= bytes[i];
       ring_in_valid <= 1'b1;
     end
-    if (between_edges) @(negedge ring_clk);
-    else @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_data <= 8'd0;
     ring_in_valid <= 1'b0;
     @(posedge ring_clk);

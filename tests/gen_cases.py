@@ -391,6 +391,17 @@ def unrep_profile():
     return Profile("unrep", {0: LinkCase(superblocks, errors)})
 
 
+def enable_profile():
+    """Unrepairable block 3 in the first three superblocks and in superblock 9, the others clean."""
+    builder = TrafficBuilder(seeded(12, 0))
+    superblocks = fill_superblocks(builder, 12, active=1440, maximum=501, fill=0.75)
+    rng = seeded(122, 0)
+    errors = []
+    for superblock in (0, 1, 2, 9):
+        errors += unrepairable_errors(rng, superblocks[superblock], superblock, 3)
+    return Profile("enable", {0: LinkCase(superblocks, errors)})
+
+
 def blank_profile():
     """A long line with more than 4,096 blanking groups after it, then a short line."""
     builder = TrafficBuilder(seeded(9, 0))
@@ -442,6 +453,7 @@ PROFILES = {
     "golden": golden_profile,
     "overflow": overflow_profile,
     "unrep": unrep_profile,
+    "enable": enable_profile,
     "blank": blank_profile,
     "flood": flood_profile,
 }
