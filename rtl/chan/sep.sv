@@ -127,7 +127,7 @@ module sep (
       join_valid <= data_group && take_high;
       join_start <= start;
       join_restart <= start || !enable;
-      ev_unrep <= accept && in_unrep;
+      ev_unrep <= data_group && in_unrep;
     end
   end
 

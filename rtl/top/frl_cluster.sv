@@ -130,14 +130,19 @@ module frl_cluster (
   );
 
   // register the ring ports at the pins
+  // The input valid stays out of the ring reset. The node must see a frame
+  // that is still running at the pin when the reset ends, and not the
+  // register's reset value, or it takes the frame up in its middle.
+  always_ff @(posedge ring_clk) begin
+    ring_port_in_valid <= ring_in_valid;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_port_in_valid <= 1'b0;
       ring_port_in_data <= 8'h00;
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'h00;
     end else begin
-      ring_port_in_valid <= ring_in_valid;
       ring_port_in_data <= ring_in_data;
       ring_out_valid <= ring_chan_valid[3];
       ring_out_data <= ring_chan_data[3];
