@@ -92,6 +92,27 @@ proc count_violations {report} {
   return $count
 }
 # Repair one round and route what it changed
+# Find the input ports that meet logic without a buffer or inverter
+# Setup repair at placement removes buffers that it finds needless, and in
+# run 13a it took the port buffer of rx_l1_valid, so that the port drove a
+# gate of the front end directly.
+proc bare_input_ports {block} {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 proc repair_round {block build_dir min_routing_layer max_routing_layer fill_cells eco_setup_margin eco_hold_margin limits} {
   # Note each net's pins and each cell's master and place
   array set pins_before {}
@@ -151,6 +172,16 @@ proc repair_round {block build_dir min_routing_layer max_routing_layer fill_cell
     $net setDoNotTouch 1
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+  # Buffer each bare input port at its pin, ahead of hold repair
+  foreach bterm [bare_input_ports $block] {
+    set pin_box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::port_buffer -location $location \
+      -buffer_name ${label}_port_buffer -net_name ${label}_port
+    puts "eco: buffered [$bterm getName] at its pin"
+  }
   set hops [release_bus_hops [ord::get_db_block]]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 0.2 -warn_on_max_buffer_count
 
@@ -245,9 +276,11 @@ proc repair_round {block build_dir min_routing_layer max_routing_layer fill_cell
 set hold_margin $eco_hold_margin
 for {set round 1} {$round <= 3} {incr round} {
   set misses [time_routed_wires $build_dir $level $platform_dir eco_round$round]
-  if {$misses == 0} {
+  set bare [llength [bare_input_ports $block]]
+  if {$misses == 0 && $bare == 0} {
     break
   }
+  puts "eco: $bare input ports without a buffer"
   puts "eco: round $round repairs"
   set violations [repair_round $block $build_dir $min_routing_layer $max_routing_layer $fill_cells $eco_setup_margin $hold_margin \
     $build_dir/eco_round${round}_limits.rpt]
