@@ -1270,16 +1270,17 @@ module frl_cluster_tb;
 
     // follow a read of ID with an op 00 frame after one idle cycle
     // Channel 0's node is ready to answer while the frame passes it, so the
-    // response must wait for the frame and leave the ring after it.
+    // response must wait for the frame and leave the ring after it. The bytes
+    // are driven at falling edges, as the ring controller drives its own.
     passing[0] = 8'h05;
     for (int i = 1; i < 16; i++) passing[i] = 8'(8'h30 + i);
     count_before = u_ring.frame_count;
     for (int i = 0; i < 21; i++) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
       u_ring.ring_in_valid <= i != 6;
       u_ring.ring_in_data <= i < 6 ? bytes[i] : i == 6 ? 8'h00 : passing[i - 7];
     end
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     u_ring.ring_in_valid <= 1'b0;
     u_ring.ring_in_data <= 8'h00;
     limit = u_ring.ring_cycle + 200;
