@@ -67,9 +67,13 @@ C3   One unrepaired header or an overflow shifted    medium    Packets restart a
      every later line until reset.                             each line end is kept as a pointer beside the   intact after an unrepaired header and after
                                                                line buffer, so the output ends each line       overflow.
                                                                where the input did.
-C4   A ring access just after reset was taken up in  medium    A frame is one unbroken run of ``valid``.       ``ring_reset``: a frame started in the first
-     mid-frame and executed as another command.                After a reset a node ignores its input until    ring cycle after the reset gets no response,
-                                                               ``valid`` has been low.                         and the retry is answered.
+C4   A ring access just after reset was taken up in  medium    A frame is one unbroken run of ``valid``.       ``ring_reset``: frames whose first byte is
+     mid-frame and executed as another command.                After a reset a node ignores its input until    sampled at the first or second edge after the
+                                                               ``valid`` has been low.                         release leave nothing at ``ring_out`` and
+                                                               The top's pin register of ``ring_in_valid``     change no register, and one sampled at the
+                                                               stays out of the ring reset, so that it shows   third edge is answered. A read started in the
+                                                               a frame still running.                          first ring cycle after the reset gets no
+                                                                                                               response, and the retry is answered.
 ===  ==============================================  ========  ==============================================  ============================================
 
 Rows C1 to C4 came from the second review.

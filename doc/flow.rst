@@ -167,8 +167,12 @@ routing, so that the router sees them. At both levels an eco stage
 (``flow/eco.tcl``) then repairs the last misses on the extracted wires, in
 up to three rounds: slew and load on the nets of the limit report alone,
 setup, and hold with a margin just under 0 (1 ps in later rounds). A delay
-cell goes in front of each pin whose hold miss the repair leaves. Each
-round that routes clean is saved, and a later round that does not route
+cell goes in front of each pin whose hold miss the repair leaves. An input
+port whose net reaches anything but a buffer or an inverter gets a buffer
+at its pin ahead of hold repair, and such a port calls for a round even
+where timing is met, since setup repair at placement can
+remove a port buffer that it finds needless (``rx_l1_valid`` in run 13a).
+Each round that routes clean is saved, and a later round that does not route
 clean leaves the last clean one. The flow's constraints keep 10 ps more
 hold at the FEC buffers' inputs than sign-off's: in run 7f sign-off read
 0.3 ps of hold into one of them where the flow read no end under 2.9 ps. The final stage checks placement and

@@ -170,6 +170,12 @@ fec           every block of all four links flagged for eight block periods,
               once, the overrun event of every link, late blocks delivered
               as received and all others corrected, and channel 1's
               catch-up behind them (see Mutants)
+enable_unrep  channel 0 enabled by a ``CHAN_MODE`` write that the core loads
+              after an unrepaired block 3 has arrived and before its
+              read-out (``enable`` vectors); its ``EVENTS`` must read 0
+              4,000 cycles later, since it takes no group of that block,
+              and an unrepaired block that arrives later while it runs must
+              raise the unrepaired-group event
 route         route changes between live links and away from an unplugged
               one, a channel disabled and re-enabled in mid-traffic, refused
               ``CHAN_MODE`` writes, hop counts and frames of other lengths,
@@ -187,7 +193,13 @@ ring_reset    a ring reset alone in mid-traffic, a frame started in its first
               the traffic, both resets through their pins in test mode,
               where every node and core must answer while the pins are
               high, a ring reset pulse must return the nodes' sets to their
-              reset values, and a core in reset must refuse reads and writes
+              reset values, and a core in reset must refuse reads and
+              writes; last, with the ring idle, frames whose first byte is
+              sampled at the first and second edge after a ring reset
+              (``00 00 40 00 04 00 00 00``, an op ``00`` frame that holds a
+              write of ``XBAR_ROUTE``, and a read of ``ID``) must leave
+              nothing at ``ring_out`` and change no core register, and the
+              read of ``ID`` sampled from the third edge must be answered
 slow          format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
               lines, refused 4K120 at 3 x 6, ``IN_BLANK`` and ``LINE_COUNT``
               read while lines arrive
@@ -323,6 +335,27 @@ queue's room signal low for the first line end of channel 3. That run
 printed ``island 0 of the flood dropped, while the store had room for
 four`` and ``line end 0 dropped, while the queue had room for eight``, with
 2 errors.
+
+The checks of frames met by a ring reset and of ``enable_unrep`` were seen
+to fail on release 1.2's RTL, before the ring input valid register left the
+ring reset and the unrepaired-group event was limited to the groups that a
+channel takes. The first 8-byte frame was taken from its third byte as a
+write of 4 to ``XBAR_ROUTE``, which was answered and read back as 4, the read
+of ``ID`` from the first and second edge left frames of 4 and 5 bytes at
+``ring_out``, and ``enable_unrep`` read ``EVENTS`` 08:
+
+.. code-block:: text
+
+   ERROR ring: 8-byte frame 00 00 40 00 04 00 00 00 from edge 1 after a ring reset left 6 bytes c0 00 04 00 00 00 at ring_out
+   ERROR 8-byte frame 00 00 40 00 04 00 00 00 from edge 1 after a ring reset: top register 00 reads 00000004, expected 00000000 under mask ffffffff
+   ERROR ring: 6-byte frame 80 1f 00 00 00 00 from edge 1 after a ring reset left 4 bytes 00 00 00 00 at ring_out
+   ERROR ring: 6-byte frame 80 1f 00 00 00 00 from edge 2 after a ring reset left 5 bytes 1f 00 00 00 00 at ring_out
+   ERROR channel 0: EVENTS 08 after an enable ahead of an unrepaired block's read-out, expected 00
+
+The guards of ``enable_unrep`` on where the write lands were seen to fail
+with the write started after link word 440 (``outside words 475 to 510``)
+and after word 560 (``answered 302 cycles after block 3's last word, after its
+read-out``), in a copy of the bench that was not kept.
 
 Memory fault runs
 -----------------
