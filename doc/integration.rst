@@ -12,11 +12,13 @@ it from north to south, the configuration ring and the test pins are on
 the south edge, and the supply enters through 42 bumps onto M9. Every top
 port is registered next to its pin.
 
-Figures in this document that depend on the routed layout come from the
-run that each section names, and from run 5 (``runs/r05_second_pass.rst``)
-where none is named. Both levels are signed off in release 1.0 (run 8r)
-and release 1.1 (run 9r). The open items that concern integration are
-listed at the end.
+These notes describe release 1.3, whose two levels are signed off on the
+build of its release run 13r (``runs/r13r_release.rst``). Its clock
+arrivals and port margins below come from that run. Other figures that
+depend on the routed layout come from the run that each section names, and
+from run 5 (``runs/r05_second_pass.rst``) where none is named. Every
+release since run 5 keeps its outline, pins, macros and bumps. The open
+items that concern integration are listed at the end.
 
 Pins
 ----
@@ -105,7 +107,7 @@ held data qualified by a synchronised request or acknowledge. The
 constraints reserve 30 ps of setup and 8 ps of hold uncertainty on each
 clock, which is the whole allowance for the jitter of the clocks that you
 deliver. Each clock pin feeds the block's own tree, which keeps the
-register clock slew within 60 ps at TT (40.0 ps in run 5).
+register clock slew within 60 ps at TT (34.8 ps in run 13r).
 
 The constraints set no source latency. The edge at the clock pin is time 0,
 and every port budget counts from the mean arrival of that clock at the
@@ -117,18 +119,19 @@ its sink delay.
 =============  ========  ========  ===================  =================================
 clock          SS        FF        spread at SS         port registers from the mean, SS
 =============  ========  ========  ===================  =================================
-``clk``        443 ps    265 ps    409.9 to 459.1 ps    at most 15.6 ps
-``ring_clk``   327 ps    192 ps    322.0 to 329.2 ps    at most 3.6 ps
+``clk``        447 ps    270 ps    414.1 to 466.0 ps    at most 12.5 ps
+``ring_clk``   288 ps    173 ps    285.7 to 293.9 ps    at most 4.1 ps
 =============  ========  ========  ===================  =================================
 
-These are the mean arrivals of run 5's routed top, from the final stage's
-clock reports. The sign-off of the same layout measured 444 ps and 267 ps
-for ``clk``. The last column is the sign-off's port skew. Inside the
-block, the top's tree reaches the partition clock pins at 211 to 245 ps
-(SS) and 124 to 144 ps (FF), and each partition adds its own insertion
-delay of 214 ps (SS) and 127 ps (FF). The core clock's arrivals over the
-registers and SRAMs of both levels span 82.4 ps at SS in run 5's flat
-timing, within the 100 ps that the specification allows.
+These are the mean arrivals of run 13r's routed top, from the final stage's
+clock reports. The sign-off of the same layout measured 446 ps and 271 ps
+for ``clk`` and 287 ps and 173 ps for ``ring_clk``. The last column is the
+sign-off's port skew. Inside the block, the top's tree reaches the
+partition clock pins at 218.4 to 227.4 ps (SS) and 130.0 to 134.5 ps (FF),
+and each partition adds its own insertion delay of 220 ps (SS) and 129 ps
+(FF). The core clock's arrivals over the registers and SRAMs of both
+levels span 73.8 ps at SS in run 13r's flat timing, within the 100 ps that
+the specification allows.
 
 Port budgets
 ------------
@@ -139,21 +142,23 @@ rest of the cycle, less the uncertainty. Minimum delays are 0 ps, so the
 block meets hold with no delay outside it. Every input, the clock pins
 included, is timed with a ``BUFx2_ASAP7_75t_L`` driver and every port with
 5 fF of load, so buffer your wires next to the pins. The last two columns give the block's own
-worst margin on these paths in run 5's sign-off.
+worst margin on these paths in run 13r's flat timing, with both levels'
+netlists and wires, in the ``func`` mode and for the scan ports in the
+``shift`` mode.
 
 =============================  ============  ===========  =============  ==============
 ports                          clock         your side    setup at SS    hold at FF
 =============================  ============  ===========  =============  ==============
-``rx_l*``                      ``clk``       400 ps in    +243.9 ps      +28.6 ps
-``tx_c*``                      ``clk``       450 ps out   +352.9 ps      +44.4 ps
-``nbr_xbar_in``                ``clk``       500 ps in    +46.6 ps       +15.6 ps
-``nbr_xbar_out``               ``clk``       500 ps out   +215.6 ps      +49.9 ps
-``ring_in_*``                  ``ring_clk``  4 ns in      +5,555.0 ps    +86.5 ps
-``ring_out_*``                 ``ring_clk``  4 ns out     +5,757.6 ps    +70.3 ps
-scan ports of chains 0 to 5    ``clk``       4 ns in and  +5,510.1 ps    +21.3 ps
-                                             out
-scan ports of chains 6 and 7   ``ring_clk``  4 ns in and  +5,541.4 ps    +22.9 ps
-                                             out
+``rx_l*``                      ``clk``       400 ps in    +184.6 ps      +5.4 ps
+``tx_c*``                      ``clk``       450 ps out   +308.2 ps      +59.3 ps
+``nbr_xbar_in``                ``clk``       500 ps in    +54.0 ps       +19.3 ps
+``nbr_xbar_out``               ``clk``       500 ps out   +202.0 ps      +68.3 ps
+``ring_in_*``                  ``ring_clk``  4 ns in      +5,644.6 ps    +57.7 ps
+``ring_out_*``                 ``ring_clk``  4 ns out     +5,710.7 ps    +79.7 ps
+``scan_in``, chains 0 to 7     ``clk``,      4 ns in      +5,616.8 ps    +9.4 ps
+                               ``ring_clk``
+``scan_out``, chains 0 to 7    ``clk``,      4 ns out     +5,595.0 ps    +67.6 ps
+                               ``ring_clk``
 =============================  ============  ===========  =============  ==============
 
 The scan budgets hold in the ``shift`` mode, with its 10 ns clocks. In the
@@ -162,8 +167,9 @@ clock (500 ps), so that their buffers and wires are still timed.
 
 The neighbour bus budgets add up to the whole cycle. Between two clusters
 in a column the wire and any clock skew between them are covered only by
-the block's margins, which in run 5 were 215.6 ps on the driving cluster's
-``nbr_xbar_out`` and 46.6 ps on the receiving cluster's ``nbr_xbar_in``.
+the block's margins, which in run 13r were 202.0 ps on the driving
+cluster's ``nbr_xbar_out`` and 54.0 ps on the receiving cluster's
+``nbr_xbar_in`` for setup, and 68.3 ps and 19.3 ps for hold.
 Abut the clusters so that the bus pins meet, feed their ``clk`` pins for
 the same mean arrival, and time the joint flat.
 
@@ -521,10 +527,13 @@ block's own drop, must stay within the voltages of those corners.
 Open items at hand-off
 ----------------------
 
-Releases 1.0 and 1.1 have no open item: both levels give SIGNOFF PASS and
-every own check passes on each release build (README). Release 1.1 keeps
-release 1.0's pins, outlines, LEFs, scan chains and ring interface, so an
-integration of release 1.0 can take release 1.1's views in their place.
+Release 1.3 has no open item: both levels give SIGNOFF PASS and every own
+check passes on the build of its release run 13r (README). Every release
+keeps release 1.0's pins, outlines, scan ports and ring interface, so an
+integration of an earlier release can take release 1.3's views in their
+place. Release 1.3 rebuilt both clock trees, so balance your tree to the
+arrivals above and not to an earlier release's, and it mends two defects
+of release 1.2 at the ring and the unrepaired-group event (doc/release.rst).
 Each bit of the neighbour bus crosses the east partitions in the corridor
 on one M7 wire for each hop, and no bus wire over a partition leaves the
 corridor. The weaknesses that

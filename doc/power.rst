@@ -203,17 +203,19 @@ pins. The project's own flat analysis (``scripts/flat_ir.py``) solves one
 grid of partitions and top at 1.25 times the power, fed at the same points
 under the pads.
 
+The table gives the drops of release 1.3, from its release run 13r.
+
 =================================  ===========  ===========  =========
 analysis                           VDD          VSS          limit
 =================================  ===========  ===========  =========
 sign-off, frl_chan                 0.41%        0.44%        0.5%
-sign-off, frl_cluster top          1.62%        1.56%        1.9%
-flat, 1.25 times the power         2.42%        2.56%        3%
+sign-off, frl_cluster top          1.72%        1.48%        1.9%
+flat, 1.25 times the power         2.62%        2.67%        3%
 =================================  ===========  ===========  =========
 
 The flat maps show the drop along every row, blue for none and red for 3%.
 ``scripts/flat_ir.py --maps FOLDER`` draws them, and the two below come
-from the release run 8r.
+from the release run 13r.
 
 .. image:: images/ir_VDD.png
    :alt: flat VDD drop at 1.25 times the workload's power
@@ -221,7 +223,7 @@ from the release run 8r.
 .. image:: images/ir_VSS.png
    :alt: flat VSS drop at 1.25 times the workload's power
 
-``scripts/ir_maps.py`` draws each level's maps from the sign-off command's
+``scripts/ir_maps.py`` draws each level's maps of run 13r from the sign-off command's
 instance voltages, the worst instance of each pixel, blue for none and red
 for the level's limit (0.5% and 1.9% of 0.7 V):
 

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``0b44a7a``. It mends two defects of release 1.2's
+RTL and is laid out anew with release 1.2's floorplan, pins, macros and
+corridor:
+
+* The top's pin register of ``ring_in_valid`` stays out of the ring reset.
+  In release 1.2 it read 0 at the first edge after a ring reset while a
+  frame was still running at the pin, so the top node took the frame up in
+  its middle (a write of ``XBAR_ROUTE`` from an op ``00`` frame, stray
+  frames at ``ring_out``).
+* A channel raises the unrepaired-group event only for the data groups that
+  it takes. In release 1.2 it raised it for unrepaired groups that arrived
+  after an enable and before the channel's first start group.
+
+The ``ring_reset`` run now meets the end of a ring reset with frames, and
+the new ``enable_unrep`` run enables a channel ahead of an unrepaired
+block's read-out (doc/verification.rst). The eco stage buffers any input
+port that the placement's setup repair left without its buffer. The figures
+come from release run 13r (``runs/r13r_release.rst``), and the layout rounds
+in ``runs/r13a_ring_reset.rst``.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold is thinner than in release 1.2, and met: +1.5 ps at the top's
+  sign-off (+6.7), on a scan path inside the corrector, and +2.3 ps flat
+  (+3.8). The constraints' 8 ps of hold uncertainty stands beside it.
+* The frames met by a ring reset start at the first to third edge with the
+  ring idle. A frame that starts while the reset is still asserted, and the
+  test-mode reset, are not driven. The partitions' nodes never see a frame
+  cut in its middle, since the top node swallows it, so a fault of that
+  kind at a partition's ring input would not be caught.
+* ``enable_unrep`` enables the channel at one point, while block 3 is
+  pending. Enables while blocks 0 to 2 are pending, and route changes, are
+  not driven, and when the core loads ``CHAN_MODE`` is bounded from the
+  ports rather than observed.
+* The ring controller of the bench drives its bytes at the falling edge.
+  Driven at the rising edge, a netlist simulation without delays takes the
+  valid of the top's ring input one edge before its data, since the valid
+  register reads the port directly. This is a race of the simulation: the
+  netlist is equivalent to the RTL and the port meets hold at every corner.
+* The eco stage mends bare input ports only. An output port without its
+  buffer is found by the sign-off alone.
+* Release 1.2's weaknesses below stand, except its margins: the SRAM
+  clocks, the top's delayed tree root, the flat skew's SRAM pins, the power
+  estimate and the eco's coupling bound.
+
 Release 1.2
 -----------
 
@@ -16,6 +65,9 @@ gives them against release 1.1's.
 Known weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* A frame running at the pins when a ring reset ends is taken up in its
+  middle by the top node, and a channel raises the unrepaired-group event
+  for groups before its first start group. Release 1.3 mends both.
 * Margins worse than release 1.1's, all met: partition setup +13.7 ps
   (+24.4), flat hold +3.8 ps (+4.3), bus input hold +3.8 ps (+10.7), setup
   with the coupling bound +5.7 ps (+23.7), flat skew 82.0 ps (80.0), flat

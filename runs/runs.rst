@@ -18,7 +18,10 @@ timed release 1.1's build flat again with every register clocked in the
 shift mode and each port group reported. Runs 12a to 12f are the layout
 rounds of release 1.2's clock gating and 12r its release run, where a route row gives the level's
 final stage in the flow's own timing, and 12e repaired run 12d's top again
-against the coupling bound.
+against the coupling bound. Runs 13a, 13a2 and 13b are the layout rounds of
+release 1.3's ring reset and unrepaired event mends, where 13a2 tried port
+buffers kept from the placement's repair and was dropped, and 13r is its
+release run.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -118,4 +121,14 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 12r    frl_chan     sign-off    +13.7      0         +13.2      n/a       0      4,394 um2   ``r12r_release``
 12r    frl_cluster  sign-off    +77.7      0         +6.7       n/a       0      9,210 um2   ``r12r_release``
 12r    both, flat   route       +62.8      0         +3.8       n/a       n/a    n/a         ``r12r_release``
+13a    frl_chan     sign-off    +36.5      0         +10.3      n/a       0      4,416 um2   ``r13a_ring_reset``
+13a    frl_cluster  route       +27.7      0         +2.3       n/a       0      n/a         ``r13a_ring_reset``
+13a    both, flat   route       +42.1      0         +2.3       n/a       n/a    n/a         ``r13a_ring_reset``
+13a2   frl_cluster  sign-off    +81.1      0         -14.7      n/a       n/a    n/a         ``r13a_ring_reset``
+13a2   both, flat   route       +69.4      0         -3.7       n/a       n/a    n/a         ``r13a_ring_reset``
+13b    frl_cluster  sign-off    +33.0      0         +1.5       n/a       n/a    9,379 um2   ``r13a_ring_reset``
+13b    both, flat   route       +42.1      0         +2.3       n/a       n/a    n/a         ``r13a_ring_reset``
+13r    frl_chan     sign-off    +36.5      0         +10.3      n/a       0      4,416 um2   ``r13r_release``
+13r    frl_cluster  sign-off    +33.0      0         +1.5       n/a       0      9,379 um2   ``r13r_release``
+13r    both, flat   route       +42.1      0         +2.3       n/a       n/a    n/a         ``r13r_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================

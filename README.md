@@ -10,7 +10,7 @@ SRAM macros.
 
 ![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of release 1.2 (run 12r, `make
+The picture shows the routed top level of release 1.3 (run 13r, `make
 picture`), with its macros and its signal wires on M6 (blue) and M7 (pink):
 the four partitions around the spine, the four FEC buffers in the spine,
 the spine's nets that detour over the partitions, and the neighbour bus in
@@ -23,9 +23,67 @@ its corridor over the east partitions.
 | 1.0 | `c2aebab` | 8r, `runs/r08_release.rst` | `make signoff` | SIGNOFF PASS at both levels, `--release` too |
 | 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff PNR_THREADS=6 SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
 | 1.2 | `a4fc61c` | 12r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
+| 1.3 | `0b44a7a` | 13r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
 
-Later commits of main change only documents, records and `runs/signoff.csv`,
-which holds run 12r's recorded figures.
+Later commits of main change only documents, records, pictures and
+`runs/signoff.csv`, which holds run 13r's recorded figures.
+
+## Release 1.3: ring reset and unrepaired event
+
+Release 1.3 mends two defects of release 1.2's RTL, with its function
+otherwise unchanged, and lays both levels out anew on release 1.2's
+floorplan, pins, macros and corridor.
+
+- The top's pin register of `ring_in_valid` stays out of the ring reset.
+  In release 1.2 it read 0 at the first edge after a ring reset while a
+  frame was still running at the pin, so the top node took the frame up in
+  its middle: an op `00` frame became a write of `XBAR_ROUTE`, and reads
+  started at the first or second edge left stray frames at `ring_out`.
+- A channel raises the unrepaired-group event only for the data groups that
+  it takes, and no longer for unrepaired groups that arrive after its
+  enable and before its first start group.
+
+The `ring_reset` run now meets the end of a ring reset with frames whose
+first byte is sampled at the first, second and third edge, and the new
+`enable_unrep` run enables a channel between an unrepaired block's arrival
+and its read-out. Both failed on release 1.2's RTL and pass now
+(doc/verification.rst). The bench's ring controller now drives its bytes
+at falling edges, since the netlist simulations otherwise took the valid of
+the top's ring input an edge before its data. The eco stage buffers any
+input port that the placement's setup repair left without its buffer
+(`rx_l1_valid` in run 13a). The layout rounds are in
+`runs/r13a_ring_reset.rst` and the release run in `runs/r13r_release.rst`.
+
+The figures come from run 13r: one `make signoff` from a clean checkout of
+`0b44a7a` with an empty build folder, which rebuilt both levels from the
+RTL to GDS, signed both off with `--record` and ran every own check and the
+hand-off views. Power is at TT on the held workload run.
+
+| figure | release 1.2 | release 1.3 | goal or limit |
+|---|---|---|---|
+| frl_chan logic power (power less line banks) | 5.440 mW | 5.980 mW | <= 7.00 mW |
+| frl_cluster own logic power (less FEC buffers and partitions) | 29.298 mW | 29.487 mW | <= 31.7 mW |
+| frl_chan power / whole block power | 17.619 / 112.409 mW | 18.152 / 114.704 mW | recorded |
+| setup at SS, sign-off: frl_chan / frl_cluster | +13.7 / +77.7 ps | +36.5 / +33.0 ps | >= 0 |
+| hold at FF, sign-off: frl_chan / frl_cluster | +13.2 / +6.7 ps | +10.3 / +1.5 ps | >= 0 |
+| flat timing, func: setup / hold | +62.8 / +3.8 ps | +42.1 / +2.3 ps | >= 0 |
+| flat timing with the coupling bound: setup / hold | +5.7 / +7.2 ps | +15.3 / +2.3 ps | >= 0 |
+| core clock skew, flat, func / shift | 82.0 / 82.0 ps | 73.8 / 73.8 ps | <= 100 ps |
+| clock gate enables, flat: setup / hold | +246.6 / +66.5 ps | +166.4 / +57.5 ps | >= 0 |
+| neighbour bus input hold, flat | +3.8 ps | +19.3 ps | >= 0 |
+| static drop, sign-off: frl_chan / frl_cluster (worst rail) | 0.42% / 1.68% | 0.44% / 1.72% | 0.5% / 1.9% |
+| static drop, flat at 1.25x: VDD / VSS | 2.57% / 2.67% | 2.62% / 2.67% | 3% |
+| partition utilization | 50.8% | 51.0% | <= 53% |
+| cell area: frl_chan / frl_cluster | 4,394 / 9,210 um2 | 4,416 / 9,379 um2 | |
+| mutants caught, frl_chan / frl_cluster (all, control) | 100%, 100% / 96.7%, 95% | 100%, 100% / 96.7%, 95% | 85%, 70% |
+
+The top's hold at sign-off is thinner than release 1.2's, and met: its
+worst end is a scan path inside the corrector (`u_fec_corr.syndromes[89]`
+to `syndromes[126]`), and the constraints keep 8 ps of hold uncertainty
+beside it. The new trees came out with less skew, which moved the
+partition's setup and the bus input hold up and the top's setup down. The
+logic power rose by 0.54 mW in the partition and 0.19 mW at the top with
+the new layout, within both goals.
 
 ## Release 1.2: workload power
 
@@ -75,17 +133,17 @@ their duty would allow at most 36.2 mW less, but the specification counts
 each macro at 3 mW with its clock running in the drop analysis, so that
 change needs the specification first (doc/power.rst).
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
-Every target of the specification is met in run 12r. Timing is at 1.0 GHz
+Every target of the specification is met in run 13r. Timing is at 1.0 GHz
 at SS (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, hold at
 FF; the table above gives slack, skew and drop.
 
 | target | specification | frl_chan | frl_cluster |
 |---|---|---|---|
-| clock slew at TT | <= 60 ps | 23.9 ps | 27.4 ps |
+| clock slew at TT | <= 60 ps | 22.7 ps | 34.8 ps |
 | slew, capacitance, clock-domain crossings | Liberty limits, every crossing of its scheme | met (sign-off) | met (sign-off) |
-| SLVT share | <= 28% | 4.1% | 1.0% |
+| SLVT share | <= 28% | 4.6% | 1.1% |
 | top channel width | <= 10 um | | 9.72 um at most |
 | routing layers | partitions to M5, top signals to M7, M8 and M9 supply | signals M2 to M5 | signals to M7, M8 and M9 supply only |
 | neighbour bus corridor (plan) | every bus wire over a partition inside it | | 0 outside |
@@ -101,18 +159,16 @@ FF; the table above gives slack, skew and drop.
 
 ## Status
 
-Run 12r signed off both levels of commit `a4fc61c` on one build, and every
+Run 13r signed off both levels of commit `0b44a7a` on one build, and every
 own check passed on it: flat timing in both modes with the coupling bound,
 the flat drop, scan shift through every chain, the four-state reset check,
 the equivalence proofs of both final netlists, the corridor, the level
 checks and the hand-off views. Nothing is open in `signoff/pending`.
-`signoff run --release` passed at both levels on run 12r's build, from the
-project's folder with the specification's limits beside it: the partition
-on 29 checks and the top on 30, so the design is signed off for release as
-release 1.2. A first release run of the top failed only its levels and
-record checks, because it was pointed at run 12r's build while the
-project's own build folder, from which those checks read the partition's
-run, held another build (`runs/r12r_release.rst`). Releases 1.0 and 1.1 and their figures are
+`signoff run --release` passed at both levels on run 13r's build, from the
+project's folder with the specification's limits beside it and the build
+folder linked to run 13r's: the partition on 29 checks and the top on 30,
+so the design is signed off for release as release 1.3
+(`runs/r13r_release.rst`). Releases 1.0 to 1.2 and their figures are
 described in doc/release.rst, with every known weakness of each release.
 
 ## Building and testing
