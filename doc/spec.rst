@@ -351,10 +351,10 @@ packets it chooses in this order:
 4. Otherwise a gap group.
 
 ``blank`` sets the blank target to the blanking measured on the input's
-last line times ``BLANK_SCALE / 256``, rounded down. The measure
-(``IN_BLANK``) counts the non-video payload groups from a line end to the
-next video header, island headers included, and holds the last finished
-count.
+last line times ``BLANK_SCALE / 256``, rounded down and held at 65,535.
+The measure (``IN_BLANK``) counts the non-video payload groups from a line
+end to the next video header, island headers included, and holds the last
+finished count.
 
 Pacing loop
 ~~~~~~~~~~~
