@@ -416,6 +416,21 @@ def blank_profile():
     return Profile("blank", {0: LinkCase(builder.close(count))})
 
 
+def short_profile():
+    """Lines of 20 to 80 video groups, each with a data island and 20 to 60 gap groups."""
+    links = {}
+    for link in range(LINKS):
+        builder = TrafficBuilder(seeded(13, link))
+        while True:
+            state = builder.snapshot()
+            add_line(builder, builder.rng.randint(20, 80), 80, blanking=builder.rng.randint(20, 60))
+            if builder.complete >= 88:
+                builder.restore(state)
+                break
+        links[link] = LinkCase(builder.close(88))
+    return Profile("short", links)
+
+
 def flood_profile():
     """8,200 lines of one video group, a pause, then five superblocks of back-to-back data islands."""
     builder = TrafficBuilder(seeded(10, 0))
@@ -456,6 +471,7 @@ PROFILES = {
     "enable": enable_profile,
     "blank": blank_profile,
     "flood": flood_profile,
+    "short": short_profile,
 }
 
 
