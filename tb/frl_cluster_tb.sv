@@ -1770,6 +1770,318 @@ module frl_cluster_tb;
       fail($sformatf("channel %0d: no superblock started within 64 cycles of the enable", c));
   endtask
 
+  // repeated disables
+
+  localparam int STOPS = 12;
+  localparam int STOP_QUIET = 100;
+  localparam int RESUME_CYCLES = 650;
+  localparam int CROSSING_CYCLES = 4;
+
+  // mode of each channel in the run
+  int stop_format [0:3];
+  bit stop_four_lanes [0:3];
+  logic [1:0] stop_rate [0:3];
+
+  // disable state of each channel
+  int stop_count [0:3] = '{default: 0};
+  bit stop_pending [0:3] = '{default: 0};
+  bit stopped [0:3] = '{default: 0};
+  longint stop_time [0:3];
+  int stop_first [0:3];
+  int stop_target [0:3];
+  int stop_response [0:3];
+  int stop_superblock [0:3];
+  longint stop_limit [0:3];
+  int between_cycles [0:3] = '{default: 0};
+  longint enable_issue [0:3] = '{default: 0};
+  longint enable_check [0:3] = '{default: 0};
+  int line_difference [0:3] = '{default: 0};
+
+  // counts for the report
+  int stops_near_end [0:3] = '{default: 0};
+  int stops_in_target [0:3] = '{default: 0};
+  int stops_inside_line [0:3] = '{default: 0};
+
+  // kind of the last payload group at each channel's lanes
+  bit line_open [0:3] = '{default: 0};
+  int video_seen [0:3] = '{default: 0};
+  int ends_seen [0:3] = '{default: 0};
+  int groups_seen [0:3] = '{default: 0};
+
+  function automatic void monitor_groups(input int c, output int video, output int line_ends, output int total);
+    case (c)
+      0: begin
+        video = gen_lane[0].u_monitor.video_groups;
+        line_ends = gen_lane[0].u_monitor.line_ends;
+        total = video + gen_lane[0].u_monitor.island_groups + gen_lane[0].u_monitor.gap_groups;
+      end
+      1: begin
+        video = gen_lane[1].u_monitor.video_groups;
+        line_ends = gen_lane[1].u_monitor.line_ends;
+        total = video + gen_lane[1].u_monitor.island_groups + gen_lane[1].u_monitor.gap_groups;
+      end
+      2: begin
+        video = gen_lane[2].u_monitor.video_groups;
+        line_ends = gen_lane[2].u_monitor.line_ends;
+        total = video + gen_lane[2].u_monitor.island_groups + gen_lane[2].u_monitor.gap_groups;
+      end
+      default: begin
+        video = gen_lane[3].u_monitor.video_groups;
+        line_ends = gen_lane[3].u_monitor.line_ends;
+        total = video + gen_lane[3].u_monitor.island_groups + gen_lane[3].u_monitor.gap_groups;
+      end
+    endcase
+  endfunction
+
+  // note whether the last payload group was video short of its line end
+  always @(negedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      int video;
+      int line_ends;
+      int total;
+      monitor_groups(c, video, line_ends, total);
+      if (total != groups_seen[c]) line_open[c] = video != video_seen[c] && line_ends == ends_seen[c];
+      video_seen[c] = video;
+      ends_seen[c] = line_ends;
+      groups_seen[c] = total;
+    end
+  end
+
+  // settle each disabled channel once its lanes have been idle for 30 cycles
+  // At the rates of the run, a running channel's lanes never idle for more than 2 cycles.
+  always @(negedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (stop_pending[c]) begin
+        between_cycles[c] = monitor_between(c) ? between_cycles[c] + 1 : 0;
+        if (between_cycles[c] == 30 || frl_tb_pkg::cycle >= stop_limit[c]) begin
+          if (between_cycles[c] < 30)
+            fail($sformatf("channel %0d: output still running 3,000 cycles after disable %0d", c, stop_count[c]));
+          stop_superblock[c] = monitor_superblocks(c) - 1;
+          if (stop_superblock[c] > stop_response[c])
+            fail($sformatf("channel %0d: output ran to superblock %0d, past superblock %0d of the disable's answer", c,
+                           stop_superblock[c], stop_response[c]));
+          if (stop_superblock[c] == stop_target[c]) stops_in_target[c]++;
+          if (line_open[c]) stops_inside_line[c]++;
+          quiet[c] = 1;
+          monitor_pause(c);
+          stop_time[c] = frl_tb_pkg::cycle;
+          stop_pending[c] = 0;
+          stopped[c] = 1;
+        end
+      end
+      if (enable_check[c] > 0 && frl_tb_pkg::cycle >= enable_check[c]) begin
+        if (monitor_last_start(c) <= enable_issue[c])
+          fail($sformatf("channel %0d: no superblock started within 64 cycles of the enable", c));
+        enable_check[c] = 0;
+      end
+    end
+  end
+
+  function automatic real superblock_cycles(input bit four_lanes, input logic [1:0] rate);
+    return real'(1 + SUPERBLOCK_CHARACTERS / (four_lanes ? 4 : 3)) * 18.0 / real'(rate_gbps(rate));
+  endfunction
+
+  // cycles before its output superblock ends at which stop n of channel c falls
+  // Seven of the twelve moments lie in the last 100 cycles and five are spread
+  // over the rest. Every channel takes each moment once, from its own first one.
+  function automatic int stop_offset(input int c, input int n);
+    int moment;
+    moment = (n + 3 * c) % STOPS;
+    if (moment < 7) return 10 + 14 * moment;
+    return int'(superblock_cycles(stop_four_lanes[c], stop_rate[c]) * real'(moment - 6) / 6.0);
+  endfunction
+
+  // earliest cycle at a rising ring edge to start a disable of channel c that
+  // the core takes offset cycles before an output superblock ends
+  // The write's first byte is sampled one ring cycle after it starts, the node of
+  // hop h acts 8 + h ring edges later, and the core takes the set a few cycles after.
+  function automatic longint stop_due(input int c, input int offset, output int superblock);
+    real length;
+    longint lead;
+    longint start;
+    int index;
+    length = superblock_cycles(stop_four_lanes[c], stop_rate[c]);
+    lead = longint'(real'(10 * (c + 10)) / period_ns) + CROSSING_CYCLES;
+    start = monitor_last_start(c);
+    index = monitor_superblocks(c) - (monitor_between(c) ? 1 : 0);
+    superblock = index < stop_first[c] ? stop_first[c] : index;
+    while (start + longint'(real'(superblock - index + 1) * length) - offset - lead <= frl_tb_pkg::cycle)
+      superblock++;
+    return start + longint'(real'(superblock - index + 1) * length) - offset - lead;
+  endfunction
+
+  // compare the lines sent of LINE_COUNT with the line-end packets seen at the lanes
+  // A difference fails when it changes, so that a miscount fails at the stop that
+  // made it and not at every later one, and at the end when it is not zero.
+  task automatic check_lines_sent(input int c, input string when, input bit final_check, output logic [31:0] value);
+    int seen;
+    int difference;
+    read_channel(c, LINE_COUNT, value);
+    seen = monitor_line_ends(c);
+    difference = int'(value[31:16]) - seen % 65536;
+    $display("[%0t] channel %0d: %s, LINE_COUNT %0d received %0d sent, %0d line ends seen", $time, c, when,
+             value[15:0], value[31:16], seen);
+    if (difference != line_difference[c] || (final_check && difference != 0))
+      fail($sformatf("channel %0d: %s, LINE_COUNT says %0d lines sent, %0d packets with a line end left the lanes",
+                     c, when, value[31:16], seen));
+    line_difference[c] = difference;
+    if (value[15:0] < value[31:16])
+      fail($sformatf("channel %0d: %s, LINE_COUNT says %0d lines received, fewer than %0d sent", c, when,
+                     value[15:0], value[31:16]));
+  endtask
+
+  // disable channel c so that the core takes it offset cycles before superblock ends
+  // The output must end the superblock that runs when the write is answered, or
+  // an earlier one. Between two superblocks, the next one counts as running.
+  task automatic stop_channel(input int c, input int offset, input int superblock);
+    write_channel(c, CHAN_MODE, chan_mode(0, stop_format[c], stop_four_lanes[c], stop_rate[c]));
+    stop_count[c]++;
+    if (offset <= 100) stops_near_end[c]++;
+    stop_target[c] = superblock;
+    stop_response[c] = monitor_superblocks(c);
+    $display("[%0t] channel %0d: disable %0d due %0d cycles before superblock %0d ends, answered in superblock %0d",
+             $time, c, stop_count[c], offset, superblock, stop_response[c]);
+    stop_limit[c] = frl_tb_pkg::cycle + 3000;
+    between_cycles[c] = 0;
+    stop_pending[c] = 1;
+  endtask
+
+  // check the line counts of a stopped channel and enable it again
+  task automatic resume_channel(input int c);
+    int k;
+    int rejoin;
+    string place;
+    logic [31:0] value;
+    k = stream_link[c][0];
+    place = line_open[c] ? " inside a line" : "";
+    check_lines_sent(c, $sformatf("stop %0d after superblock %0d%s", stop_count[c], stop_superblock[c], place), 0,
+                     value);
+    rejoin = link_sent(k);
+    arm_jump(c, k, rejoin > 0 ? rejoin - 1 : 0, rejoin + 1, 1);
+    quiet[c] = 0;
+    stopped[c] = 0;
+    enable_issue[c] = frl_tb_pkg::cycle;
+    write_channel(c, CHAN_MODE, chan_mode(1, stop_format[c], stop_four_lanes[c], stop_rate[c]));
+    enable_check[c] = frl_tb_pkg::cycle + 64;
+    stop_first[c] = monitor_superblocks(c) + 1;
+  endtask
+
+  // disable every channel many times with short lines, at moments spread over the output superblock
+  // Channels 1 and 3 hold video until its line end is buffered, so that every
+  // video packet they send takes a whole line or the rest of one. Each enable
+  // allows the stream check to jump to the start of a superblock.
+  task automatic run_disable_lines();
+    bit traffic_left;
+    logic [31:0] value;
+    blank_scale = 48;
+    prepare_straight("short", 1);
+    write_top(XBAR_ROUTE, 32'h0000_7654);
+    for (int c = 0; c < 4; c++) begin
+      stop_format[c] = 2;
+      stop_four_lanes[c] = 1;
+      stop_rate[c] = c == 0 || c == 3 ? 2'd3 : 2'd2;
+      write_channel(c, BLANK_SCALE, 32'(blank_scale));
+      if (c % 2 == 1) write_channel(c, PACE, 32'h0300_0060);
+      mode_old[c] = mode_bits(stop_four_lanes[c], stop_rate[c]);
+      set_mode(c, stop_format[c], stop_four_lanes[c], stop_rate[c]);
+    end
+    fork
+      link_start(0, 0);
+      link_start(1, 211);
+      link_start(2, 397);
+      link_start(3, 601);
+    join_none
+
+    // let lines reach every channel
+    for (int k = 0; k < 4; k++) wait_superblock(k, 2);
+    for (int c = 0; c < 4; c++) stop_first[c] = monitor_superblocks(c) + 1;
+
+    // take the earliest disable due, at most two stops ahead of the channel with the fewest, and enable
+    // stopped channels in between
+    traffic_left = 1;
+    forever begin
+      int next;
+      int waiting;
+      int superblock;
+      int fewest;
+      longint due;
+      bit busy;
+      busy = 0;
+      fewest = STOPS;
+      for (int c = 0; c < 4; c++) begin
+        busy |= stop_count[c] < STOPS || stop_pending[c] || stopped[c];
+        if (stop_count[c] < fewest) fewest = stop_count[c];
+      end
+      if (!busy) break;
+      for (int k = 0; k < 4; k++)
+        if (link_sent(k) >= link_superblocks(k) - 8) traffic_left = 0;
+
+      // find the stopped channel that has waited longest
+      waiting = -1;
+      for (int c = 0; c < 4; c++)
+        if (stopped[c] && (waiting < 0 || stop_time[c] < stop_time[waiting])) waiting = c;
+
+      // find the running channel whose next disable is due first
+      next = -1;
+      due = 0;
+      for (int c = 0; c < 4; c++) begin
+        longint channel_due;
+        int channel_superblock;
+        if (!traffic_left || stopped[c] || stop_pending[c] || stop_count[c] > fewest + 1 || stop_count[c] >= STOPS)
+          continue;
+        if (monitor_last_start(c) <= enable_issue[c]) continue;
+        channel_due = stop_due(c, stop_offset(c, stop_count[c]), channel_superblock);
+        if (next < 0 || channel_due < due) begin
+          next = c;
+          due = channel_due;
+          superblock = channel_superblock;
+        end
+      end
+
+      // enable when there is time before the next disable, or after 1,500 cycles of waiting
+      if (waiting >= 0) begin
+        longint ready;
+        ready = stop_time[waiting] + STOP_QUIET;
+        if (next < 0 || ready + RESUME_CYCLES < due || frl_tb_pkg::cycle > ready + 1500) begin
+          while (frl_tb_pkg::cycle < ready) @(posedge clk);
+          resume_channel(waiting);
+          continue;
+        end
+      end
+
+      // look again while an enable would still fit before the disable
+      if (next >= 0 && due - frl_tb_pkg::cycle > RESUME_CYCLES) begin
+        wait_cycles(20);
+        continue;
+      end
+
+      if (next >= 0) begin
+        while (frl_tb_pkg::cycle < due) @(posedge ring_clk);
+        stop_channel(next, stop_offset(next, stop_count[next]), superblock);
+      end else if (!traffic_left && !(stop_pending[0] || stop_pending[1] || stop_pending[2] || stop_pending[3])) begin
+        break;
+      end else begin
+        wait_cycles(10);
+      end
+    end
+
+    // check the counts once the links have finished and the channels drained
+    wait_links(4);
+    drain(40000);
+    check_complete();
+    for (int c = 0; c < 4; c++) begin
+      string stops;
+      check_lines_sent(c, "at the end", 1, value);
+      stops = $sformatf("%0d stops, %0d due in the last 100 cycles, %0d ending the superblock due, %0d inside a line",
+                        stop_count[c], stops_near_end[c], stops_in_target[c], stops_inside_line[c]);
+      $display("channel %0d: %s, LINE_COUNT %0d received %0d sent, %0d line ends seen", c, stops, value[15:0],
+               value[31:16], monitor_line_ends(c));
+      if (stop_count[c] < STOPS)
+        fail($sformatf("channel %0d: the traffic ran out after %0d of %0d disables", c, stop_count[c], STOPS));
+    end
+    expect_top_events(32'h0000_FFFF, 32'd0, "disable lines");
+  endtask
+
   // reset tests
 
   // meet one ring command with the start of a core reset, offset_ns after its first byte
@@ -3128,6 +3440,7 @@ module frl_cluster_tb;
       "ring_events": run_ring_events();
       "enable_unrep": run_enable_unrep();
       "route": run_route();
+      "disable_lines": run_disable_lines();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "slow": run_slow();

@@ -8,7 +8,8 @@ build=${1:-build/bench}
 shift $(( $# > 0 ? 1 : 0 ))
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload rates fec fec_count enable_unrep route core_reset ring_reset ring_events slow lock bist overflow flood
+  runs=(workload rates fec fec_count enable_unrep route disable_lines core_reset ring_reset ring_events slow lock bist
+        overflow flood
         bist_stuck_256x64 bist_stuck_256x128 bist_transition_256x64 bist_transition_256x128
         bist_coupling_256x64 bist_coupling_256x128 bist_decoder_256x64 bist_decoder_256x128
         bist_word_idempotent_256x64 bist_word_idempotent_256x128 bist_word_inversion_256x64
