@@ -115,7 +115,7 @@ signal                      from       meaning
 ``rd_seq[10:0]``            line_buf   next sequence number to read
 ``rd_valid/rd_data``        line_buf   macro read of last cycle, bank-muxed
 ``le_valid/le_seq``         line_buf   head of the line-end queue
-``le_pop``                  sched      the head line end was sent
+``le_pop``                  sched      the head line end was scheduled
 ``sq_count``                stage_q    groups held
 ``sq_data``, ``sq_pop``     stage_q    head group and its removal
 ``ps_valid``                pkt_store  a packet is stored
@@ -124,7 +124,9 @@ signal                      from       meaning
 ``video_go``, ``catch_up``  pace       registered pacing decisions
 ``out_seq[10:0]``           sched      next sequence number to hand out
 ``pl_valid/pl_data``        sched      the decided next payload group
+``pl_line_end``             sched      it is the header that ends a line
 ``pl_take``                 sb_build   the output took it
+``lines_out``               sb_build   a data word took a line end's header
 ``out_active``              sb_build   output is sending superblocks
 ==========================  =========  ====================================
 

@@ -97,6 +97,7 @@ module frl_chan #(
   logic [10:0] out_seq;
   logic        pl_valid;
   logic [63:0] pl_data;
+  logic        pl_line_end;
   logic        pl_take;
   logic        lines_out;
   logic        out_active;
@@ -342,8 +343,8 @@ module frl_chan #(
     .out_seq      (out_seq),
     .pl_valid     (pl_valid),
     .pl_data      (pl_data),
-    .pl_take      (pl_take),
-    .lines_out    (lines_out)
+    .pl_line_end  (pl_line_end),
+    .pl_take      (pl_take)
   );
 
   // rebuild superblocks onto the lanes
@@ -356,7 +357,9 @@ module frl_chan #(
     .mode_four_lanes (mode_four_lanes),
     .pl_valid        (pl_valid),
     .pl_data         (pl_data),
+    .pl_line_end     (pl_line_end),
     .pl_take         (pl_take),
+    .line_sent       (lines_out),
     .lane_out_data   (lane_out_data),
     .lane_out_valid  (lane_out_valid),
     .out_active      (out_active)

@@ -8,7 +8,9 @@ module sb_build (
   input  logic        mode_four_lanes,
   input  logic        pl_valid,
   input  logic [63:0] pl_data,
+  input  logic        pl_line_end,
   output logic        pl_take,
+  output logic        line_sent,
   output logic [71:0] lane_out_data,
   output logic        lane_out_valid,
   output logic        out_active
@@ -43,6 +45,9 @@ module sb_build (
   logic [2:0]  pops;
 
   logic [15:0] char_queue [16];
+  logic [3:0]  group_line_end;
+  logic [1:0]  head_group;
+  logic        group_popped;
   logic [3:0]  head;
   logic [1:0]  tail;
   logic [4:0]  char_count;
@@ -275,6 +280,30 @@ module sb_build (
       for (int i = 0; i < 4; i++) begin
         char_queue[{tail, 2'(i)}] <= pl_data[16*i +: 16];
       end
+    end
+  end
+
+  // count a line end once its header goes into a data word
+  // Groups are taken ahead of the lanes, also for the next superblock, and a
+  // disable drops those at the superblock end. A line end therefore counts only
+  // when a data word takes the first character of its header group, since that
+  // word always leaves the lanes.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      group_line_end <= '0;
+    end else if (captured) begin
+      group_line_end[tail] <= pl_line_end;
+    end
+  end
+
+  assign head_group = head[3:2] + 2'(head[1:0] != 2'd0);
+  assign group_popped = head[1:0] == 2'd0 ? pops != 3'd0 : {1'b0, head[1:0]} + pops > 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      line_sent <= 1'b0;
+    end else begin
+      line_sent <= group_popped && group_line_end[head_group];
     end
   end
 

@@ -21,8 +21,8 @@ module sched #(
   output logic [10:0] out_seq,
   output logic        pl_valid,
   output logic [63:0] pl_data,
-  input  logic        pl_take,
-  output logic        lines_out
+  output logic        pl_line_end,
+  input  logic        pl_take
 );
 
   import frl_pkg::*;
@@ -104,12 +104,14 @@ module sched #(
     end
   end
 
-  // hold the decided group
+  // hold the decided group, marking the header that ends a line
   always_ff @(posedge clk) begin
     if (clear) begin
       pl_valid <= 1'b0;
+      pl_line_end <= 1'b0;
     end else if (decide) begin
       pl_valid <= !starved;
+      pl_line_end <= start_video && video_end;
     end
   end
 
@@ -175,10 +177,8 @@ module sched #(
   always_ff @(posedge clk) begin
     if (clear) begin
       le_pop <= 1'b0;
-      lines_out <= 1'b0;
     end else begin
       le_pop <= advance && start_video && video_end;
-      lines_out <= advance && start_video && video_end;
     end
   end
 
