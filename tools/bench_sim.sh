@@ -8,7 +8,7 @@ build=${1:-build/bench_poppy}
 shift $(( $# > 0 ? 1 : 0 ))
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload rates fec enable_unrep route core_reset ring_reset slow lock bist overflow flood)
+  runs=(workload rates fec enable_unrep route disable_lines core_reset ring_reset slow lock bist overflow flood)
 fi
 seed=${SEED:-1}
 
