@@ -139,7 +139,7 @@ modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test mode each reset synchroniser passes its pin to the registers, so that the tester drives the resets while the chains shift"
 
-# Memory fault runs in the partition's line banks
+# Memory fault runs in the partition's line banks, and the disable run
 # March C- with one faulty SRAM model, which alone must be reported failing.
 # The partition is tested through the top's bench, whose RTL is listed here.
 # Without them, a compare of one macro's slice that never fails survived the
@@ -156,6 +156,8 @@ plusargs = [
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan3.u_line_buf.u_bank2.u_ram +fault_addr=77 +fault_bit=40 +fault_value=1 +fault_pair_addr=77 +fault_pair_bit=41 +fault_coupling=inversion",
   "+test=bist_fault +sram_fault=coupling +fault_macro=u_chan0.u_line_buf.u_bank0.u_ram +fault_addr=4b +fault_bit=17 +fault_value=1 +fault_pair_addr=4b +fault_pair_bit=49 +fault_coupling=state +fault_forced=1",
   "+test=bist_fault +sram_fault=sweep",
+  # every channel disabled twelve times with short lines, lines sent against the line ends at its lanes
+  "+test=disable_lines",
 ]
 
 # Workload power of release 1.2

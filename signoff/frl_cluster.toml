@@ -156,6 +156,8 @@ plusargs = [
   "+test=fec_count",
   # a channel enabled between an unrepaired block's arrival and its read-out, whose groups must raise no event
   "+test=enable_unrep",
+  # every channel disabled twelve times with short lines, lines sent against the line ends at its lanes
+  "+test=disable_lines",
 ]
 
 # Workload power of release 1.2
