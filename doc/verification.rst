@@ -107,6 +107,8 @@ blank       0       11           a line of 1,170 video groups, 4,260 groups of
 flood       0       74           8,200 lines of one video group, each with two gap
                                  groups, two superblocks of gaps, then five superblocks
                                  of back-to-back data islands and one more island
+short       0 to 3  88           lines of 20 to 80 video groups in packets of up to 80,
+                                 each with a data island and 20 to 60 gap groups
 ==========  ======  ===========  ======================================================
 
 The expected files of ``overflow`` give what the link carries. The channel at
@@ -130,6 +132,8 @@ overflow    5,400         3             3          0        0
 unrep       2,135         4             5          2        2
 blank       1,210         2             2          0        0
 flood       8,200         8,200         277        0        0
+short       21,745 to     431 to 439    431 to     0        0
+            21,963                      439
 ==========  ============  ============  =========  =======  ==========
 
 The figures are per link and count what the channel must deliver.
@@ -145,95 +149,110 @@ islands of the routed link. ``tests/run_bench.sh`` builds the bench once and
 runs them all, or the runs named after the build folder. ``BENCH_JOBS`` sets
 the number of build jobs (4 by default).
 
-============  ==============================================================
-run           what it covers
-============  ==============================================================
-workload      the power virus at 4 x 12 Gbps in and 4 x 10 Gbps out, the
-              neighbour bus inverted every cycle,
-              ``FIGURE sustained_groups_per_kcycle``, and the port rates,
-              SRAM duty and bus toggles described below
-rates         every output rate on 3 and 4 lanes, with a lane change in
-              mid-traffic taking effect at the next output superblock
-fec           every block of all four links flagged for eight block periods,
-              errors in the last words, unrepairable blocks, ``FEC_COUNT``,
-              then correction off (``FEC_CTRL`` 0) with the ``fecoff``
-              profile: flagged blocks delivered as received, counted as
-              unrepaired, the unrepaired-block and unrepaired-group events
-              and no overrun,
-              then at every node a status read cancelled by a ring reset
-              whose first edge is the one where the node acts on it (see
-              Ring reset timing in the specification), the node's ID read
-              from the first ring cycle after each reset, and the cores'
-              unrepaired-block events read back after all five resets,
-              then flagged blocks on all four links faster than the link
-              rate, so that the corrector falls behind: every block counted
-              once, the overrun event of every link, late blocks delivered
-              as received and all others corrected, and channel 1's
-              catch-up behind them (see Mutants)
-enable_unrep  channel 0 enabled by a ``CHAN_MODE`` write that the core loads
-              after an unrepaired block 3 has arrived and before its
-              read-out (``enable`` vectors); its ``EVENTS`` must read 0
-              4,000 cycles later, since it takes no group of that block,
-              and an unrepaired block that arrives later while it runs must
-              raise the unrepaired-group event
-route         route changes between live links and away from an unplugged
-              one, a channel disabled and re-enabled in mid-traffic, refused
-              ``CHAN_MODE`` writes, hop counts and frames of other lengths,
-              reads of 5 and 7 bytes at hop 1 discarded, the eight
-              addresses one bit away from ``ID`` answered as no register,
-              and a response held behind a frame that passes the node
-core_reset    a core reset alone after odd and even numbers of writes, writes
-              and status reads refused during it, resets started at stepped
-              points of a read and a write (a status read answered as done
-              must carry the running channel's status), the first cycle
-              after the reset, and a status read of channel 0 met by a core
-              reset one ring edge before its node acts, refused with status 1
-ring_reset    a ring reset alone in mid-traffic, a frame started in its first
-              ring cycle left unanswered, and the retry; before and after
-              the traffic, both resets through their pins in test mode,
-              where every node and core must answer while the pins are
-              high, a ring reset pulse must return the nodes' sets to their
-              reset values, and a core in reset must refuse reads and
-              writes; last, with the ring idle, frames whose first byte is
-              sampled at the first and second edge after a ring reset
-              (``00 00 40 00 04 00 00 00``, an op ``00`` frame that holds a
-              write of ``XBAR_ROUTE``, and a read of ``ID``) must leave
-              nothing at ``ring_out`` and change no core register, and the
-              read of ``ID`` sampled from the third edge must be answered
-slow          format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
-              lines, refused 4K120 at 3 x 6, ``IN_BLANK`` and ``LINE_COUNT``
-              read while lines arrive
-lock          all four links losing lock within 3 cycles, read back through
-              the ring, and relock
-bist          March C- on all 20 macros, every register written and read
-              back, the write response's latency
-overflow      overflow at 3 x 3 Gbps with whole lines lost, an unrepairable
-              header, catch-up at the high-water mark, a blank target of
-              1,031 groups from 4,260 blanking groups at a scale of 62/256,
-              and channel 0's ``EVENTS`` cleared by writing ones
-flood         8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
-              at 4 x 6 Gbps a flood of islands that overflows the packet
-              store and keeps it from running empty for a whole output
-              superblock, so that 55 islands fill it and the 7 groups left
-              carry none, the first four islands of the flood kept, and the
-              packet overflow event clear before the flood. Channel 3 sends
-              the lines at 4 x 6 Gbps, so its line-end queue overflows:
-              line ends dropped but never the first eight, the video of
-              joined lines delivered in order, the line-end queue event,
-              and ``LINE_COUNT`` counting only the recorded lines
-bist_fault    March C- at every node with a fault placed in one SRAM model,
-              which alone must fail (see Memory fault runs)
-fec_count     over 1,024 repaired blocks on every link (257 superblocks,
-              about 200,000 cycles), read back in ``FEC_COUNT``; too long
-              for the design's bench, it runs as an extra bench
-============  ==============================================================
+=============  ==============================================================
+run            what it covers
+=============  ==============================================================
+workload       the power virus at 4 x 12 Gbps in and 4 x 10 Gbps out, the
+               neighbour bus inverted every cycle,
+               ``FIGURE sustained_groups_per_kcycle``, and the port rates,
+               SRAM duty and bus toggles described below
+rates          every output rate on 3 and 4 lanes, with a lane change in
+               mid-traffic taking effect at the next output superblock
+fec            every block of all four links flagged for eight block periods,
+               errors in the last words, unrepairable blocks, ``FEC_COUNT``,
+               then correction off (``FEC_CTRL`` 0) with the ``fecoff``
+               profile: flagged blocks delivered as received, counted as
+               unrepaired, the unrepaired-block and unrepaired-group events
+               and no overrun,
+               then at every node a status read cancelled by a ring reset
+               whose first edge is the one where the node acts on it (see
+               Ring reset timing in the specification), the node's ID read
+               from the first ring cycle after each reset, and the cores'
+               unrepaired-block events read back after all five resets,
+               then flagged blocks on all four links faster than the link
+               rate, so that the corrector falls behind: every block counted
+               once, the overrun event of every link, late blocks delivered
+               as received and all others corrected, and channel 1's
+               catch-up behind them (see Mutants)
+enable_unrep   channel 0 enabled by a ``CHAN_MODE`` write that the core loads
+               after an unrepaired block 3 has arrived and before its
+               read-out (``enable`` vectors); its ``EVENTS`` must read 0
+               4,000 cycles later, since it takes no group of that block,
+               and an unrepaired block that arrives later while it runs must
+               raise the unrepaired-group event
+route          route changes between live links and away from an unplugged
+               one, a channel disabled and re-enabled in mid-traffic, refused
+               ``CHAN_MODE`` writes, hop counts and frames of other lengths,
+               reads of 5 and 7 bytes at hop 1 discarded, the eight
+               addresses one bit away from ``ID`` answered as no register,
+               and a response held behind a frame that passes the node
+disable_lines  every channel disabled twelve times in mid-traffic on the
+               ``short`` profile and enabled again a few hundred cycles after
+               its output stops; each disable is timed from the channel's
+               last start word so that the core takes it at a chosen point
+               of the output superblock (seven in its last 100 cycles, five
+               spread over the rest), the output must end the superblock
+               running when the write is answered and stay quiet while
+               disabled, and after every stop and at the end the lines sent
+               of ``LINE_COUNT`` must equal the packets with a line end seen
+               at the channel's lanes, and never exceed the lines received;
+               it runs as an extra bench at both levels
+core_reset     a core reset alone after odd and even numbers of writes, writes
+               and status reads refused during it, resets started at stepped
+               points of a read and a write (a status read answered as done
+               must carry the running channel's status), the first cycle
+               after the reset, and a status read of channel 0 met by a core
+               reset one ring edge before its node acts, refused with status 1
+ring_reset     a ring reset alone in mid-traffic, a frame started in its first
+               ring cycle left unanswered, and the retry; before and after
+               the traffic, both resets through their pins in test mode,
+               where every node and core must answer while the pins are
+               high, a ring reset pulse must return the nodes' sets to their
+               reset values, and a core in reset must refuse reads and
+               writes; last, with the ring idle, frames whose first byte is
+               sampled at the first and second edge after a ring reset
+               (``00 00 40 00 04 00 00 00``, an op ``00`` frame that holds a
+               write of ``XBAR_ROUTE``, and a read of ``ID``) must leave
+               nothing at ``ring_out`` and change no core register, and the
+               read of ``ID`` sampled from the third edge must be answered
+slow           format 3 at 3 x 8 Gbps and 4K120 at 4 x 8 Gbps over several
+               lines, refused 4K120 at 3 x 6, ``IN_BLANK`` and ``LINE_COUNT``
+               read while lines arrive
+lock           all four links losing lock within 3 cycles, read back through
+               the ring, and relock
+bist           March C- on all 20 macros, every register written and read
+               back, the write response's latency
+overflow       overflow at 3 x 3 Gbps with whole lines lost, an unrepairable
+               header, catch-up at the high-water mark, a blank target of
+               1,031 groups from 4,260 blanking groups at a scale of 62/256,
+               and channel 0's ``EVENTS`` cleared by writing ones
+flood          8,200 lines read back in ``LINE_COUNT`` at 4 x 10 Gbps, then
+               at 4 x 6 Gbps a flood of islands that overflows the packet
+               store and keeps it from running empty for a whole output
+               superblock, so that 55 islands fill it and the 7 groups left
+               carry none, the first four islands of the flood kept, and the
+               packet overflow event clear before the flood. Channel 3 sends
+               the lines at 4 x 6 Gbps, so its line-end queue overflows:
+               line ends dropped but never the first eight, the video of
+               joined lines delivered in order, the line-end queue event,
+               and ``LINE_COUNT`` counting only the recorded lines
+bist_fault     March C- at every node with a fault placed in one SRAM model,
+               which alone must fail (see Memory fault runs)
+fec_count      over 1,024 repaired blocks on every link (257 superblocks,
+               about 200,000 cycles), read back in ``FEC_COUNT``; too long
+               for the design's bench, it runs as an extra bench
+=============  ==============================================================
 
 The twelve functional runs take about 22 s together in Verilator (22.1 s in
 one run of ``tests/run_bench.sh`` at commit ``6d97e90``, the workload 1.4 s
 of it), and ``fec_count`` takes 8.4 s more. The workload, fec and
 flood runs also pass in the four-state simulator with seed 1, where the
 virus window opens 90 ns later and channel 3 drops 1,045 line ends rather
-than 1,140. The other runs were not repeated there. The mutant checks and their draws are described under Mutants below.
+than 1,140. The other runs were not repeated there. ``disable_lines``
+took 3.8 s in Verilator at commit ``4b3439f``, where all 30 runs of
+``tests/run_bench.sh`` passed, and it also passes in the four-state
+simulator with seed 1. The mutant checks and their draws are described
+under Mutants below.
 
 What the bench does not check: BIST fault detection (no fault can be
 injected from the ports), the gap positions of the output, and the scan
@@ -356,6 +375,27 @@ The guards of ``enable_unrep`` on where the write lands were seen to fail
 with the write started after link word 440 (``outside words 475 to 510``)
 and after word 560 (``answered 302 cycles after block 3's last word, after its
 read-out``), in a copy of the bench that was not kept.
+
+``disable_lines`` was seen to fail on release 1.3's RTL, which counted a
+line end as sent when the scheduler decided its packet header. The output
+takes groups ahead of the lanes, also the first groups of the next
+superblock, and a disable drops those at the superblock end, so a line end
+whose packet would have opened the next superblock was counted but never
+sent. Seven checks failed, after five of the 48 stops and at the end on
+channels 0 and 2:
+
+.. code-block:: text
+
+   ERROR channel 2: stop 1 after superblock 3 inside a line, LINE_COUNT says 17 lines sent, 16 packets with a line end left the lanes
+   ERROR channel 0: stop 2 after superblock 9, LINE_COUNT says 31 lines sent, 30 packets with a line end left the lanes
+   ERROR channel 0: stop 5 after superblock 19 inside a line, LINE_COUNT says 86 lines sent, 84 packets with a line end left the lanes
+   ERROR channel 2: stop 11 after superblock 36 inside a line, LINE_COUNT says 213 lines sent, 211 packets with a line end left the lanes
+   ERROR channel 2: stop 12 after superblock 38 inside a line, LINE_COUNT says 224 lines sent, 221 packets with a line end left the lanes
+   ERROR channel 0: at the end, LINE_COUNT says 274 lines sent, 272 packets with a line end left the lanes
+   ERROR channel 2: at the end, LINE_COUNT says 279 lines sent, 276 packets with a line end left the lanes
+
+A check fails when the difference changes, so a miscount is reported at the
+stop that made it and not again at every later stop.
 
 Memory fault runs
 -----------------
