@@ -21,7 +21,8 @@ final stage in the flow's own timing, and 12e repaired run 12d's top again
 against the coupling bound. Runs 13a, 13a2 and 13b are the layout rounds of
 release 1.3's ring reset and unrepaired event mends, where 13a2 tried port
 buffers kept from the placement's repair and was dropped, and 13r is its
-release run.
+release run. Run 14a is the first layout of release 1.4's line count
+mend, signed off without ``--record``, and 14r its release run.
 
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
 run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell area   record
@@ -131,4 +132,10 @@ run    level        stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   
 13r    frl_chan     sign-off    +36.5      0         +10.3      n/a       0      4,416 um2   ``r13r_release``
 13r    frl_cluster  sign-off    +33.0      0         +1.5       n/a       0      9,379 um2   ``r13r_release``
 13r    both, flat   route       +42.1      0         +2.3       n/a       n/a    n/a         ``r13r_release``
+14a    frl_chan     sign-off    +36.5      0         +13.1      n/a       0      4,414 um2   ``r14a_line_count``
+14a    frl_cluster  sign-off    +81.8      0         +1.7       n/a       0      9,178 um2   ``r14a_line_count``
+14a    both, flat   route       +68.7      0         +3.5       n/a       n/a    n/a         ``r14a_line_count``
+14r    frl_chan     sign-off    +36.5      0         +13.1      n/a       0      4,414 um2   ``r14r_release``
+14r    frl_cluster  sign-off    +81.8      0         +1.7       n/a       0      9,178 um2   ``r14r_release``
+14r    both, flat   route       +68.7      0         +3.5       n/a       n/a    n/a         ``r14r_release``
 =====  ===========  ==========  =========  ========  =========  ========  =====  ==========  =======================
