@@ -12,8 +12,8 @@ it from north to south, the configuration ring and the test pins are on
 the south edge, and the supply enters through 42 bumps onto M9. Every top
 port is registered next to its pin.
 
-These notes describe release 1.3, whose two levels are signed off on the
-build of its release run 13r (``runs/r13r_release.rst``). Its clock
+These notes describe release 1.4, whose two levels are signed off on the
+build of its release run 14r (``runs/r14r_release.rst``). Its clock
 arrivals and port margins below come from that run. Other figures that
 depend on the routed layout come from the run that each section names, and
 from run 5 (``runs/r05_second_pass.rst``) where none is named. Every
@@ -107,7 +107,7 @@ held data qualified by a synchronised request or acknowledge. The
 constraints reserve 30 ps of setup and 8 ps of hold uncertainty on each
 clock, which is the whole allowance for the jitter of the clocks that you
 deliver. Each clock pin feeds the block's own tree, which keeps the
-register clock slew within 60 ps at TT (34.8 ps in run 13r).
+register clock slew within 60 ps at TT (29.6 ps in run 14r).
 
 The constraints set no source latency. The edge at the clock pin is time 0,
 and every port budget counts from the mean arrival of that clock at the
@@ -119,18 +119,18 @@ its sink delay.
 =============  ========  ========  ===================  =================================
 clock          SS        FF        spread at SS         port registers from the mean, SS
 =============  ========  ========  ===================  =================================
-``clk``        447 ps    270 ps    414.1 to 466.0 ps    at most 12.5 ps
-``ring_clk``   288 ps    173 ps    285.7 to 293.9 ps    at most 4.1 ps
+``clk``        478 ps    285 ps    432.1 to 496.9 ps    at most 16.7 ps
+``ring_clk``   298 ps    180 ps    293.9 to 304.8 ps    at most 4.1 ps
 =============  ========  ========  ===================  =================================
 
-These are the mean arrivals of run 13r's routed top, from the final stage's
-clock reports. The sign-off of the same layout measured 446 ps and 271 ps
-for ``clk`` and 287 ps and 173 ps for ``ring_clk``. The last column is the
+These are the mean arrivals of run 14r's routed top, from the final stage's
+clock reports. The sign-off of the same layout measured 477 ps and 286 ps
+for ``clk`` and 298 ps and 180 ps for ``ring_clk``. The last column is the
 sign-off's port skew. Inside the block, the top's tree reaches the
-partition clock pins at 218.4 to 227.4 ps (SS) and 130.0 to 134.5 ps (FF),
-and each partition adds its own insertion delay of 220 ps (SS) and 129 ps
+partition clock pins at 230.7 to 243.7 ps (SS) and 135.7 to 148.6 ps (FF),
+and each partition adds its own insertion delay of 234 ps (SS) and 136 ps
 (FF). The core clock's arrivals over the registers and SRAMs of both
-levels span 73.8 ps at SS in run 13r's flat timing, within the 100 ps that
+levels span 81.8 ps at SS in run 14r's flat timing, within the 100 ps that
 the specification allows.
 
 Port budgets
@@ -142,22 +142,22 @@ rest of the cycle, less the uncertainty. Minimum delays are 0 ps, so the
 block meets hold with no delay outside it. Every input, the clock pins
 included, is timed with a ``BUFx2_ASAP7_75t_L`` driver and every port with
 5 fF of load, so buffer your wires next to the pins. The last two columns give the block's own
-worst margin on these paths in run 13r's flat timing, with both levels'
+worst margin on these paths in run 14r's flat timing, with both levels'
 netlists and wires, in the ``func`` mode and for the scan ports in the
 ``shift`` mode.
 
 =============================  ============  ===========  =============  ==============
 ports                          clock         your side    setup at SS    hold at FF
 =============================  ============  ===========  =============  ==============
-``rx_l*``                      ``clk``       400 ps in    +184.6 ps      +5.4 ps
-``tx_c*``                      ``clk``       450 ps out   +308.2 ps      +59.3 ps
-``nbr_xbar_in``                ``clk``       500 ps in    +54.0 ps       +19.3 ps
-``nbr_xbar_out``               ``clk``       500 ps out   +202.0 ps      +68.3 ps
-``ring_in_*``                  ``ring_clk``  4 ns in      +5,644.6 ps    +57.7 ps
-``ring_out_*``                 ``ring_clk``  4 ns out     +5,710.7 ps    +79.7 ps
-``scan_in``, chains 0 to 7     ``clk``,      4 ns in      +5,616.8 ps    +9.4 ps
+``rx_l*``                      ``clk``       400 ps in    +221.4 ps      +10.4 ps
+``tx_c*``                      ``clk``       450 ps out   +274.6 ps      +58.7 ps
+``nbr_xbar_in``                ``clk``       500 ps in    +128.1 ps      +7.5 ps
+``nbr_xbar_out``               ``clk``       500 ps out   +159.8 ps      +73.7 ps
+``ring_in_*``                  ``ring_clk``  4 ns in      +5,626.3 ps    +62.6 ps
+``ring_out_*``                 ``ring_clk``  4 ns out     +5,741.5 ps    +68.6 ps
+``scan_in``, chains 0 to 7     ``clk``,      4 ns in      +5,636.5 ps    +13.8 ps
                                ``ring_clk``
-``scan_out``, chains 0 to 7    ``clk``,      4 ns out     +5,595.0 ps    +67.6 ps
+``scan_out``, chains 0 to 7    ``clk``,      4 ns out     +5,587.7 ps    +76.8 ps
                                ``ring_clk``
 =============================  ============  ===========  =============  ==============
 
@@ -167,9 +167,9 @@ clock (500 ps), so that their buffers and wires are still timed.
 
 The neighbour bus budgets add up to the whole cycle. Between two clusters
 in a column the wire and any clock skew between them are covered only by
-the block's margins, which in run 13r were 202.0 ps on the driving
-cluster's ``nbr_xbar_out`` and 54.0 ps on the receiving cluster's
-``nbr_xbar_in`` for setup, and 68.3 ps and 19.3 ps for hold.
+the block's margins, which in run 14r were 159.8 ps on the driving
+cluster's ``nbr_xbar_out`` and 128.1 ps on the receiving cluster's
+``nbr_xbar_in`` for setup, and 73.7 ps and 7.5 ps for hold.
 Abut the clusters so that the bus pins meet, feed their ``clk`` pins for
 the same mean arrival, and time the joint flat.
 
@@ -527,13 +527,14 @@ block's own drop, must stay within the voltages of those corners.
 Open items at hand-off
 ----------------------
 
-Release 1.3 has no open item: both levels give SIGNOFF PASS and every own
-check passes on the build of its release run 13r (README). Every release
+Release 1.4 has no open item: both levels give SIGNOFF PASS and every own
+check passes on the build of its release run 14r (README). Every release
 keeps release 1.0's pins, outlines, scan ports and ring interface, so an
-integration of an earlier release can take release 1.3's views in their
-place. Release 1.3 rebuilt both clock trees, so balance your tree to the
-arrivals above and not to an earlier release's, and it mends two defects
-of release 1.2 at the ring and the unrepaired-group event (doc/release.rst).
+integration of an earlier release can take release 1.4's views in their
+place. Release 1.4 rebuilt both clock trees, and the top's mean ``clk``
+arrival is about 30 ps later than release 1.3's, so balance your tree to
+the arrivals above and not to an earlier release's. Release 1.4 mends the
+lines sent of ``LINE_COUNT`` across a disable (doc/release.rst).
 Each bit of the neighbour bus crosses the east partitions in the corridor
 on one M7 wire for each hop, and no bus wire over a partition leaves the
 corridor. The weaknesses that

@@ -203,19 +203,19 @@ pins. The project's own flat analysis (``scripts/flat_ir.py``) solves one
 grid of partitions and top at 1.25 times the power, fed at the same points
 under the pads.
 
-The table gives the drops of release 1.3, from its release run 13r.
+The table gives the drops of release 1.4, from its release run 14r.
 
 =================================  ===========  ===========  =========
 analysis                           VDD          VSS          limit
 =================================  ===========  ===========  =========
-sign-off, frl_chan                 0.41%        0.44%        0.5%
-sign-off, frl_cluster top          1.72%        1.48%        1.9%
-flat, 1.25 times the power         2.62%        2.67%        3%
+sign-off, frl_chan                 0.41%        0.43%        0.5%
+sign-off, frl_cluster top          1.70%        1.48%        1.9%
+flat, 1.25 times the power         2.59%        2.65%        3%
 =================================  ===========  ===========  =========
 
 The flat maps show the drop along every row, blue for none and red for 3%.
 ``scripts/flat_ir.py --maps FOLDER`` draws them, and the two below come
-from the release run 13r.
+from the release run 14r.
 
 .. image:: images/ir_VDD.png
    :alt: flat VDD drop at 1.25 times the workload's power
@@ -223,7 +223,7 @@ from the release run 13r.
 .. image:: images/ir_VSS.png
    :alt: flat VSS drop at 1.25 times the workload's power
 
-``scripts/ir_maps.py`` draws each level's maps of run 13r from the sign-off command's
+``scripts/ir_maps.py`` draws each level's maps of run 14r from the sign-off command's
 instance voltages, the worst instance of each pixel, blue for none and red
 for the level's limit (0.5% and 1.9% of 0.7 V):
 
@@ -242,13 +242,12 @@ for the level's limit (0.5% and 1.9% of 0.7 V):
 The largest drop stands in the north strip's bus entry rows, where the
 bus's entry registers and input ports' buffers switch every cycle, and next
 at the bus registers' fence in the spine. Inside a partition the
-flat analysis finds at most 0.44% from the nearest landing of the top's
+flat analysis finds at most 0.42% from the nearest landing of the top's
 M6 on its M5 straps to a rail, at 1.25 times the power and 0.63 V. The
-sign-off command's 0.44% for the partition alone is taken at the workload's
+sign-off command's 0.43% for the partition alone is taken at the workload's
 power and 0.7 V and fed at every M5 pin node, so that the two differ in
 power (1.25), voltage (0.9) and feed: the flat figure corresponds to about
-0.32% on the sign-off command's terms, since the partition's worst point,
-a line bank's clock buffer, lies between two of the top's landings.
+0.30% on the sign-off command's terms.
 
 Repairs and their side effects
 ------------------------------

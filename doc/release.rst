@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``4b3439f``. It mends one defect of release 1.3's
+RTL and is laid out anew with release 1.3's floorplan, pins, macros and
+corridor:
+
+* A line end counts as sent in ``LINE_COUNT`` when a data word takes the
+  header of the packet that ends the line. In release 1.3 it counted when
+  the scheduler decided that header, and the output takes groups ahead of
+  the lanes, also the first groups of the next superblock. When a disable
+  stopped the output at the end of a superblock, a line end whose packet
+  would have opened the next one was counted as sent though it never left
+  the lanes, so the lines sent read one higher than the line-end packets
+  sent for each such stop.
+
+The partition's other counts and events come from the input side, and none
+is taken from a decided or fetched output group. The new ``disable_lines``
+run disables every channel twelve times with short lines and holds the
+lines sent to the line-end packets at the lanes (doc/verification.rst). It
+failed on release 1.3's RTL and passes now. The specification also gives
+the blank target's hold at 65,535, which the RTL of every release has. The
+figures come from release run 14r (``runs/r14r_release.rst``), and the
+first layout of the change in ``runs/r14a_line_count.rst``. No ECO or
+metal-change script was needed, since both levels were laid out anew.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold stays thin, and met: +1.7 ps at the top's sign-off (release 1.3:
+  +1.5), now on the neighbour bus's spine stage (``u_nbr_pass.spine[83]``
+  to ``spine[84]``), +3.5 ps flat (+2.3), and +0.7 ps flat with the
+  coupling bound (+2.3). The constraints' 8 ps of hold uncertainty stands
+  beside it. The bus input hold fell to +7.5 ps flat (+19.3).
+* ``disable_lines`` drives 48 disables, of which about five meet the
+  fault's window, all at 4 x 10 or 4 x 8 Gbps in format 2. Three lanes,
+  other rates and other formats are not driven, and which stops meet the
+  window moves with any change of the output's timing. A miscount is
+  reported at the stop where the difference changes, and the end check is
+  exact. The disable point rests on the ring's timing and an assumed
+  crossing of 4 cycles into the core, and 11 of each channel's 12 stops
+  ended in the superblock aimed at. The streams may jump to any of three
+  superblock starts after each enable, so what a stop loses is checked
+  loosely, and lines received is only held to at least lines sent. The
+  traffic leaves about four superblocks to spare.
+* ``LINE_COUNT`` moves when a data word takes the header, a few cycles
+  before that word leaves the lanes, so a read can see the line counted
+  just before its header appears at ``tx_c*``.
+* Release 1.3's weaknesses below stand, except its hold figures.
+
 Release 1.3
 -----------
 
@@ -49,6 +99,8 @@ Known weaknesses of release 1.3
 * Release 1.2's weaknesses below stand, except its margins: the SRAM
   clocks, the top's delayed tree root, the flat skew's SRAM pins, the power
   estimate and the eco's coupling bound.
+* ``LINE_COUNT`` counts a line end as sent when a disable keeps its packet
+  from leaving. Release 1.4 mends it.
 
 Release 1.2
 -----------

@@ -10,7 +10,7 @@ SRAM macros.
 
 ![Routed top level](doc/images/frl_cluster.png)
 
-The picture shows the routed top level of release 1.3 (run 13r, `make
+The picture shows the routed top level of release 1.4 (run 14r, `make
 picture`), with its macros and its signal wires on M6 (blue) and M7 (pink):
 the four partitions around the spine, the four FEC buffers in the spine,
 the spine's nets that detour over the partitions, and the neighbour bus in
@@ -24,9 +24,62 @@ its corridor over the east partitions.
 | 1.1 | `9bb22db` | 9r, `runs/r09_eco.rst` | `make -j 2 signoff PNR_THREADS=6 SIGNOFF_TOP_JOBS=7` | SIGNOFF PASS at both levels of release 1.0 and of the change, `--release` on the change |
 | 1.2 | `a4fc61c` | 12r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
 | 1.3 | `0b44a7a` | 13r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
+| 1.4 | `4b3439f` | 14r | `make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_TOP_JOBS=10` | SIGNOFF PASS at both levels with `--record`, every own check passes, `--release` too |
 
 Later commits of main change only documents, records, pictures and
-`runs/signoff.csv`, which holds run 13r's recorded figures.
+`runs/signoff.csv`, which holds run 14r's recorded figures. No release
+needs an ECO or metal-change script: each was laid out anew.
+
+## Release 1.4: line count across a disable
+
+Release 1.4 mends one defect of release 1.3's RTL, with its function
+otherwise unchanged, and lays both levels out anew on release 1.3's
+floorplan, pins, macros and corridor.
+
+- A line end counts as sent in `LINE_COUNT` when a data word takes the
+  header of the packet that ends the line. In release 1.3 it counted when
+  the scheduler decided that header. The output takes groups ahead of the
+  lanes, also for the next superblock, so when a disable stopped the
+  output at a superblock end, a line end whose packet would have opened
+  the next superblock was counted as sent though it never left the lanes.
+
+The new `disable_lines` run disables every channel twelve times with short
+lines and holds the lines sent to the line-end packets seen at the lanes
+after every stop and at the end. It failed on release 1.3's RTL and passes
+now (doc/verification.rst). The specification now also states that the
+blank target is held at 65,535, as the RTL of every release does. The
+first layout is recorded in `runs/r14a_line_count.rst` and the release run
+in `runs/r14r_release.rst`.
+
+The figures come from run 14r: one `make signoff` from a clean checkout of
+`4b3439f` with an empty build folder, which rebuilt both levels from the
+RTL to GDS, signed both off with `--record` and ran every own check and the
+hand-off views. Power is at TT on the held workload run.
+
+| figure | release 1.3 | release 1.4 | goal or limit |
+|---|---|---|---|
+| frl_chan logic power (power less line banks) | 5.980 mW | 5.520 mW | <= 7.00 mW |
+| frl_cluster own logic power (less FEC buffers and partitions) | 29.487 mW | 29.210 mW | <= 31.7 mW |
+| frl_chan power / whole block power | 18.152 / 114.704 mW | 17.680 / 112.463 mW | recorded |
+| setup at SS, sign-off: frl_chan / frl_cluster | +36.5 / +33.0 ps | +36.5 / +81.8 ps | >= 0 |
+| hold at FF, sign-off: frl_chan / frl_cluster | +10.3 / +1.5 ps | +13.1 / +1.7 ps | >= 0 |
+| flat timing, func: setup / hold | +42.1 / +2.3 ps | +68.7 / +3.5 ps | >= 0 |
+| flat timing with the coupling bound: setup / hold | +15.3 / +2.3 ps | +34.2 / +0.7 ps | >= 0 |
+| core clock skew, flat, func / shift | 73.8 / 73.8 ps | 81.8 / 81.8 ps | <= 100 ps |
+| clock gate enables, flat: setup / hold | +166.4 / +57.5 ps | +145.2 / +63.3 ps | >= 0 |
+| neighbour bus input hold, flat | +19.3 ps | +7.5 ps | >= 0 |
+| static drop, sign-off: frl_chan / frl_cluster (worst rail) | 0.44% / 1.72% | 0.43% / 1.70% | 0.5% / 1.9% |
+| static drop, flat at 1.25x: VDD / VSS | 2.62% / 2.67% | 2.59% / 2.65% | 3% |
+| partition utilization | 51.0% | 51.0% | <= 53% |
+| cell area: frl_chan / frl_cluster | 4,416 / 9,379 um2 | 4,414 / 9,178 um2 | |
+| mutants caught, frl_chan / frl_cluster (all, control) | 100%, 100% / 96.7%, 95% | 100%, 100% / 96.7%, 95% | 85%, 70% |
+
+The top's hold at sign-off stays thin, and met: its worst end moved to the
+neighbour bus's spine stage (`u_nbr_pass.spine[83]` to `spine[84]`), and
+the constraints keep 8 ps of hold uncertainty beside it. The top's new
+tree came out about 30 ps later at its registers than release 1.3's, which
+raised the top's setup and lowered the bus input hold, and the flat skew
+rose to 81.8 ps within its 100 ps.
 
 ## Release 1.3: ring reset and unrepaired event
 
@@ -133,25 +186,25 @@ their duty would allow at most 36.2 mW less, but the specification counts
 each macro at 3 mW with its clock running in the drop analysis, so that
 change needs the specification first (doc/power.rst).
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Every target of the specification is met in run 13r. Timing is at 1.0 GHz
+Every target of the specification is met in run 14r. Timing is at 1.0 GHz
 at SS (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, hold at
 FF; the table above gives slack, skew and drop.
 
 | target | specification | frl_chan | frl_cluster |
 |---|---|---|---|
-| clock slew at TT | <= 60 ps | 22.7 ps | 34.8 ps |
+| clock slew at TT | <= 60 ps | 24.2 ps | 29.6 ps |
 | slew, capacitance, clock-domain crossings | Liberty limits, every crossing of its scheme | met (sign-off) | met (sign-off) |
-| SLVT share | <= 28% | 4.6% | 1.1% |
+| SLVT share | <= 28% | 4.0% | 1.3% |
 | top channel width | <= 10 um | | 9.72 um at most |
 | routing layers | partitions to M5, top signals to M7, M8 and M9 supply | signals M2 to M5 | signals to M7, M8 and M9 supply only |
 | neighbour bus corridor (plan) | every bus wire over a partition inside it | | 0 outside |
-| scan shift through every chain | every chain | 4 chains, 6,006 flops | 8 chains, 35,673 flops |
+| scan shift through every chain | every chain | 4 chains, 6,011 flops | 8 chains, 35,693 flops |
 | memory BIST on every macro | passes on the final netlist | passes (gate-level sign-off) | passes (gate-level sign-off) |
 | four-state outputs after reset | no control output unknown | | 23 outputs known |
 | sustained throughput | >= 666 groups per 1,000 cycles | | 666 |
-| coverage, lines and branches | >= 90% | 99.1%, 97.8% | 99.4%, 98.6% |
+| coverage, lines and branches | >= 90% | 99.1%, 97.9% | 99.4%, 98.6% |
 | equivalence of the final netlists | proved | proved | proved |
 | DRC and LVS | no marker beyond a stock block's | met | met |
 | die area | 14,560 / 97,955 um2 | 14,559 um2 | 97,954 um2 |
@@ -159,16 +212,16 @@ FF; the table above gives slack, skew and drop.
 
 ## Status
 
-Run 13r signed off both levels of commit `0b44a7a` on one build, and every
+Run 14r signed off both levels of commit `4b3439f` on one build, and every
 own check passed on it: flat timing in both modes with the coupling bound,
 the flat drop, scan shift through every chain, the four-state reset check,
 the equivalence proofs of both final netlists, the corridor, the level
 checks and the hand-off views. Nothing is open in `signoff/pending`.
-`signoff run --release` passed at both levels on run 13r's build, from the
+`signoff run --release` passed at both levels on run 14r's build, from the
 project's folder with the specification's limits beside it and the build
-folder linked to run 13r's: the partition on 29 checks and the top on 30,
-so the design is signed off for release as release 1.3
-(`runs/r13r_release.rst`). Releases 1.0 to 1.2 and their figures are
+folder linked to run 14r's: the partition on 29 checks and the top on 30,
+so the design is signed off for release as release 1.4
+(`runs/r14r_release.rst`). Releases 1.0 to 1.3 and their figures are
 described in doc/release.rst, with every known weakness of each release.
 
 ## Building and testing
