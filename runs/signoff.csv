@@ -13,21 +13,21 @@ frl_chan,bench_virus_link2_accepted_gbps,47.998
 frl_chan,bench_virus_link3_accepted_gbps,47.998
 frl_chan,bench_virus_nbr_toggle_pct,100
 frl_chan,bench_virus_to_ns,19107
-frl_chan,cell_area_um2,4415.92
+frl_chan,cell_area_um2,4413.56
 frl_chan,core_area_um2,14283.7
 frl_chan,die_area_um2,14559
-frl_chan,excepted_endpoints,1282
+frl_chan,excepted_endpoints,1292
 frl_chan,exceptions,10
-frl_chan,hold_slack_ns,0.01025
-frl_chan,logic_power_mw,5.98039
+frl_chan,hold_slack_ns,0.013146
+frl_chan,logic_power_mw,5.51996
 frl_chan,max_delays_ns,1
 frl_chan,period_ns,1
-frl_chan,power_mw,18.1515
-frl_chan,setup_slack_ns,0.036539
-frl_chan,sram_power_mw,12.1711
-frl_chan,synth_cells,18808
-frl_chan,timed_endpoints,25272
-frl_chan,wire_length_um,172193
+frl_chan,power_mw,17.68
+frl_chan,setup_slack_ns,0.036522
+frl_chan,sram_power_mw,12.16
+frl_chan,synth_cells,18942
+frl_chan,timed_endpoints,25292
+frl_chan,wire_length_um,161191
 frl_chan_bist,bench_cycles,25908
 frl_chan_bist,bench_sustained_groups_per_kcycle,666
 frl_chan_bist,bench_virus_chan0_sent_gbps,39.997
@@ -69,21 +69,21 @@ frl_cluster,bench_virus_link2_accepted_gbps,47.998
 frl_cluster,bench_virus_link3_accepted_gbps,47.998
 frl_cluster,bench_virus_nbr_toggle_pct,100
 frl_cluster,bench_virus_to_ns,19107
-frl_cluster,cell_area_um2,9378.61
+frl_cluster,cell_area_um2,9178.15
 frl_cluster,core_area_um2,97275.4
 frl_cluster,die_area_um2,97954.3
 frl_cluster,excepted_endpoints,2080
 frl_cluster,exceptions,10
-frl_cluster,hold_slack_ns,0.00152
-frl_cluster,macro_and_partition_power_mw,85.2169
+frl_cluster,hold_slack_ns,0.001664
+frl_cluster,macro_and_partition_power_mw,83.2531
 frl_cluster,max_delays_ns,1
-frl_cluster,own_logic_power_mw,29.4874
+frl_cluster,own_logic_power_mw,29.2102
 frl_cluster,period_ns,1
-frl_cluster,power_mw,114.704
-frl_cluster,setup_slack_ns,0.032966
-frl_cluster,synth_cells,39609
+frl_cluster,power_mw,112.463
+frl_cluster,setup_slack_ns,0.081809
+frl_cluster,synth_cells,39570
 frl_cluster,timed_endpoints,50872
-frl_cluster,wire_length_um,818411
+frl_cluster,wire_length_um,785557
 frl_cluster_bist,bench_cycles,25908
 frl_cluster_bist,bench_sustained_groups_per_kcycle,666
 frl_cluster_bist,bench_virus_chan0_sent_gbps,39.997
